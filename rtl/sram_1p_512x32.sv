@@ -1,0 +1,62 @@
+// Single-port 512x32 SRAM wrapper
+
+module sram_1p_512x32
+  import juazeiro_pkg::*;
+(
+  input  logic clk,
+  input  logic test_mode,
+  input  logic scan_en,
+  input  logic enable,
+  input  logic write,
+  input  logic [8:0] address,
+  input  logic [31:0] write_data,
+  output logic [31:0] read_data,
+  input  bist_t bist
+);
+
+  logic macro_clk;
+  logic men;
+  logic bist_en;
+  logic bist_men;
+
+  // stop the macro clock while shifting
+  clock_gate u_clock_stop (
+    .clk(clk),
+    .enable(~scan_en),
+    .test_enable(1'b0),
+    .gated_clk(macro_clk)
+  );
+
+  // hold the macro idle in both test modes
+  assign men = enable & ~test_mode;
+  assign bist_en = bist.enable & ~test_mode;
+  assign bist_men = bist.memory_enable & ~test_mode;
+
+  RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
+    .A_CLK(macro_clk),
+    .A_MEN(men),
+    .A_WEN(men & write),
+    .A_REN(men & ~write),
+    .A_ADDR(address),
+    .A_DIN(write_data),
+    .A_DLY(1'b1),
+    .A_DOUT(read_data),
+    .A_BM({32{1'b1}}),
+    .A_BIST_CLK(macro_clk),
+    .A_BIST_EN(bist_en),
+    .A_BIST_MEN(bist_men),
+    .A_BIST_WEN(bist.write_enable),
+    .A_BIST_REN(bist.read_enable),
+    .A_BIST_ADDR(bist.address),
+    .A_BIST_DIN({32{bist.data}}),
+    .A_BIST_BM({32{1'b1}})
+  );
+
+  // memory enables low for a cycle on each side of a BIST_EN change
+  logic any_men;
+  assign any_men = men | bist_men;
+
+  assert property (@(posedge clk) disable iff (test_mode)
+    (bist_en != $past(bist_en)) |-> (!any_men && !$past(any_men)) ##1 !any_men);
+
+endmodule
