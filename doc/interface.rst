@@ -15,8 +15,9 @@ Tube t is read by channel 2t at end A and channel 2t+1 at end B.
 Pads
 ----
 
-All signal pads are 3.3 V I/O cells of the kit. Outputs are 16 mA cells and
-the board loads each one with 10 pF. Inputs see a 1 ns transition.
+All signal pads are 3.3 V I/O cells of the kit. The event port's outputs are
+30 mA cells, ``busy`` and ``ring_dout`` are 16 mA cells, and the board loads
+each output with 10 pF. Inputs see a 1 ns transition.
 
 .. list-table::
    :header-rows: 1
@@ -322,7 +323,8 @@ the event buffer once the internal time has passed its time by 224 cycles. An
 event that arrives while the 16 places are full is dropped and counted in
 ``EVENT_DROP``. The latency from the later peak leaving its lane to the
 ordering unit is at most 27 cycles, so 224 cycles cover the largest lateness
-of 127 + 43 + 27 cycles.
+of 127 + 43 + 27 cycles. Events with equal internal times can leave in any
+order.
 
 Event buffer and event port
 ---------------------------
