@@ -58,8 +58,8 @@ module juazeiro_core
   logic [LANES-1:0] sample_taken;
   logic [LANES-1:0] peak_valid;
   peak_t [LANES-1:0] peaks;
-  logic [LANES-1:0][15:0] bist_raw_data;
-  logic [LANES-1:0][15:0] bist_diff_data;
+  logic [LANES-1:0][BANKS-1:0][15:0] bist_raw_data;
+  logic [LANES-1:0][BANKS-1:0][15:0] bist_diff_data;
 
   logic pair_valid;
   pair_t pair;

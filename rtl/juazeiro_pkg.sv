@@ -7,6 +7,8 @@ package juazeiro_pkg;
   localparam int CHANNELS = 16;
   localparam int TUBES = 8;
   localparam int CHANNELS_PER_LANE = CHANNELS / LANES;
+  localparam int BANKS = CHANNELS_PER_LANE / 4;
+  localparam int LINE_MACROS = 8;
   localparam int SAMPLE_BITS = 12;
   localparam int GROUPS = 4;
   localparam int CHAINS = 8;
@@ -14,6 +16,9 @@ package juazeiro_pkg;
   // lane timing: lanes 2 and 3 start four cycles after lanes 0 and 1
   localparam int LANE_START_OFFSET = 4;
   localparam int LANE_LATENCY_MAX = 16;
+
+  // frames closer than this are dropped in capture, so a lane revisits a channel no sooner
+  localparam int MIN_FRAME_SPACING = 16;
 
   // latency from the later end's peak leaving its lane to event_order
   localparam int PAIR_TO_ORDER_MAX = 27;

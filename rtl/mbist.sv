@@ -14,8 +14,8 @@ module mbist
   output logic refused,
   output logic fail,
   output logic [12:0] result,
-  input  logic [LANES-1:0][15:0] raw_data,
-  input  logic [LANES-1:0][15:0] diff_data,
+  input  logic [LINE_MACROS/2-1:0][15:0] raw_data,
+  input  logic [LINE_MACROS/2-1:0][15:0] diff_data,
   input  logic [3:0][31:0] table_data,
   input  logic [63:0] buffer_data
 );

@@ -19,8 +19,8 @@ module shaper_lane
   output logic sample_taken,
   output logic peak_valid,
   output peak_t peak,
-  output logic [15:0] bist_raw_data,
-  output logic [15:0] bist_diff_data
+  output logic [BANKS-1:0][15:0] bist_raw_data,
+  output logic [BANKS-1:0][15:0] bist_diff_data
 );
 
   // placeholder until the unit is written
