@@ -1,0 +1,151 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work by reviewers who had
+only the requirements and the plan. They worked concrete cases through it and
+reported the faults they could show. A second reading of the plan raised four
+more cases (R2-1 to R2-4). Each row gives the failing case, its severity, the
+fix that the design carries, and the test or run that covers it. Bench runs
+are named by their ``+test=`` argument (see the testbench in ``tb/``).
+
+A covering item marked *planned* does not exist yet. The table is updated when
+it lands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - All eight tubes peak in one frame. With both ends of a tube in one lane,
+       pairs close in bursts and the last event reaches ordering after 28
+       cycles, over the 27-cycle bound.
+     - high
+     - Channel c goes to lane c mod 4, so both ends of a tube are shaped in
+       the same cycle. Lanes 2 and 3 start four cycles after lanes 0 and 1, so
+       at most one pair closes a cycle.
+     - Bench run ``all_tubes``. Latency assertions in ``coincidence`` and
+       ``position_pipe`` on every event. A run at two lanes is planned.
+   * - DR-2
+     - A second same-end peak inside the window after a paired event. Flagging
+       the earlier event would hold it about 99 cycles, over the bound.
+     - high
+     - Pile-up is decided when the pair closes, from peaks already seen. A
+       later same-end peak starts a new candidate that carries the flag.
+     - Bench run ``pileup`` (second peak just inside and just outside the
+       window, before and after the pair, on each end).
+   * - DR-3
+     - An ADC or core reset in mid-transfer flips the frame toggle, so the core
+       takes a cleared, torn or repeated frame and eight false events follow.
+       The ring request toggle can run a write twice.
+     - high
+     - While either side is in reset, and for 16 core cycles after, the
+       receiver copies the synchronised toggle and takes nothing. Short frames
+       are dropped, so a word is held for 8 ``adc_clk`` cycles.
+     - Bench run ``crossings`` (resets in each cycle of the ADC and ring
+       transfers, a one-slot ``adc_frame`` glitch, 16 samples a real frame).
+   * - DR-4
+     - A core reset after three bytes of an event leaves the receiver
+       misaligned until a board reset.
+     - medium
+     - The event buffer and the port follow ``rst_n`` alone. The core reset
+       clears only the pipeline up to the buffer.
+     - Bench run ``resets`` (core reset during port traffic, byte count a
+       multiple of 8). A reset at each of the 8 byte positions is planned.
+   * - DR-5
+     - ``K`` or ``L`` of 128 makes the write and the read of a delay line meet
+       on one address, which the two-port macro does not resolve.
+     - medium
+     - ``K`` and ``L`` run from 1 to 127, and 0 is refused. The wrapper asserts
+       that the ports never meet on one address.
+     - Wrapper assertion in every run. Bench runs ``kl_max`` and ``kl_min``.
+       Refusal of 0 in ``mbist_regs``.
+   * - DR-6
+     - After a reset the lane reads unwritten delay-line words, and the
+       accumulators keep a constant error or ramp.
+     - high
+     - Warm-up: until ``K`` and ``L`` samples are written the lane uses the
+       current sample for the delayed one and 0 for the delayed difference,
+       with baseline and detection off.
+     - Bench run ``resets`` (core reset in mid-pulse). Gate-level runs from
+       random and all-ones starts are planned with the first netlist sign-off.
+   * - DR-7
+     - ``ts_sync`` clears the timestamp between the two ends of a pair, and
+       events in flight come out of order.
+     - high
+     - Pairing, pile-up and ordering use a free-running internal time.
+       ``ts_sync`` only captures an offset, subtracted when an event enters
+       the buffer.
+     - Bench run ``veto`` (``ts_sync`` at random times during traffic).
+   * - DR-8
+     - In shift a shifted value fires a domain reset, and the SRAMs see
+       toggling enables. An MBIST during traffic breaks the ``BIST_EN`` rule.
+     - high
+     - In test mode each domain's reset comes from the ``rst_n`` pad. The
+       wrappers hold the memory enables low in test modes and stop the macro
+       clocks in shift. MBIST starts only in core reset with an idle port.
+     - Wrapper assertions in every run. Scan shift through all eight chains
+       and MBIST on the final netlist are planned with the first full pass.
+   * - DR-9
+     - Stagger at the slow corner reaches 9 ns, so shift hold on functional
+       paths between groups could not meet functional setup.
+     - high
+     - The shift constraints cut paths to scan flops' D pins and clock gates'
+       enable pins, with a proof on the cell models. Only pads cross groups.
+     - Proof of the scan flop and clock gate functions. Sign-off timing in
+       shift and the stagger script are planned with the first full pass.
+   * - DR-10
+     - 35 pads need 3440 um with the seal ring and bond pads, more than the
+       planned 3.3 mm.
+     - high
+     - The die is 3440 um wide.
+     - Floorplan stage and the floorplan and scan check in CI.
+   * - DR-11
+     - Event outputs launched on ``core_clk`` leave 0.6 ns of setup while hold
+       needs 1.5 ns of delay.
+     - high
+     - The output registers run on the divided clock and launch on its
+       forwarded edge. A planned delay follows each output register.
+     - Constraint check before routing (``signoff run --early``). Output
+       budgets at slow and fast are planned with the first full pass.
+   * - DR-12
+     - 0.65 mm2 of cells allows too few scan flops for the design's state.
+     - medium
+     - The first estimate is 0.8 mm2 of cells. The outline is fixed from the
+       measured area at RTL freeze.
+     - Trial synthesis counts. Utilisation on the placed database.
+   * - R2-1
+     - The receiver lowers ``evt_ready`` inside an event. Bytes that the port
+       still sends are lost to a receiver using a valid-ready rule.
+     - high
+     - Every ``evt_clk`` edge with ``evt_valid`` high transfers a byte. An
+       event is never cut, and at most 10 bytes follow the fall of
+       ``evt_ready``.
+     - Bench run ``backpressure`` (the 10-byte bound on every fall).
+   * - R2-2
+     - The event buffer fills. Stalling breaks the latency bound, and
+       overwriting loses events silently.
+     - medium
+     - A new event that finds the buffer or the reorder store full is dropped
+       and counted in ``EVENT_DROP``. The pipeline never stalls.
+     - Bench run ``backpressure`` (buffer filled with ``evt_ready`` low).
+   * - R2-3
+     - MBIST started with events in the buffer overwrites them, and the port
+       then sends march data as events.
+     - high
+     - MBIST starts only in core reset with the buffer empty and the port
+       idle. Otherwise ``MBIST_REFUSED`` is set.
+     - Bench run ``mbist_regs`` (refused start). A start with a full buffer is
+       planned.
+   * - R2-4
+     - Veto has no defined instant. A veto raised at an unwanted pulse could
+       drop a good neutron from about 10 us earlier.
+     - medium
+     - Each frame carries a veto bit. ``VETO_DELAY`` selects the frame whose
+       bit a peak uses, so a veto at the pulse applies to its shaped peak.
+       Coincidence drops vetoed events and counts them.
+     - Bench run ``veto`` (delay 0 and the peaking time, one end only).
