@@ -1,0 +1,304 @@
+Juazeiro-PSD specification
+==========================
+
+Juazeiro-PSD turns the sixteen ADC streams of eight helium-3 tubes into
+time-ordered neutron events. Each tube is read at both ends, so tube t gives
+channels 2t (end A) and 2t+1 (end B). The chip is built in IHP SG13G2 as one
+flat level named ``juazeiro`` with top ``juazeiro_chip``, which holds 65 pads
+and the core ``juazeiro_core``. The core runs at 120 MHz (8.333 ns) and holds
+13 SRAM macros. What is seen at the pads and in the registers is specified in
+the Juazeiro-PSD interface document, which this document does not repeat.
+
+Data flow
+---------
+
+Samples enter on the pad-row (south) edge, move up into the shaper lanes,
+across to the coincidence and position units, and come back down to the event
+port on the same edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+   * - ADC capture
+     - ``adc_capture``
+     - ``adc_clk``, ``core_clk``
+     - 16 DDR deserialisers, framing, one held 192-bit word a frame, toggle
+       crossing into the core
+   * - Timebase
+     - ``timebase``
+     - ``core_clk``
+     - 32-bit internal time, ``ts_sync`` offset, per-frame veto history
+   * - Shaper lane (x4)
+     - ``shaper_lane``
+     - ``core_clk``
+     - trapezoidal shaper, baseline restoration and peak detection for four
+       channels, two delay-line SRAMs
+   * - Coincidence
+     - ``coincidence``
+     - ``core_clk``
+     - pairing of tube ends within the window, pile-up flag, veto drop
+   * - Position pipeline
+     - ``position_pipe``
+     - ``core_clk``
+     - gain and offset, A+B, radix-4 divider, table interpolation, four
+       table SRAMs
+   * - Event ordering
+     - ``event_order``
+     - ``core_clk``
+     - 16-place sorted store, release after 224 cycles, offset subtraction
+   * - Event port
+     - ``event_port``, ``event_buffer``
+     - ``core_clk``, ``evt_clk``
+     - 256-event FIFO in one SRAM, byte sequencer, output registers on the
+       divided clock
+   * - Control ring
+     - ``ring_ctrl``, ``regs``
+     - ``ring_clk``, ``core_clk``
+     - 48-bit ring register, toggle crossing, register map and counters
+   * - Memory BIST
+     - ``mbist``
+     - ``core_clk``
+     - March C- of all 13 SRAMs through their BIST ports
+   * - Clocks and resets
+     - ``clock_reset``
+     - all
+     - test clock muxes, shift stagger, ``evt_clk`` divider, reset
+       synchronisers
+
+SRAMs, clock gates, clock muxes, synchronisers and delay cells sit behind the
+wrappers ``sram_2p_512x16``, ``sram_1p_512x32``, ``sram_1p_256x64``,
+``clock_gate``, ``clock_mux``, ``clock_inverter``, ``sync_2ff``,
+``reset_sync`` and ``delay_line``.
+
+Lanes and throughput
+~~~~~~~~~~~~~~~~~~~~
+
+The sixteen channels deliver 100 MS/s together, which is 0.833 samples a core
+cycle. Channel c is shaped in lane c mod 4, so both ends of a tube sit in
+neighbouring lanes and are shaped in the same cycle. Lanes 0 and 1 take their
+four channels on consecutive cycles from the frame's arrival, and lanes 2 and
+3 start four cycles later. A lane therefore takes four samples every 19.2
+cycles, one every 4.8 cycles on average, and at most one tube pair closes in
+any cycle. The sizing parameter ``LANES`` may be 2 or 4. Both use the same
+eight two-port SRAMs. At two lanes each delay line is two banks selected by
+the channel's top bit.
+
+Each delay line needs one write and one read a sample. The two-port macro
+serves both in one cycle. ``K`` and ``L`` stop at 127, so the write and read
+addresses of a line always differ, and the wrapper asserts it.
+
+The accumulate loops of the shaper are one cycle long: the channel select
+into a 32-bit parallel-prefix add and back into the channel's register.
+Everything else in the lane is pipelined, because a channel is revisited no
+sooner than 16 cycles.
+
+Latency and ordering
+~~~~~~~~~~~~~~~~~~~~
+
+The latency from the later end's peak leaving its lane to the event entering
+``event_order`` is at most 27 cycles. The budget is coincidence 3, hand-over
+1, gain and offset 3, sum 1, divider 9, table read 3, interpolation 2 and
+hand-over 1, which is 23 cycles. Both units have a fixed latency and assert
+it on every event.
+
+An event reaches ordering late by at most the coincidence window (127), the
+detection delay (one frame of 20 cycles, a slot offset of up to 7 and the
+lane's pipeline of up to 16) and the 27 cycles above, 197 cycles in all. The
+ordering unit releases an event 224 cycles after its time, which covers that
+with margin, and holds 16 events. At the port's rate of one event in 16 cycles
+no more than 14 are held at once.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+   * - Shaper delay lines (raw and difference)
+     - RM_IHPSG13_2P_512x16_c2_bm_bist
+     - 8
+     - 402.6 x 219.8
+   * - Position tables, two tubes a macro
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 4
+     - 416.6 x 191.3
+   * - Event buffer
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 1
+     - 784.5 x 118.8
+
+The macros take 1.12 mm2. Read data leaves a macro 6.4 ns after its clock at
+the slow corner, so every ``DOUT`` pin feeds a flop directly. ``A_DLY`` and
+``B_DLY`` are tied to 1. Outside an MBIST run, and in both test modes, the
+wrappers hold ``BIST_EN`` and the memory enables at 0. In shift they stop the
+macro clocks with a clock gate. The memory enables are low for one cycle on
+each side of every ``BIST_EN`` change, and the wrappers assert it.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Modes
+   * - ``core_clk``
+     - 8.333 ns
+     - pad
+     - func
+   * - ``adc_clk``
+     - 20 ns, both edges
+     - pad
+     - func
+   * - ``ring_clk``
+     - 100 ns
+     - pad
+     - func
+   * - ``evt_clk``
+     - 16.666 ns
+     - ``core_clk`` divided by 2, forwarded on its pad
+     - func
+   * - ``test_clk``
+     - 50 ns
+     - pad
+     - shift, capture
+
+Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns on every clock in
+every mode. Derates are 5% early and late on cells and nets.
+
+The falling-edge ADC capture flops are clocked by an inverted ``adc_clk``
+through its own clock mux, so every flop of the design is a rising-edge flop
+in test mode.
+
+The event port's output registers are clocked by the divided clock and launch
+on its forwarded edge. The receiver captures on the next edge, which leaves
+about 9 ns for setup. Hold needs about 1 ns of added delay at the fast corner,
+which a short delay line after each output register provides.
+
+``test_mode`` high replaces every functional clock by ``test_clk``. The flops
+fall into four groups, one a floorplan region, and each group has its own
+core clock mux. In shift (``scan_en`` high) the clock of group g passes g
+delay lines of about 2 ns each at the typical corner. The delays scale with
+the corner, to about 3 ns a step at the slow corner and 1.4 ns at the fast
+one. In capture the delay lines are bypassed and the groups are aligned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Region
+     - Units
+   * - 0
+     - south-west
+     - ADC capture, lane 0
+   * - 1
+     - west
+     - lanes 1 and 2
+   * - 2
+     - centre
+     - lane 3, coincidence, position pipeline
+   * - 3
+     - east
+     - ordering, event port, ring, registers, timebase, MBIST, clocking
+
+At the slow corner the stagger from group 0 to group 3 is about 9 ns, more
+than a core period, so a functional path between groups could not meet both
+shift hold and functional setup. The shift constraints therefore cut paths to
+the D pins of scan flops and to the enable pins of clock gates. With
+``scan_en`` high a scan flop takes its scan input and a clock gate is held
+open, so these paths carry no data in shift. A proof on the cell models backs
+the cut. The only timed paths between groups in shift are then the pads.
+
+Resets
+~~~~~~
+
+``rst_n`` is asserted asynchronously and released through a synchroniser in
+each domain. The core reset and the ADC reset are register bits that clear
+their logic synchronously. The event buffer and the event port follow
+``rst_n`` alone. The ADC-to-core and ring-to-core crossings are a toggle with
+held data. While either side is in reset, and for 16 core cycles after, the
+receiver copies the synchronised toggle into its history flop and takes
+nothing. In test mode every domain's reset comes straight from the ``rst_n``
+pad, so shifting a chain can never fire a reset.
+
+Floorplan
+---------
+
+The south edge holds 35 pads at 80 um. With a 70 um seal ring offset and a
+70 um bond pad band on each side and 180 um corners, the die is
+2 x (70 + 70 + 180) + 35 x 80 = 3440 um wide. The core inside the pad ring is
+2800 um wide. The core height follows from 52% utilisation at RTL freeze,
+where utilisation is the area of standard cells (scan included, fill and tap
+excluded) plus macros over the core area. Until then the die is 2100 um tall.
+
+The core coordinates run from its south-west corner.
+
+- South band (y 0 to about 250 um): ADC capture under the ADC pads in the
+  west. The event buffer and the event port in the east under the event pads,
+  with the buffer's pins facing up to the ordering logic.
+- Shaper block (west, about 1750 um wide): four columns, one a lane. The raw
+  delay-line SRAMs form the north row in R0 with pins facing down. The
+  difference SRAMs form a row at about y = 250 um in MX with pins facing up.
+  Lane logic fills the band between the rows. Channels of at least 40 um
+  between columns carry the capture buses up, under soft blockages.
+- East block (about 1000 um wide): coincidence next to the lanes, the
+  position pipeline between two rows of table SRAMs that face each other,
+  then ordering above the event buffer. Ring control and MBIST take the free
+  area near the west and east pads.
+
+Macros lie on the manufacturing grid, flush with the core edge where they
+touch it, with 20 um halos. Signals route on Metal1 to Metal5.
+
+Power grid
+----------
+
+The core ring on TopMetal1 and TopMetal2 joins the six VDD and six VSS pads:
+one pair on the south edge, three on the north edge and one on each short
+edge. TopMetal1 stripes run north-south and TopMetal2 stripes east-west over
+the core. Metal5 stripes run east-west over every SRAM and cross its Metal4
+supply pins. They continue over the logic at a coarser pitch. Metal1
+follow-pins feed the rows.
+
+The south edge has only one supply pair but holds the capture band and the
+bottom of the lanes, so the TopMetal2 stripes are denser there and the ring
+is widest on that side. TopMetal2 lines wider than 5 um keep 5 um to any
+parallel TopMetal2 line that runs beside them for more than 50 um, in the
+ring too.
+
+The IR limit is 2% of 1.2 V per rail at 1.25 times the power of the
+sustained workload. Static drop is linear in current, so the limit is 1.6% at
+the workload's own power. The chip is one flat level, so the whole limit
+belongs to it. Shift mode is held to 2% per rail with every flop toggling
+each 20 MHz shift cycle.
+
+Scan and test
+-------------
+
+Every flop is a scan flop (``sg13g2_sdfrbpq_1``). Clock gates are
+``sg13g2_slgcp_1`` with the test enable on ``scan_en``. Eight chains are
+stitched by location inside their group, two a group, and balanced within
+10%. Chain i enters on ``adc_data[i]`` and leaves on ``evt_data[i]`` through
+a mux in front of the output pad. No chain crosses a group and no chain ends
+on a synchroniser's first stage. The memory BIST runs at ``core_clk`` through
+the SRAMs' BIST ports.
+
+Verification
+------------
+
+The reference model in ``model/`` computes the interface document's signal
+processing bit for bit and writes the expected events of each test case into
+``tests/cases/``. The self-checking testbench in ``tb/`` drives the chip at
+its pads and compares every event with the model. Its runs are listed in the
+design review table with the findings that they cover. The sustained workload
+run prints ``FIGURE channel_msps``, the channel samples taken per microsecond,
+from the sample counter read over the ring at both ends of its window.
