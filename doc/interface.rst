@@ -405,7 +405,8 @@ high. Then shift the response out while the next frames go in.
 A command is refused, and nothing changes, when its address is not mapped, a
 read-only register is written, a table or ``SHAPER_K`` or ``SHAPER_L`` access
 comes while ``CONTROL.CORE_RESET`` is 0, or a ``SHAPER_K`` or ``SHAPER_L``
-write has the value 0. A refused write also sets ``STATUS.WRITE_REFUSED``.
+write has 0 in bits 6 to 0. A refused write also sets
+``STATUS.WRITE_REFUSED``.
 
 Registers
 ---------
@@ -463,7 +464,7 @@ Registers are 32 bits wide. Unused bits read 0 and ignore writes.
    * - 0x0008
      - ``COINC_WINDOW``
      - RW
-     - 40
+     - 29
      - bits 6:0, core cycles
    * - 0x0009
      - ``VETO_DELAY``
