@@ -96,7 +96,7 @@ class Config:
         self.m = 0
         self.shift = 0
         self.threshold = 100
-        self.window = 40
+        self.window = 29
         self.veto_delay = 0
         self.gain = [0x1000] * CHANNELS
         self.offset = [0] * CHANNELS
