@@ -19,6 +19,7 @@
     "rtl/coincidence.sv",
     "rtl/position_pipe.sv",
     "rtl/event_order.sv",
+    "rtl/event_buffer.sv",
     "rtl/event_port.sv",
     "rtl/ring_ctrl.sv",
     "rtl/regs.sv",

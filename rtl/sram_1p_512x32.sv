@@ -57,6 +57,9 @@ module sram_1p_512x32
   assign any_men = men | bist_men;
 
   assert property (@(posedge clk) disable iff (test_mode)
-    (bist_en != $past(bist_en)) |-> (!any_men && !$past(any_men)) ##1 !any_men);
+    (bist_en != $past(bist_en)) |-> !any_men && !$past(any_men));
+
+  assert property (@(posedge clk) disable iff (test_mode)
+    ($past(bist_en) != $past(bist_en, 2)) |-> !any_men);
 
 endmodule

@@ -82,6 +82,9 @@ module sram_2p_512x16
   assign any_men = write_men | read_men | bist_men;
 
   assert property (@(posedge clk) disable iff (test_mode)
-    (bist_en != $past(bist_en)) |-> (!any_men && !$past(any_men)) ##1 !any_men);
+    (bist_en != $past(bist_en)) |-> !any_men && !$past(any_men));
+
+  assert property (@(posedge clk) disable iff (test_mode)
+    ($past(bist_en) != $past(bist_en, 2)) |-> !any_men);
 
 endmodule
