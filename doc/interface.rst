@@ -331,9 +331,12 @@ Event buffer and event port
 
 The event buffer is a FIFO of 256 events. An event that finds it full is
 dropped and counted in ``EVENT_DROP``. ``BUFFER_LEVEL`` gives the number of
-events held. A write and a read of the buffer in the same cycle cannot both be
-served by its single-port memory. The write goes first and the read follows in
-the next cycle, which the port's own two-event store absorbs.
+events in the buffer memory. The port reads up to two events ahead into a
+store of its own, which ``BUFFER_LEVEL`` does not count, so up to 258 events
+are held while ``evt_ready`` is low. A write and a read of the buffer in the
+same cycle cannot both be served by its single-port memory. The write goes
+first and the read waits for the first cycle without a write, which the
+port's store absorbs.
 
 Each event is 64 bits:
 
