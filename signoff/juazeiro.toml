@@ -27,3 +27,38 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# timing modes, functional first
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/sdc/capture.sdc"]
+
+# the event clock as divided on the mux after its divider, before the pad
+[[timing.clock]]
+name = ["evt_divided"]
+modes = ["func"]
+period_ns = 16.666
+
+# test modes: every pad on the tester, 10 ns from the test clock edge at the pin (the default at pads)
+[[timing.port]]
+name = ["adc_data*", "adc_frame", "ring_din", "ring_load", "veto", "ts_sync", "evt_ready"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["evt_data*", "evt_valid", "evt_clk", "busy", "ring_dout"]
+modes = ["shift", "capture"]
+output_ns = [0.0, 10.0]
+
+# the board loads every output with 10 pF
+[[timing.port]]
+name = ["*"]
+load_ff = 10000
