@@ -58,6 +58,9 @@
   "bench": {
     "top": "juazeiro_tb",
     "files": [
+      "tb/adc_source.sv",
+      "tb/ring_master.sv",
+      "tb/event_sink.sv",
       "tb/juazeiro_tb.sv"
     ],
     "inc": [],
@@ -66,7 +69,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ends",
+      "+test=pileup",
+      "+test=all_tubes",
+      "+test=veto",
+      "+test=veto_zero",
+      "+test=kl_max",
+      "+test=kl_min",
+      "+test=resets +verilator+rand+reset+2",
+      "+test=crossings",
+      "+test=backpressure",
+      "+test=mbist_regs"
     ]
   },
   "spec": "doc/interface.rst",
