@@ -12,10 +12,13 @@
     "rtl/sram_1p_512x32.sv",
     "rtl/sram_1p_256x64.sv",
     "rtl/scan_output.sv",
+    "rtl/prefix_adder.sv",
     "rtl/clock_reset.sv",
     "rtl/adc_capture.sv",
     "rtl/timebase.sv",
     "rtl/shaper_lane.sv",
+    "rtl/carry_save_tree.sv",
+    "rtl/divider_stage.sv",
     "rtl/coincidence.sv",
     "rtl/position_pipe.sv",
     "rtl/event_order.sv",

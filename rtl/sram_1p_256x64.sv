@@ -58,10 +58,10 @@ module sram_1p_256x64
   logic any_men;
   assign any_men = men | bist_men;
 
-  assert property (@(posedge clk) disable iff (test_mode)
-    (bist_en != $past(bist_en)) |-> !any_men && !$past(any_men));
+  assert property (@(posedge clk)
+    test_mode || bist_en == $past(bist_en) || (!any_men && !$past(any_men)));
 
-  assert property (@(posedge clk) disable iff (test_mode)
-    ($past(bist_en) != $past(bist_en, 2)) |-> !any_men);
+  assert property (@(posedge clk)
+    test_mode || $past(bist_en) == $past(bist_en, 2) || !any_men);
 
 endmodule

@@ -74,17 +74,17 @@ module sram_2p_512x16
   );
 
   // the macro has no conflict handling, so its ports must never meet on one address
-  assert property (@(posedge clk) disable iff (test_mode)
-    !(write_enable && read_enable && write_address == read_address));
+  assert property (@(posedge clk)
+    test_mode || !(write_enable && read_enable && write_address == read_address));
 
   // memory enables low for a cycle on each side of a BIST_EN change
   logic any_men;
   assign any_men = write_men | read_men | bist_men;
 
-  assert property (@(posedge clk) disable iff (test_mode)
-    (bist_en != $past(bist_en)) |-> !any_men && !$past(any_men));
+  assert property (@(posedge clk)
+    test_mode || bist_en == $past(bist_en) || (!any_men && !$past(any_men)));
 
-  assert property (@(posedge clk) disable iff (test_mode)
-    ($past(bist_en) != $past(bist_en, 2)) |-> !any_men);
+  assert property (@(posedge clk)
+    test_mode || $past(bist_en) == $past(bist_en, 2) || !any_men);
 
 endmodule
