@@ -210,6 +210,11 @@ module juazeiro_tb;
     note(name);
   endtask
 
+  // times agree to the picosecond
+  function automatic bit near(realtime a, realtime b);
+    return a - b < 0.002 && b - a < 0.002;
+  endfunction
+
   // Value checks go through a queue and one process, which keeps each call
   // site small.
   typedef struct {
@@ -536,7 +541,7 @@ module juazeiro_tb;
     rx_base = u_sink.events.size();
     u_ring.write(CONTROL, 32'h0);
     release_load_time = u_ring.last_load_time;
-    if (release_load_time != load_time)
+    if (!near(release_load_time, load_time))
       fail("bench: release did not execute at the planned edge");
     u_ring.flush();
     case_start_ns = load_time + first_end_ns - 150.0;
@@ -970,15 +975,14 @@ module juazeiro_tb;
     if (level == 0)
       fail("no event in the buffer before the core reset, the case is too quiet");
 
-    // raise evt_ready just before the reset executes, so that bytes flow
+    // raise evt_ready two events before the reset executes, so that bytes
+    // flow across it while most events stay in the buffer
     u_ring.align();
     load_time = u_ring.next_load_time();
     fork
       u_ring.write(CONTROL, 32'h1);
       begin
-        realtime lead;
-        lead = load_time - $realtime - 60.0 * level - 100.0;
-        #(lead > 0.0 ? lead : 0.0);
+        #(load_time - $realtime - 250.0);
         u_sink.set_mode(0);
       end
     join
@@ -1110,6 +1114,7 @@ module juazeiro_tb;
     realtime delta_step;
     int trials;
     bit first;
+    string outcomes;
     watchdog_ns = 5.0e6;
     flat_frame = {16{12'hA5A}};
     if (!$value$plusargs("delta_step=%f", delta_step))
@@ -1146,7 +1151,7 @@ module juazeiro_tb;
         nominal = u_ring.next_load_time();
         pause = nominal - delta - ADC_PHASE_NS;
         pause = pause - 20.0 * $floor(pause / 20.0);
-        pause = pause == 0.0 ? 0.0 : 20.0 - pause;
+        pause = pause == 0.0 ? 0.0 : $floor((20.0 - pause) * 1000.0 + 0.5) / 1000.0;
         u_ring.pause_ns = pause;
         load_time = nominal + pause;
         id = 2000000 + 1000 * kind + i;
@@ -1155,7 +1160,7 @@ module juazeiro_tb;
         if (i > 0)
           taken.push_back(int'(u_ring.last_response[31:0] - previous));
         previous = u_ring.last_response[31:0];
-        if (u_ring.last_load_time != load_time || !u_adc.start_time.exists(id))
+        if (!near(u_ring.last_load_time, load_time) || !u_adc.start_time.exists(id))
           fail("bench: reset write or frame F missed its planned time");
         else
           deltas.push_back(load_time - u_adc.start_time[id]);
@@ -1167,6 +1172,7 @@ module juazeiro_tb;
       taken.push_back(int'(u_ring.last_response[31:0] - previous));
       previous = u_ring.last_response[31:0];
       check_crossing_trials(kind, taken, deltas);
+      release_trials(kind);
     end
 
     // one-slot glitch: frames A, B with the glitch and C, back to back
@@ -1202,10 +1208,14 @@ module juazeiro_tb;
 
     // rst_n in each ring cycle of a write transfer
     begin_step("rst_n across a ring write");
+    outcomes = "";
     u_ring.write(CONTROL, 32'h1);
     for (int k = 0; k < 12; k++)
       u_ring.write(TABLE + 14'(k * 171), 32'h1111_0000 + k);
     u_ring.flush();
+    // Hold ring_load for 8 cycles, so that it is still high at the first
+    // accepted edge after some of the pulses.
+    u_ring.load_cycles = 8;
     for (int k = 0; k < 24; k++) begin
       realtime offset;
       realtime load_time;
@@ -1233,6 +1243,7 @@ module juazeiro_tb;
       join
       u_ring.align_after_reset(first);
       read_register(address, value);
+      outcomes = {outcomes, value == new_value ? "n" : value == old_value ? "o" : "x"};
       if (address == THRESHOLD) begin
         if (value != old_value)
           fail($sformatf("rst_n %0.1f ns from the load edge: THRESHOLD %h after the reset", offset, value));
@@ -1245,10 +1256,66 @@ module juazeiro_tb;
       end
     end
 
+    u_ring.load_cycles = 4;
+    note($sformatf("old (o) or new (n) value with rst_n from -150 ns in 21.3 ns steps: %s", outcomes));
+
     begin_step("no event from flat input");
     u_sink.wait_quiet(3000.0, 10000.0);
     if (u_sink.bytes != 0)
       fail($sformatf("%0d bytes received from flat input", u_sink.bytes));
+  endtask
+
+  // Frame H ends x after the release executes. The release reaches the core
+  // no earlier than its load edge and no later than the third, so H is
+  // refused up to 12 cycles after the first and taken from 18 cycles after
+  // the third.
+  task automatic release_trials(int kind);
+    logic [31:0] previous;
+    string outcomes;
+    string kind_name;
+    kind_name = kind == 0 ? "core" : "ADC";
+    begin_step($sformatf("frames around the %s reset release", kind_name));
+    outcomes = "";
+    u_ring.command({2'b01, SAMPLE_COUNT, 32'h0}, DONE_READ);
+    for (int i = 0; i <= 10; i++) begin
+      realtime x;
+      realtime nominal;
+      realtime pause;
+      realtime load_time;
+      int id;
+      x = i < 10 ? (-15.0 + 3.0 * i) * core_period_ns : 200.0 + 18.0 * core_period_ns;
+      u_ring.write(CONTROL, kind == 0 ? 32'h1 : 32'h2);
+      if (i > 0)
+        check_release_trial(kind_name, x - 3.0 * core_period_ns, int'(u_ring.last_response[31:0] - previous), outcomes);
+      previous = u_ring.last_response[31:0];
+      u_ring.align();
+      nominal = u_ring.next_load_time();
+      pause = nominal + x - 150.0 - ADC_PHASE_NS;
+      pause = pause - 20.0 * $floor(pause / 20.0);
+      pause = pause == 0.0 ? 0.0 : $floor((20.0 - pause) * 1000.0 + 0.5) / 1000.0;
+      u_ring.pause_ns = pause;
+      load_time = nominal + pause;
+      id = 3000000 + 1000 * kind + i;
+      u_adc.push(flat_frame, 1'b0, -1, id, load_time + x - 150.5);
+      u_ring.write(CONTROL, 32'h0);
+      if (!near(u_ring.last_load_time, load_time))
+        fail($sformatf("bench: release at %0.3f, planned %0.3f, x %0.1f", u_ring.last_load_time, load_time, x));
+      u_adc.push(flat_frame, 1'b0, -1, -1, u_ring.last_load_time + 600.0);
+      u_ring.command({2'b01, SAMPLE_COUNT, 32'h0}, DONE_READ);
+    end
+    u_ring.flush();
+    check_release_trial(kind_name, 200.0 + 18.0 * core_period_ns, int'(u_ring.last_response[31:0] - previous), outcomes);
+    note($sformatf("%s reset release, H from -15 cycles in 3-cycle steps, then after the hold-off: %s", kind_name, outcomes));
+  endtask
+
+  task automatic check_release_trial(string kind_name, realtime x, int added, inout string outcomes);
+    outcomes = {outcomes, added == 16 ? "r" : added == 32 ? "t" : "x"};
+    if (added != 16 && added != 32)
+      fail($sformatf("%s release, H ending %0.1f ns after it: %0d samples for H and G", kind_name, x, added));
+    else if (x <= 12.0 * core_period_ns + 0.1 && added != 16)
+      fail($sformatf("%s release, H ending %0.1f ns after it was taken inside the 16-cycle hold-off", kind_name, x));
+    else if (x >= 200.0 + 18.0 * core_period_ns - 0.1 && added != 32)
+      fail($sformatf("%s release, H ending %0.1f ns after it was not taken after the hold-off", kind_name, x));
   endtask
 
   // Frame F counts once or not at all. Far before F the reset must drop it,

@@ -16,6 +16,7 @@ module ring_master (
   localparam int OP_AFTER_RESET = 3;
 
   realtime period_ns = 100.0;
+  int load_cycles = 4;
   realtime pause_ns = 0.0;
   realtime last_rise = 0.0;
   realtime slot_time = -1.0;
@@ -210,7 +211,7 @@ module ring_master (
     ring_load = 1'b1;
     @(posedge ring_clk);
     last_load_time = $realtime;
-    repeat (3)
+    repeat (load_cycles - 1)
       @(posedge ring_clk);
     #30;
     ring_load = 1'b0;
