@@ -32,9 +32,6 @@ for macro in $macros; do
 done
 mkdir -p $build || fail "cannot create $build"
 
-echo "reset_x: building cell models with flop output delays"
-cells=$(scripts/sim_cells.sh $build/cells) || fail "cell models not built"
-
 # Icarus reads neither the RTL's concurrent assertions nor its unpacked
 # parameter arrays, so Yosys elaborates the RTL (proc only, no optimisation)
 # and the design is simulated from that Verilog.
@@ -73,6 +70,9 @@ else
   [ -r "$design" ] || fail "netlist $design not readable"
   grep -q "^module juazeiro_chip" "$design" || fail "$design holds no module juazeiro_chip"
 fi
+
+echo "reset_x: building cell models with flop output delays"
+cells=$(python3 scripts/sim_cells.py $build/cells ${netlist:+"$netlist"}) || fail "cell models not built"
 
 # compile
 echo "reset_x: compiling $design"

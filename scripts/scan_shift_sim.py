@@ -1,0 +1,157 @@
+#!/usr/bin/env python3
+# Scan shift simulation through the eight chains
+
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+CHAINS = 8
+BUILD = "build/scripts/scan_shift"
+BENCH = "tests/scan_shift_tb.sv"
+STAGGER_CELL = "sg13g2_dlygate4sd3_1"
+
+
+def fail(message):
+    print(f"FAIL scan_shift: {message}", flush=True)
+    sys.exit(1)
+
+
+def step(message):
+    print(f"scan_shift: {message}", flush=True)
+
+
+def read(path, what):
+    try:
+        with open(path) as handle:
+            return handle.read()
+    except OSError as error:
+        fail(f"{what} {path} not readable: {error.strerror}")
+
+
+def plain(name):
+    return name.replace("\\", "").strip()
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist", nargs="?", default="build/juazeiro/scan/juazeiro.v")
+    parser.add_argument("chains", nargs="?", default="build/juazeiro/scan/chains.rpt")
+    parser.add_argument("--seed", type=int, default=1)
+    args = parser.parse_args()
+
+    # check tools and inputs
+    for tool in ("iverilog", "vvp"):
+        if shutil.which(tool) is None:
+            fail(f"{tool} not found")
+    if "PDK_ROOT" not in os.environ:
+        fail("PDK_ROOT is not set")
+    kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
+    if not os.path.isfile(BENCH):
+        fail(f"{BENCH} not found (run from the repository root)")
+    netlist = read(args.netlist, "netlist")
+    report = read(args.chains, "chain report")
+    os.makedirs(BUILD, exist_ok=True)
+
+    # scan flops and stagger cells of the netlist
+    step(f"reading {args.netlist}")
+    instances = re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", netlist, re.M)
+    scan_flops = {plain(name) for cell, name in instances if cell.startswith("sg13g2_sdf")}
+    if not scan_flops:
+        fail(f"{args.netlist} holds no scan flop")
+    stagger = {}
+    for cell, name in instances:
+        match = re.search(r"g_stagger\[(\d+)\]", plain(name))
+        if cell == STAGGER_CELL and match:
+            stagger[int(match.group(1))] = stagger.get(int(match.group(1)), 0) + 1
+    if sorted(stagger) != [1, 2, 3]:
+        fail(f"stagger delay lines not found in the netlist ({stagger or 'no cells'})")
+    step(f"{len(scan_flops)} scan flops, stagger delay lines of "
+         + ", ".join(f"{stagger[group]} cells" for group in sorted(stagger)))
+
+    # Read one chain a line, scan-in first. A line names its chain as
+    # "chain N", else lines count from chain 0. Only tokens that name a scan
+    # flop of the netlist count as members, so headers and pin names pass.
+    step(f"reading {args.chains}")
+    chains = {}
+    listed = set()
+    order = 0
+    for line in report.splitlines():
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        match = re.match(r"\s*chain\s*_?(\d+)", line, re.I)
+        chain = int(match.group(1)) if match else order
+        order += 1
+        members = [plain(token) for token in re.split(r"[\s,;]+", line) if plain(token) in scan_flops]
+        if not members:
+            fail(f"chain report line names no scan flop of the netlist: {line[:100]}")
+        if chain in chains:
+            fail(f"chain {chain} is listed twice")
+        twice = listed.intersection(members)
+        if twice or len(set(members)) != len(members):
+            fail(f"chain {chain} repeats flops ({', '.join(sorted(twice)[:3])})")
+        listed.update(members)
+        chains[chain] = members
+    if sorted(chains) != list(range(CHAINS)):
+        fail(f"expected chains 0 to {CHAINS - 1}, found {sorted(chains)}")
+    missing = scan_flops - listed
+    if missing:
+        fail(f"{len(missing)} scan flops are in no chain, for example {sorted(missing)[0]}")
+    lengths = [len(chains[chain]) for chain in range(CHAINS)]
+    step("chain lengths " + " ".join(str(length) for length in lengths))
+
+    # compile the bench with delayed cell models
+    step("building cell models with flop output and delay cell delays")
+    models = subprocess.run([sys.executable, "scripts/sim_cells.py", f"{BUILD}/cells", args.netlist],
+                            capture_output=True, text=True)
+    if models.returncode != 0:
+        fail(f"cell models not built: {models.stderr.strip()}")
+    macros = sorted(set(cell for cell, name in instances if cell.startswith("RM_IHPSG13_")))
+    sram = os.path.join(kit, "sg13g2_sram", "verilog")
+    sources = [BENCH, args.netlist, models.stdout.strip(),
+               os.path.join(kit, "sg13g2_io", "verilog", "sg13g2_io.v"),
+               os.path.join(sram, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
+               os.path.join(sram, "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")]
+    sources += [os.path.join(sram, f"{macro}.v") for macro in macros]
+    step(f"compiling {args.netlist}")
+    compiled = subprocess.run(["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "scan_shift_tb",
+                               "-o", f"{BUILD}/scan_shift.vvp"] + sources,
+                              capture_output=True, text=True)
+    with open(f"{BUILD}/compile.log", "w") as log:
+        log.write(compiled.stdout + compiled.stderr)
+    if compiled.returncode != 0:
+        errors = [line for line in compiled.stderr.splitlines() if "error" in line.lower()]
+        print("\n".join(errors[:10]))
+        fail(f"compile failed, see {BUILD}/compile.log")
+
+    # shift
+    step(f"shifting {max(lengths) + 200} cycles at 20 MHz, groups 2 ns apart")
+    plusargs = [f"+chain{chain}={lengths[chain]}" for chain in range(CHAINS)] + [f"+seed={args.seed}"]
+    result = None
+    with open(f"{BUILD}/scan_shift.log", "w") as log:
+        run = subprocess.Popen(["vvp", "-n", f"{BUILD}/scan_shift.vvp"] + plusargs,
+                               stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        for line in run.stdout:
+            log.write(line)
+            if line.startswith("scan_shift:") or "error" in line.lower():
+                print(line, end="", flush=True)
+            if line.startswith("RESULT"):
+                result = line
+        run.wait()
+    if result is None:
+        fail(f"the bench stopped without a result, see {BUILD}/scan_shift.log")
+    match = re.search(r"failed=(\d+)", result)
+    if not match:
+        fail(f"unreadable result '{result.strip()}'")
+
+    failed = int(match.group(1))
+    figure = f"{CHAINS - failed} of {CHAINS} chains ({min(lengths)} to {max(lengths)} flops) shift out after exactly their length"
+    if failed:
+        fail(figure)
+    print(f"PASS scan_shift: {figure}", flush=True)
+
+
+if __name__ == "__main__":
+    main()

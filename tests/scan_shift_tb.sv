@@ -1,0 +1,142 @@
+// Scan shift through all chains
+
+`timescale 1ns/1ps
+
+module scan_shift_tb;
+
+  localparam int CHAINS = 8;
+  localparam int EXTRA_CYCLES = 200;
+  localparam int MAX_CYCLES = 20000;
+  localparam realtime PERIOD_NS = 50.0;
+  localparam realtime INPUT_DELAY_NS = 10.0;
+  localparam realtime SAMPLE_NS = 40.0;
+
+  logic test_clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic test_mode = 1'b1;
+  logic scan_en = 1'b1;
+  logic [15:0] adc_data = '0;
+
+  wire busy;
+  wire [7:0] evt_data;
+  wire evt_valid;
+  wire evt_clk;
+  wire ring_dout;
+
+  juazeiro_chip dut (
+    .core_clk(1'b0),
+    .rst_n(rst_n),
+    .veto(1'b0),
+    .ts_sync(1'b0),
+    .busy(busy),
+    .adc_data(adc_data),
+    .adc_clk(1'b0),
+    .adc_frame(1'b0),
+    .evt_data(evt_data),
+    .evt_valid(evt_valid),
+    .evt_clk(evt_clk),
+    .evt_ready(1'b1),
+    .ring_clk(1'b0),
+    .ring_din(1'b0),
+    .ring_load(1'b0),
+    .ring_dout(ring_dout),
+    .test_clk(test_clk),
+    .test_mode(test_mode),
+    .scan_en(scan_en)
+  );
+
+  int chain_length [CHAINS];
+  int cycles;
+  int seed = 1;
+  logic [CHAINS-1:0] pattern [MAX_CYCLES];
+  logic [CHAINS-1:0] seen [MAX_CYCLES];
+
+  // Find the shift depth that reproduces the whole pattern, -1 if none
+  function automatic int measured_depth(int chain);
+    for (int depth = 1; depth < cycles - EXTRA_CYCLES / 2; depth++) begin
+      bit match = 1;
+      for (int cycle = depth; cycle < cycles && match; cycle++)
+        if (seen[cycle][chain] !== pattern[cycle-depth][chain])
+          match = 0;
+      if (match)
+        return depth;
+    end
+    return -1;
+  endfunction
+
+  initial begin
+    int longest;
+    int failed;
+    int length;
+
+    longest = 0;
+    failed = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if ($value$plusargs($sformatf("chain%0d=%%d", chain), length)) begin
+        chain_length[chain] = length;
+      end else begin
+        $display("scan_shift: no length for chain %0d", chain);
+        $display("RESULT failed=%0d", CHAINS);
+        $finish;
+      end
+      if (chain_length[chain] > longest)
+        longest = chain_length[chain];
+    end
+    void'($value$plusargs("seed=%d", seed));
+    cycles = longest + EXTRA_CYCLES;
+    if (cycles > MAX_CYCLES) begin
+      $display("scan_shift: chains of %0d flops exceed the bench's %0d cycles", longest, MAX_CYCLES);
+      $display("RESULT failed=%0d", CHAINS);
+      $finish;
+    end
+    $display("scan_shift: test_mode=1 scan_en=1, %0d shift cycles at %0.0f ns, seed %0d", cycles, PERIOD_NS, seed);
+    for (int cycle = 0; cycle < cycles; cycle++)
+      pattern[cycle] = $random(seed);
+
+    // shift: scan-in 10 ns after each rising edge, scan-out read 10 ns before the next
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      test_clk = 1'b1;
+      #(INPUT_DELAY_NS);
+      adc_data[CHAINS-1:0] = pattern[cycle];
+      #(PERIOD_NS / 2.0 - INPUT_DELAY_NS);
+      test_clk = 1'b0;
+      #(SAMPLE_NS - PERIOD_NS / 2.0);
+      seen[cycle] = evt_data;
+      #(PERIOD_NS - SAMPLE_NS);
+      if (cycle % 500 == 499) begin
+        $display("scan_shift: %0d cycles shifted", cycle + 1);
+        $fflush();
+      end
+    end
+
+    // compare each chain's output with its input, one chain length later
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      int errors;
+      int compared;
+      errors = 0;
+      compared = 0;
+      for (int cycle = chain_length[chain]; cycle < cycles; cycle++) begin
+        compared++;
+        if (seen[cycle][chain] !== pattern[cycle-chain_length[chain]][chain])
+          errors++;
+      end
+      if (errors == 0) begin
+        $display("scan_shift: chain %0d: %0d flops, %0d bits out after exactly %0d cycles",
+                 chain, chain_length[chain], compared, chain_length[chain]);
+      end else begin
+        int depth;
+        failed++;
+        depth = measured_depth(chain);
+        if (depth > 0)
+          $display("scan_shift: chain %0d: %0d flops, %0d of %0d bits wrong, the pattern comes out after %0d cycles",
+                   chain, chain_length[chain], errors, compared, depth);
+        else
+          $display("scan_shift: chain %0d: %0d flops, %0d of %0d bits wrong, no shift depth reproduces the pattern",
+                   chain, chain_length[chain], errors, compared);
+      end
+    end
+    $display("RESULT failed=%0d", failed);
+    $finish;
+  end
+
+endmodule
