@@ -62,3 +62,73 @@ output_ns = [0.0, 10.0]
 [[timing.port]]
 name = ["*"]
 load_ff = 10000
+
+# The output pads' Liberty stops at 2.1 and 2.6 pF, below the board's load, while their tables
+# reach 15 and 30 pF.
+[[timing.macro_pin]]
+name = ["g_evt_data*.u_pad/pad", "u_pad_evt_valid/pad", "u_pad_evt_clk/pad", "u_pad_busy/pad", "u_pad_ring_dout/pad"]
+reason = "10 pF board load on the output pads, inside the range of their delay tables"
+
+# asynchronous inputs, each into a two-flop synchroniser of the core domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["veto", "ts_sync", "evt_ready"]
+modes = ["func"]
+reason = "outside pins with no timing relation to any clock; the tester drives them on test_clk in test mode"
+
+# toggle crossings with held data
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_adc_capture.frame_toggle"]
+reason = "frame toggle from the adc_clk domain; the core takes the held word on its edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_adc_capture.held_samples"]
+reason = "ADC word held for eight adc_clk periods, taken by the core only on an edge of the synchronised frame toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_ring_ctrl.request_toggle"]
+reason = "ring request toggle from the ring_clk domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ring_ctrl.frame", "u_core.u_ring_ctrl.command_write"]
+reason = "ring command held while ring_load is high, taken by the core only on an edge of the synchronised request toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_ring_ctrl.response_toggle"]
+reason = "ring response toggle from the core domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ring_ctrl.held_data", "u_core.u_ring_ctrl.held_status"]
+reason = "core response held until the next request, taken by the ring only on an edge of the synchronised response toggle"
+
+# ADC soft reset into the adc_clk domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.adc_reset"]
+reason = "CONTROL.ADC_RESET register bit of the core domain, a level that lasts at least 8 adc_clk periods"
+
+# chip reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through each domain's reset synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "in test mode rst_n bypasses the reset synchronisers and acts on every flop directly, so a shifted chain never fires a reset; the tester moves it only while test_clk is stopped"
+
+# scan, stitched after global placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["adc_data[0]", "adc_data[1]", "adc_data[2]", "adc_data[3]", "adc_data[4]", "adc_data[5]", "adc_data[6]", "adc_data[7]"]
+stage = "layout"
+reason = "the chains are stitched into the placed design; they enter on adc_data[0] to adc_data[7] and leave through the scan output muxes, whose tie cells the stitching replaces"

@@ -61,10 +61,14 @@ set_output_delay -clock ring_clk -max 40.0 [get_ports ring_dout]
 set_output_delay -clock ring_clk -min 0.0 [get_ports ring_dout]
 
 # scan inputs of the flops
-# With scan_en low every scan flop takes D, so nothing that reaches SCD is captured.
-# The chains also join flops of different clocks inside a stagger group.
-set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdfrbpq*" *] \
+# With scan_en low every scan flop takes D, so nothing that reaches SCD is captured. The
+# chains join flops of different clocks inside a stagger group, so these paths keep only
+# a crossing's bound of one core period, and their hold check is dropped.
+set scan_data_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdfrbpq*" *] \
   -filter "lib_pin_name == SCD"]
+set_max_delay 8.333 -ignore_clock_latency -to $scan_data_pins
+# SCD is not captured while scan_en is low
+set_false_path -hold -to $scan_data_pins
 
 # crossings between unrelated clocks
 # Each crossing is bounded to one core period, the shortest period on either side, and
