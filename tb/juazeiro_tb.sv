@@ -41,7 +41,6 @@ module juazeiro_tb;
 
   // ring status codes
   localparam int DONE_READ = 1;
-  localparam int DONE_WRITE = 2;
   localparam int REFUSED = 3;
 
   // ADC clock phase, used to place frames against ring edges
@@ -462,16 +461,20 @@ module juazeiro_tb;
     logic [31:0] status;
     logic [31:0] result;
     realtime started;
+    bit running_seen;
     begin_step("memory BIST");
     u_ring.write(CONTROL, 32'h5);
     started = u_ring.last_load_time;
 
     // poll STATUS with back-to-back reads
     status = '0;
+    running_seen = 0;
     u_ring.command({2'b01, STATUS, 32'h0}, DONE_READ);
     while (!status[1] && $realtime - started < 400000.0) begin
       u_ring.command({2'b01, STATUS, 32'h0}, DONE_READ);
       status = u_ring.last_response[31:0];
+      if (status[0] && busy === 1'b1)
+        running_seen = 1;
     end
     u_ring.flush();
     if (!status[1]) begin
@@ -485,6 +488,8 @@ module juazeiro_tb;
       fail("MBIST_REFUSED set on a start in core reset");
     if (status[0])
       fail("MBIST_BUSY still set with MBIST_DONE");
+    if (!running_seen)
+      fail("MBIST_BUSY and busy never seen high while the test ran");
     read_register(MBIST_RESULT, result);
     expect_value("MBIST_RESULT", result, 32'h0);
 
