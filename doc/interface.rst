@@ -137,6 +137,10 @@ Pad timing
      - rising edge of ``test_clk``
      - valid at most 10 ns after the edge, test mode
 
+In test mode every other input is timed with the same 10 ns budget against
+``test_clk``, and the tester changes ``rst_n`` only while ``test_clk`` is
+stopped.
+
 ``veto``, ``ts_sync`` and ``evt_ready`` pass through two-flop synchronisers
 and have no timing relation to any clock. Each must stay at a level for at
 least 20 ns to be seen.
@@ -157,8 +161,10 @@ The sixteen lanes share ``adc_frame``, so the sixteen samples of one word
 period form a frame. Realignment follows these rules:
 
 - A word start seen before sixteen bits have been collected drops the word in
-  progress and starts a new one. A one-slot glitch on ``adc_frame`` therefore
-  loses exactly the frame it interrupts.
+  progress and starts a new one. A one-slot glitch on ``adc_frame`` in bits
+  15 to 9 or 6 to 1 therefore loses the frame it interrupts. A glitch in bit 8
+  or 7 loses nothing, and one in bit 0 (a frame rising one slot early) loses
+  the next frame.
 - A rise of ``adc_frame`` seen at a falling edge drops the word in progress,
   and nothing is collected until the next word start at a rising edge.
 
@@ -402,8 +408,9 @@ significant bit first.
 
 The first rising edge with ``ring_load`` high executes the frame. Hold
 ``ring_load`` high for at least 4 ``ring_clk`` cycles. The response replaces
-the frame before the third of them, and no bit shifts while ``ring_load`` is
-high. Then shift the response out while the next frames go in.
+the frame at the fourth of them, and no bit shifts while ``ring_load`` is
+high. A response that comes after ``ring_load`` has fallen is dropped, and the
+frame then reads 00 (pending). Then shift the response out while the next frames go in.
 
 A command is refused, and nothing changes, when its address is not mapped, a
 read-only register is written, a table or ``SHAPER_K`` or ``SHAPER_L`` access
@@ -601,8 +608,10 @@ At the end it sets ``MBIST_DONE``, sets ``MBIST_FAIL`` if any memory failed,
 and gives one bit a memory in ``MBIST_RESULT``: bits 0 to 7 the shaper delay
 lines of lanes 0 to 3 (raw, then difference, for each lane), bits 8 to 11 the
 position tables of tubes 0-1 to 6-7, bit 12 the event buffer. The test takes
-about 11,000 core cycles. It overwrites the position tables, which you must
-load again.
+5,126 core cycles from the ``CONTROL`` write and leaves every memory word at 0.
+It overwrites the position tables, which you must load again. While it runs, a
+start, a table access and a ``CONTROL`` write that clears ``CORE_RESET`` are
+refused.
 
 Test mode
 ---------

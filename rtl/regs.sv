@@ -104,12 +104,15 @@ module regs
   assign zero_delay = request_write & (is_shaper_k | is_shaper_l) & (request_data[6:0] == '0);
 
   // Table accesses are also refused while the memory BIST owns the macros,
-  // because the macro ignores its functional port then.
+  // because the macro ignores its functional port then. A write that would
+  // release the core reset during the test is refused too, so that no lane
+  // reaches a macro that the BIST holds.
   assign refused = ~mapped
                    | (request_write & is_read_only)
                    | (needs_core_reset & ~core_reset)
                    | zero_delay
-                   | (is_table & mbist_busy);
+                   | (is_table & mbist_busy)
+                   | (request_write & is_control & ~request_data[0] & mbist_busy);
 
   assign accepted = request_valid & ~refused;
   assign write_accepted = accepted & request_write;
