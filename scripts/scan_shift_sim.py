@@ -37,13 +37,13 @@ def plain(name):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("netlist", nargs="?", default="build/juazeiro/scan/juazeiro.v")
+    parser.add_argument("design", nargs="?", default="build/juazeiro/scan/juazeiro.odb")
     parser.add_argument("chains", nargs="?", default="build/juazeiro/scan/chains.rpt")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
     # check tools and inputs
-    for tool in ("iverilog", "vvp"):
+    for tool in ("iverilog", "vvp", "openroad"):
         if shutil.which(tool) is None:
             fail(f"{tool} not found")
     if "PDK_ROOT" not in os.environ:
@@ -51,16 +51,30 @@ def main():
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
     if not os.path.isfile(BENCH):
         fail(f"{BENCH} not found (run from the repository root)")
-    netlist = read(args.netlist, "netlist")
+    if not os.access(args.design, os.R_OK):
+        fail(f"{args.design} not readable")
     report = read(args.chains, "chain report")
     os.makedirs(BUILD, exist_ok=True)
 
+    # write a netlist from a database
+    netlist_path = args.design
+    if args.design.endswith(".odb"):
+        netlist_path = f"{BUILD}/netlist.v"
+        step(f"writing {netlist_path} from {args.design}")
+        with open(f"{BUILD}/write_netlist.tcl", "w") as script:
+            script.write(f"read_db {args.design}\nwrite_verilog {netlist_path}\n")
+        written = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", f"{BUILD}/write_netlist.tcl"],
+                                 capture_output=True, text=True)
+        if written.returncode != 0 or not os.path.isfile(netlist_path):
+            fail(f"no netlist written from {args.design}: {(written.stdout + written.stderr).strip()[-300:]}")
+    netlist = read(netlist_path, "netlist")
+
     # scan flops and stagger cells of the netlist
-    step(f"reading {args.netlist}")
+    step(f"reading {netlist_path}")
     instances = re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", netlist, re.M)
     scan_flops = {plain(name) for cell, name in instances if cell.startswith("sg13g2_sdf")}
     if not scan_flops:
-        fail(f"{args.netlist} holds no scan flop")
+        fail(f"{netlist_path} holds no scan flop")
     stagger = {}
     for cell, name in instances:
         match = re.search(r"g_stagger\[(\d+)\]", plain(name))
@@ -71,51 +85,45 @@ def main():
     step(f"{len(scan_flops)} scan flops, stagger delay lines of "
          + ", ".join(f"{stagger[group]} cells" for group in sorted(stagger)))
 
-    # Read one chain a line, scan-in first. A line names its chain as
-    # "chain N", else lines count from chain 0. Only tokens that name a scan
-    # flop of the netlist count as members, so headers and pin names pass.
+    # Read the stitching report: a line a chain with chain, group, length,
+    # first and last flop, under a header and above the balance lines.
     step(f"reading {args.chains}")
     chains = {}
-    listed = set()
-    order = 0
     for line in report.splitlines():
-        if not line.strip() or line.lstrip().startswith("#"):
+        fields = line.split()
+        if not fields or not fields[0].isdigit():
             continue
-        match = re.match(r"\s*chain\s*_?(\d+)", line, re.I)
-        chain = int(match.group(1)) if match else order
-        order += 1
-        members = [plain(token) for token in re.split(r"[\s,;]+", line) if plain(token) in scan_flops]
-        if not members:
-            fail(f"chain report line names no scan flop of the netlist: {line[:100]}")
+        if len(fields) != 5 or not fields[1].isdigit() or not fields[2].isdigit():
+            fail(f"unreadable chain line: {line.strip()}")
+        chain, group, length = int(fields[0]), int(fields[1]), int(fields[2])
+        for end in fields[3:]:
+            if plain(end) not in scan_flops:
+                fail(f"chain {chain} ends on {end}, which is no scan flop of the netlist")
         if chain in chains:
             fail(f"chain {chain} is listed twice")
-        twice = listed.intersection(members)
-        if twice or len(set(members)) != len(members):
-            fail(f"chain {chain} repeats flops ({', '.join(sorted(twice)[:3])})")
-        listed.update(members)
-        chains[chain] = members
+        chains[chain] = (group, length)
     if sorted(chains) != list(range(CHAINS)):
-        fail(f"expected chains 0 to {CHAINS - 1}, found {sorted(chains)}")
-    missing = scan_flops - listed
-    if missing:
-        fail(f"{len(missing)} scan flops are in no chain, for example {sorted(missing)[0]}")
-    lengths = [len(chains[chain]) for chain in range(CHAINS)]
-    step("chain lengths " + " ".join(str(length) for length in lengths))
+        fail(f"expected chains 0 to {CHAINS - 1} in {args.chains}, found {sorted(chains)}")
+    lengths = [chains[chain][1] for chain in range(CHAINS)]
+    if sum(lengths) != len(scan_flops):
+        fail(f"the chains hold {sum(lengths)} flops and the netlist {len(scan_flops)}")
+    step("chain lengths " + " ".join(str(length) for length in lengths)
+         + ", groups " + " ".join(str(chains[chain][0]) for chain in range(CHAINS)))
 
     # compile the bench with delayed cell models
     step("building cell models with flop output and delay cell delays")
-    models = subprocess.run([sys.executable, "scripts/sim_cells.py", f"{BUILD}/cells", args.netlist],
+    models = subprocess.run([sys.executable, "scripts/sim_cells.py", f"{BUILD}/cells", netlist_path],
                             capture_output=True, text=True)
     if models.returncode != 0:
         fail(f"cell models not built: {models.stderr.strip()}")
     macros = sorted(set(cell for cell, name in instances if cell.startswith("RM_IHPSG13_")))
     sram = os.path.join(kit, "sg13g2_sram", "verilog")
-    sources = [BENCH, args.netlist, models.stdout.strip(),
+    sources = [BENCH, netlist_path, models.stdout.strip(),
                os.path.join(kit, "sg13g2_io", "verilog", "sg13g2_io.v"),
                os.path.join(sram, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
                os.path.join(sram, "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")]
     sources += [os.path.join(sram, f"{macro}.v") for macro in macros]
-    step(f"compiling {args.netlist}")
+    step(f"compiling {netlist_path}")
     compiled = subprocess.run(["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "scan_shift_tb",
                                "-o", f"{BUILD}/scan_shift.vvp"] + sources,
                               capture_output=True, text=True)

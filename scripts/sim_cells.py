@@ -7,6 +7,7 @@ import sys
 
 FLOP_DELAY_NS = 0.1
 DELAY_CELL_NS = 0.4
+PHYSICAL_CELLS = ("bondpad_",)
 
 
 def fail(message):
@@ -50,37 +51,35 @@ def main():
     if flop_outputs < 14 or delay_cells != 1 or "buf (Q, int_fwire_IQ);" in cells:
         fail("the kit model has changed, delays not applied")
 
-    # Empty modules stand in for physical cells without a model (bond pads),
-    # and only where the netlist connects nothing to them.
+    # Bond pads have no model: stand-ins with bare inout pins, which drive nothing
     known = module_names(cells)
     for path in [os.path.join(kit, "sg13g2_io", "verilog", "sg13g2_io.v")]:
         known |= module_names(read(path))
     for name in os.listdir(os.path.join(kit, "sg13g2_sram", "verilog")):
         known.add(name.split(".")[0])
-    stubs = []
+    stubs = {}
     for netlist in netlists:
         text = read(netlist)
         known |= module_names(text)
-        used = {}
         for cell, body in re.findall(r"^\s*(\w+)\s+(?:\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
-            used.setdefault(cell, []).append(body.strip())
-        for cell, bodies in sorted(used.items()):
             if cell in known or cell in ("module", "input", "output", "inout", "wire", "assign"):
                 continue
-            if any(bodies):
-                fail(f"{netlist}: no model for {cell}, whose pins are connected")
-            stubs.append(cell)
-            known.add(cell)
+            if not any(cell.startswith(prefix) for prefix in PHYSICAL_CELLS):
+                fail(f"{netlist}: no model for {cell}")
+            stubs.setdefault(cell, set()).update(re.findall(r"\.(\w+)\s*\(", body))
 
     os.makedirs(output_dir, exist_ok=True)
     target = os.path.join(output_dir, "sg13g2_stdcell_sim.v")
     with open(target, "w") as handle:
         handle.write(cells)
         handle.write(primitives)
-        for cell in stubs:
-            handle.write(f"\nmodule {cell} ();\nendmodule\n")
+        for cell, pins in sorted(stubs.items()):
+            handle.write(f"\nmodule {cell} ({', '.join(sorted(pins))});\n")
+            for pin in sorted(pins):
+                handle.write(f"  inout {pin};\n")
+            handle.write("endmodule\n")
     if stubs:
-        print(f"sim_cells: empty models for {' '.join(stubs)}", file=sys.stderr)
+        print(f"sim_cells: empty models for {' '.join(sorted(stubs))}", file=sys.stderr)
     print(target)
 
 
