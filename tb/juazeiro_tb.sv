@@ -43,6 +43,12 @@ module juazeiro_tb;
   localparam int DONE_READ = 1;
   localparam int REFUSED = 3;
 
+  // a command has acted by the fourth load edge, when its response appears
+  localparam realtime RESPONSE_NS = 300.0;
+
+  // memory BIST length from the CONTROL write
+  localparam int MBIST_CYCLES = 5126;
+
   // ADC clock phase, used to place frames against ring edges
   localparam realtime ADC_PHASE_NS = 3.7;
 
@@ -457,39 +463,58 @@ module juazeiro_tb;
 
   // Memory BIST
 
-  task automatic run_mbist();
-    logic [31:0] status;
-    logic [31:0] result;
-    realtime started;
+  // Poll STATUS with back-to-back reads. Each read acts between its first
+  // and fourth load edge, which bounds when the test ended.
+  task automatic wait_mbist(realtime started, output logic [31:0] status);
+    realtime read_time;
+    realtime last_running;
+    realtime end_earliest;
+    realtime end_latest;
     bit running_seen;
-    begin_step("memory BIST");
-    u_ring.write(CONTROL, 32'h5);
-    started = u_ring.last_load_time;
-
-    // poll STATUS with back-to-back reads
     status = '0;
     running_seen = 0;
+    last_running = started;
+    read_time = started;
     u_ring.command({2'b01, STATUS, 32'h0}, DONE_READ);
-    while (!status[1] && $realtime - started < 400000.0) begin
+    while (!status[1] && $realtime - started < 200000.0) begin
+      read_time = u_ring.last_load_time;
       u_ring.command({2'b01, STATUS, 32'h0}, DONE_READ);
       status = u_ring.last_response[31:0];
+      if (!status[1])
+        last_running = read_time;
       if (status[0] && busy === 1'b1)
         running_seen = 1;
     end
     u_ring.flush();
     if (!status[1]) begin
-      fail("MBIST_DONE not set after 400 us");
+      fail("MBIST_DONE not set 200 us after the start");
       finish_bench();
     end
-    note($sformatf("MBIST done within %0.0f core cycles", (u_ring.last_load_time - started) / core_period_ns));
+    note($sformatf("MBIST done between %0.0f and %0.0f core cycles after the start",
+                   (last_running - started) / core_period_ns, (read_time + RESPONSE_NS - started) / core_period_ns));
+    end_earliest = started + MBIST_CYCLES * core_period_ns;
+    end_latest = end_earliest + RESPONSE_NS;
+    if (last_running >= end_latest || read_time + RESPONSE_NS < end_earliest)
+      fail($sformatf("MBIST did not end %0d cycles after the CONTROL write", MBIST_CYCLES));
+    if (!running_seen)
+      fail("MBIST_BUSY and busy never seen high while the test ran");
+  endtask
+
+  task automatic run_mbist();
+    logic [31:0] status;
+    logic [31:0] result;
+    realtime started;
+    begin_step("memory BIST");
+    u_ring.write(CONTROL, 32'h5);
+    started = u_ring.last_load_time;
+
+    wait_mbist(started, status);
     if (status[2])
       fail("MBIST_FAIL set");
     if (status[3])
       fail("MBIST_REFUSED set on a start in core reset");
     if (status[0])
       fail("MBIST_BUSY still set with MBIST_DONE");
-    if (!running_seen)
-      fail("MBIST_BUSY and busy never seen high while the test ran");
     read_register(MBIST_RESULT, result);
     expect_value("MBIST_RESULT", result, 32'h0);
 
@@ -961,9 +986,9 @@ module juazeiro_tb;
     table_shadow.delete();
 
     // first frame ends 18 cycles after the release has surely reached the
-    // core, which the ring bounds by the third load edge
+    // core, which the ring bounds by the fourth load edge
     prepare_case(name);
-    start_case(200.0 + 18.0 * core_period_ns);
+    start_case(RESPONSE_NS + 18.0 * core_period_ns);
 
     begin_step("core reset while the port sends");
     u_sink.set_mode(2);
@@ -1054,10 +1079,10 @@ module juazeiro_tb;
       foreach (u_adc.end_time[id]) begin
         if (id < 1000000)
           continue;
-        if (u_adc.end_time[id] > release_time + 200.0 + 18.0 * core_period_ns &&
+        if (u_adc.end_time[id] > release_time + RESPONSE_NS + 18.0 * core_period_ns &&
             u_adc.end_time[id] < u_ring.last_load_time - 40.0)
           least++;
-        if (u_adc.end_time[id] > release_time && u_adc.end_time[id] < u_ring.last_load_time + 200.0)
+        if (u_adc.end_time[id] > release_time && u_adc.end_time[id] < u_ring.last_load_time + RESPONSE_NS)
           most++;
       end
       note($sformatf("SAMPLE_COUNT rose by %0d after the ADC reset, %0d to %0d frames", sample_b - sample_a, least, most));
@@ -1124,7 +1149,7 @@ module juazeiro_tb;
     flat_frame = {16{12'hA5A}};
     if (!$value$plusargs("delta_step=%f", delta_step))
       delta_step = 8.0;
-    trials = int'(470.0 / delta_step);
+    trials = int'(550.0 / delta_step);
     bring_up(300.0);
 
     begin_step("flat input");
@@ -1151,7 +1176,7 @@ module juazeiro_tb;
         realtime nominal;
         realtime pause;
         realtime load_time;
-        delta = -240.0 + i * delta_step;
+        delta = -320.0 + i * delta_step;
         u_ring.align();
         nominal = u_ring.next_load_time();
         pause = nominal - delta - ADC_PHASE_NS;
@@ -1180,36 +1205,37 @@ module juazeiro_tb;
       release_trials(kind);
     end
 
-    // one-slot glitch: frames A, B with the glitch and C, back to back
+    // One-slot glitch on word bit b of frame B, between frames A and C and
+    // a fourth frame D, back to back. Bits 15 to 9 and 6 to 1 lose B, bits
+    // 8 and 7 lose nothing, and bit 0 loses C.
     begin_step("one-slot adc_frame glitch");
+    outcomes = "";
     u_ring.command({2'b01, SAMPLE_COUNT, 32'h0}, DONE_READ);
-    for (int slot = 0; slot < 15; slot++) begin
-      u_adc.push(flat_frame, 1'b0, -1, -1, 0.0);
-      u_adc.push(flat_frame, 1'b0, slot, -1, 0.0);
-      u_adc.push(flat_frame, 1'b0, -1, -1, 0.0);
-      u_ring.command({2'b01, SAMPLE_COUNT, 32'h0}, DONE_READ);
+    for (int slot = 0; slot <= 16; slot++) begin
+      if (slot < 16) begin
+        u_adc.push(flat_frame, 1'b0, -1, -1, 0.0);
+        u_adc.push(flat_frame, 1'b0, slot, -1, 0.0);
+        u_adc.push(flat_frame, 1'b0, -1, -1, 0.0);
+        u_adc.push(flat_frame, 1'b0, -1, -1, 0.0);
+        u_ring.command({2'b01, SAMPLE_COUNT, 32'h0}, DONE_READ);
+      end else begin
+        u_ring.flush();
+      end
       count = u_ring.last_response[31:0];
       if (slot > 0) begin
+        int bit_index;
         int added;
+        int expected;
+        bit_index = 16 - slot;
         added = int'(count - previous);
-        // a glitch at slot 7 or 8 only moves the frame's fall, which no rule detects
-        if (slot - 1 == 7 || slot - 1 == 8) begin
-          note($sformatf("glitch at slot %0d: %0d samples for three frames", slot - 1, added));
-          if (added != 32 && added != 48)
-            fail($sformatf("glitch at slot %0d: %0d samples for three frames", slot - 1, added));
-        end else if (added != 32) begin
-          fail($sformatf("glitch at slot %0d: %0d samples for three frames, 32 expected", slot - 1, added));
-        end
+        expected = (bit_index == 8 || bit_index == 7) ? 64 : 48;
+        outcomes = {outcomes, $sformatf(" %0d:%0d", bit_index, added / 16)};
+        if (added != expected)
+          fail($sformatf("glitch at word bit %0d: %0d samples for four frames, %0d expected", bit_index, added, expected));
       end
       previous = count;
     end
-    u_ring.flush();
-    begin
-      int added;
-      added = int'(u_ring.last_response[31:0] - previous);
-      if (added != 32)
-        fail($sformatf("glitch at slot 14: %0d samples for three frames, 32 expected", added));
-    end
+    note($sformatf("frames taken of four, by glitched bit:%s", outcomes));
 
     // rst_n in each ring cycle of a write transfer
     begin_step("rst_n across a ring write");
@@ -1221,13 +1247,13 @@ module juazeiro_tb;
     // Hold ring_load for 8 cycles, so that it is still high at the first
     // accepted edge after some of the pulses.
     u_ring.load_cycles = 8;
-    for (int k = 0; k < 24; k++) begin
+    for (int k = 0; k < 22; k++) begin
       realtime offset;
       realtime load_time;
       logic [13:0] address;
       logic [31:0] old_value;
       logic [31:0] new_value;
-      offset = -150.0 + k * 21.3;
+      offset = -150.0 + k * 23.3;
       if (k % 2 == 0) begin
         address = THRESHOLD;
         old_value = 32'd100;
@@ -1256,13 +1282,13 @@ module juazeiro_tb;
         fail($sformatf("rst_n %0.1f ns from the load edge: table word %h, torn", offset, value));
       end else if (offset < 0.0 && value != old_value) begin
         fail($sformatf("rst_n %0.1f ns before the load edge: the cleared frame still wrote", -offset));
-      end else if (offset > 210.0 && value != new_value) begin
+      end else if (offset > RESPONSE_NS + 10.0 && value != new_value) begin
         fail($sformatf("rst_n %0.1f ns after the load edge: the answered write was lost", offset));
       end
     end
 
     u_ring.load_cycles = 4;
-    note($sformatf("old (o) or new (n) value with rst_n from -150 ns in 21.3 ns steps: %s", outcomes));
+    note($sformatf("old (o) or new (n) value with rst_n from -150 ns in 23.3 ns steps: %s", outcomes));
 
     begin_step("no event from flat input");
     u_sink.wait_quiet(3000.0, 10000.0);
@@ -1271,9 +1297,9 @@ module juazeiro_tb;
   endtask
 
   // Frame H ends x after the release executes. The release reaches the core
-  // no earlier than its load edge and no later than the third, so H is
-  // refused up to 12 cycles after the first and taken from 18 cycles after
-  // the third.
+  // no earlier than its first load edge and no later than the fourth, so H
+  // is refused up to 12 cycles after the first and taken from 18 cycles
+  // after the fourth.
   task automatic release_trials(int kind);
     logic [31:0] previous;
     string outcomes;
@@ -1288,7 +1314,7 @@ module juazeiro_tb;
       realtime pause;
       realtime load_time;
       int id;
-      x = i < 10 ? (-15.0 + 3.0 * i) * core_period_ns : 200.0 + 18.0 * core_period_ns;
+      x = i < 10 ? (-15.0 + 3.0 * i) * core_period_ns : RESPONSE_NS + 18.0 * core_period_ns;
       u_ring.write(CONTROL, kind == 0 ? 32'h1 : 32'h2);
       if (i > 0)
         check_release_trial(kind_name, x - 3.0 * core_period_ns, int'(u_ring.last_response[31:0] - previous), outcomes);
@@ -1309,7 +1335,7 @@ module juazeiro_tb;
       u_ring.command({2'b01, SAMPLE_COUNT, 32'h0}, DONE_READ);
     end
     u_ring.flush();
-    check_release_trial(kind_name, 200.0 + 18.0 * core_period_ns, int'(u_ring.last_response[31:0] - previous), outcomes);
+    check_release_trial(kind_name, RESPONSE_NS + 18.0 * core_period_ns, int'(u_ring.last_response[31:0] - previous), outcomes);
     note($sformatf("%s reset release, H from -15 cycles in 3-cycle steps, then after the hold-off: %s", kind_name, outcomes));
   endtask
 
@@ -1319,7 +1345,7 @@ module juazeiro_tb;
       fail($sformatf("%s release, H ending %0.1f ns after it: %0d samples for H and G", kind_name, x, added));
     else if (x <= 12.0 * core_period_ns + 0.1 && added != 16)
       fail($sformatf("%s release, H ending %0.1f ns after it was taken inside the 16-cycle hold-off", kind_name, x));
-    else if (x >= 200.0 + 18.0 * core_period_ns - 0.1 && added != 32)
+    else if (x >= RESPONSE_NS + 18.0 * core_period_ns - 0.1 && added != 32)
       fail($sformatf("%s release, H ending %0.1f ns after it was not taken after the hold-off", kind_name, x));
   endtask
 
@@ -1342,7 +1368,7 @@ module juazeiro_tb;
         last_dropped = deltas[i];
       if (taken[i] == 32 && deltas[i] < first_taken)
         first_taken = deltas[i];
-      if (deltas[i] <= -200.0 && taken[i] != 16)
+      if (deltas[i] <= -RESPONSE_NS && taken[i] != 16)
         fail($sformatf("%s reset %0.1f ns before frame F: F was taken", kind_name, -deltas[i]));
       if (deltas[i] >= 150.0 + 5.0 * core_period_ns && taken[i] != 32)
         fail($sformatf("%s reset %0.1f ns after the first bit of F: F lost after its take", kind_name, deltas[i]));
@@ -1423,6 +1449,32 @@ module juazeiro_tb;
     read_many(addresses);
     foreach (addresses[i])
       expect_value($sformatf("table word %h after MBIST", addresses[i]), read_values[i], 32'h0);
+
+    begin_step("commands while MBIST runs");
+    u_ring.write(TABLE + 14'd5, 32'h1234_5678);
+    u_ring.write(CONTROL, 32'h5);
+    begin
+      realtime started;
+      logic [31:0] status;
+      started = u_ring.last_load_time;
+      u_ring.write_expect(CONTROL, 32'h0, REFUSED);
+      u_ring.write_expect(TABLE + 14'd5, 32'h0BAD_0BAD, REFUSED);
+      u_ring.command({2'b01, TABLE + 14'd5, 32'h0}, REFUSED);
+      u_ring.command({2'b10, CONTROL, 32'h5}, -1);
+      u_ring.command({2'b01, CONTROL, 32'h0}, DONE_READ);
+      u_ring.flush();
+      expect_value("CONTROL while MBIST runs", u_ring.last_response[31:0], 32'h1);
+      wait_mbist(started, status);
+      if (status[2])
+        fail("MBIST_FAIL set");
+      if (!status[4])
+        fail("refused commands during MBIST did not set WRITE_REFUSED");
+      u_ring.write(STATUS, 32'h1E);
+      read_many('{CONTROL, STATUS, TABLE + 14'd5});
+      expect_value("CONTROL after MBIST", read_values[0], 32'h1);
+      expect_value("STATUS after clearing", read_values[1], 32'h0);
+      expect_value("table word 0x1005 after MBIST", read_values[2], 32'h0);
+    end
 
     begin_step("read and write of every RW register");
     addresses = '{SHAPER_K, SHAPER_L, SHAPER_M, AMP_SHIFT, THRESHOLD, COINC_WINDOW, VETO_DELAY};
