@@ -1,0 +1,71 @@
+# Shift clock arrival by stagger group at one corner
+
+foreach lib $::env(STAGGER_LIBS) {
+  read_liberty $lib
+}
+
+set design $::env(STAGGER_DESIGN)
+if {[string match *.odb $design]} {
+  read_db $design
+} else {
+  read_verilog $design
+  link_design juazeiro_chip
+}
+
+# shift mode on the test clock
+create_clock -name test_clk -period 50.0 [get_ports test_clk]
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+# wire parasitics from placement, where the database has one
+if {[string match *.odb $design]} {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  estimate_parasitics -placement
+  puts "STAGGER parasitics placement"
+} else {
+  puts "STAGGER parasitics none"
+}
+
+# Sort each register by the stagger mux nearest to it on its clock path, so
+# the group follows the clock's structure, and read its rising arrival. Tree
+# buffers can carry a mux's net name, so only the mux cell itself counts.
+foreach group {0 1 2 3} {
+  set arrivals($group) {}
+}
+sta::find_timing_cmd 1
+set unclocked 0
+foreach clock_pin [all_registers -clock_pins] {
+  set cell [get_property [get_cells -of_objects $clock_pin] ref_name]
+  if {![string match sg13g2_* $cell]} {
+    continue
+  }
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$clock_pin vertices] 0] rise max]
+  if {$path == "NULL"} {
+    incr unclocked
+    continue
+  }
+  set group 0
+  foreach pin [$path pins] {
+    if {[regexp {g_shift_select\\?\[(\d+)\\?\]\.u_mux\.u_cell/X$} [get_full_name $pin] -> group]} {
+      break
+    }
+  }
+  lappend arrivals($group) [expr {[$path arrival] * 1e9}]
+}
+puts "STAGGER unclocked $unclocked"
+
+foreach group {0 1 2 3} {
+  set values $arrivals($group)
+  if {[llength $values] == 0} {
+    puts "STAGGER group $group 0"
+    continue
+  }
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  puts [format "STAGGER group %d %d %.4f %.4f %.4f" $group [llength $values] [expr {$sum / [llength $values]}] $low $high]
+}
