@@ -1,0 +1,68 @@
+# Juazeiro-PSD
+
+include flow/settings.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: synth floorplan pdn place scan ci-flow FORCE
+
+SCRIPTS := flow/scripts
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+OPENROAD := openroad -no_init -no_splash -exit
+QT_QPA_PLATFORM := offscreen
+export
+
+synth: $(BUILD)/synth/$(DESIGN).v
+floorplan: $(BUILD)/floorplan/$(DESIGN).odb
+pdn: $(BUILD)/pdn/$(DESIGN).odb
+place: $(BUILD)/place/$(DESIGN).odb
+scan: $(BUILD)/scan/$(DESIGN).odb
+
+# flow through placement and scan stitching, with its checks
+ci-flow: scan
+
+# Each stage reruns only when the content of its inputs changes. The stamp holds a hash of the
+# input files and the stage's settings, and is rewritten only when that hash differs.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); $(foreach name,$(2),echo '$(name)=$($(name))';) } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+# run a stage's tool with its log and run time
+define run
+	@echo "Running $(1)"
+	@start=$$(date +%s); $(2) 2>&1 | tee $(@D)/$(1).log; status=$$?; \
+	  echo "Stage $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(@D)/$(1).log; exit $$status
+endef
+
+$(BUILD)/synth/inputs.sha: FORCE
+	$(call stamp,design.json $(RTL_FILES) $(SCRIPTS)/synth.tcl $(SCRIPTS)/scan_flop_map.v,$(SYNTH_SETTINGS))
+
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
+	$(call run,synth,yosys -c $(SCRIPTS)/synth.tcl)
+
+$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(DESIGN).v FORCE
+	$(call stamp,$< $(SCRIPTS)/common.tcl $(SCRIPTS)/floorplan.tcl,$(FLOORPLAN_SETTINGS))
+
+$(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha
+	$(call run,floorplan,$(OPENROAD) $(SCRIPTS)/floorplan.tcl)
+
+$(BUILD)/pdn/inputs.sha: $(BUILD)/floorplan/$(DESIGN).odb FORCE
+	$(call stamp,$< $(SCRIPTS)/common.tcl $(SCRIPTS)/pdn.tcl,$(PDN_SETTINGS))
+
+$(BUILD)/pdn/$(DESIGN).odb: $(BUILD)/pdn/inputs.sha
+	$(call run,pdn,$(OPENROAD) $(SCRIPTS)/pdn.tcl)
+
+$(BUILD)/place/inputs.sha: $(BUILD)/pdn/$(DESIGN).odb FORCE
+	$(call stamp,$< $(SDC_FUNC) $(SCRIPTS)/common.tcl $(SCRIPTS)/place.tcl,$(PLACE_SETTINGS))
+
+$(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
+	$(call run,place,$(OPENROAD) $(SCRIPTS)/place.tcl)
+
+$(BUILD)/scan/inputs.sha: $(BUILD)/place/$(DESIGN).odb FORCE
+	$(call stamp,$< $(SCRIPTS)/common.tcl $(SCRIPTS)/scan_stitch.tcl,$(KIT_SETTINGS))
+
+$(BUILD)/scan/$(DESIGN).odb: $(BUILD)/scan/inputs.sha
+	$(call run,scan,$(OPENROAD) $(SCRIPTS)/scan_stitch.tcl)

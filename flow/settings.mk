@@ -1,0 +1,81 @@
+# Juazeiro-PSD flow settings
+
+DESIGN := juazeiro
+TOP := juazeiro_chip
+BUILD := build/$(DESIGN)
+THREADS := 4
+
+# kit views
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+             $(KIT)/sg13g2_io/lef/sg13g2_io.lef \
+             $(PLATFORM)/lef/bondpad_70x70.lef
+MACROS := RM_IHPSG13_2P_512x16_c2_bm_bist \
+          RM_IHPSG13_1P_512x32_c2_bm_bist \
+          RM_IHPSG13_1P_256x64_c2_bm_bist
+MACRO_LEFS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+             $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+KIT_SETTINGS := THREADS TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS
+
+# synthesis
+CLOCK_PERIOD_PS := 8333
+TIE_HIGH := sg13g2_tiehi L_HI
+TIE_LOW := sg13g2_tielo L_LO
+DONT_USE := sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
+            sg13g2_antennanp sg13g2_dlygate4sd*
+SYNTH_KEEP := sg13g2_IOPad*
+SYNTH_SETTINGS := TOP SLOW_LIBS CLOCK_PERIOD_PS TIE_HIGH TIE_LOW DONT_USE SYNTH_KEEP
+
+# floorplan
+DIE_HEIGHT := 2100
+SEAL_RING := 70
+BOND_PAD := 70
+PAD_HEIGHT := 180
+PAD_FILLER_WIDTH := 1
+PAD_FILLERS := sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 \
+               sg13g2_Filler400 sg13g2_Filler200
+CORE_MARGIN_SOUTH := 60
+CORE_MARGIN_OTHER := 40
+MACRO_HALO := 20
+MIN_CHANNEL := 40
+DIFFERENCE_ROW_Y := 250
+BUFFER_Y := 50
+TABLE_GAP := 330
+ROW_MIN_WIDTH := 20
+FLOORPLAN_SETTINGS := $(KIT_SETTINGS) TOP DIE_HEIGHT SEAL_RING BOND_PAD PAD_HEIGHT PAD_FILLER_WIDTH \
+                      PAD_FILLERS CORE_MARGIN_SOUTH CORE_MARGIN_OTHER MACRO_HALO MIN_CHANNEL \
+                      DIFFERENCE_ROW_Y BUFFER_Y TABLE_GAP ROW_MIN_WIDTH
+
+# power grid
+RING_WIDTH := 10
+RING_WIDTH_SOUTH := 20
+RING_SPACING := 5
+RING_OFFSET := 5
+PAD_STRAP_WIDTH := 30
+M5_WIDTH := 2
+M5_PITCH := 75.6
+M5_MACRO_PITCH := 18.9
+TM1_WIDTH := 4
+TM2_WIDTH := 5
+TM_SPACING := 5
+TM_PITCH := 75.6
+TM_OFFSET := 10
+SOUTH_BAND := 250
+PDN_SETTINGS := $(KIT_SETTINGS) MACROS RING_WIDTH RING_WIDTH_SOUTH RING_SPACING RING_OFFSET PAD_STRAP_WIDTH \
+                M5_WIDTH M5_PITCH M5_MACRO_PITCH TM1_WIDTH TM2_WIDTH \
+                TM_SPACING TM_PITCH TM_OFFSET SOUTH_BAND
+
+# placement
+SDC_FUNC := flow/sdc/func.sdc
+RC_SETUP := $(PLATFORM)/setRC.tcl
+MIN_ROUTING_LAYER := Metal2
+MAX_ROUTING_LAYER := Metal5
+PLACE_DENSITY_MARGIN := 0.10
+TIMING_DRIVEN := 1
+DONT_USE_PLACE := $(DONT_USE)
+PLACE_SETTINGS := $(KIT_SETTINGS) RC_SETUP MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY_MARGIN TIMING_DRIVEN \
+                  DONT_USE_PLACE
