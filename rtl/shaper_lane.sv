@@ -158,12 +158,12 @@ module shaper_lane
   logic [SLOT_BITS-1:0] peak_slot;
 
   // pace the slots after each frame
+  // A frame taken before a core reset still counts all its samples, so that SAMPLE_COUNT moves by
+  // whole frames. The schedule runs on in reset for that, but nothing is issued.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       schedule_step <= '0;
-    end else if (core_reset) begin
-      schedule_step <= '0;
-    end else if (frame_valid) begin
+    end else if (frame_valid && !core_reset) begin
       schedule_step <= STEP_BITS'(1);
     end else if (schedule_step == STEP_BITS'(STEPS)) begin
       schedule_step <= '0;
@@ -172,9 +172,9 @@ module shaper_lane
     end
   end
 
-  assign issue_valid = (schedule_step > STEP_BITS'(START)) && !core_reset;
+  assign sample_taken = schedule_step > STEP_BITS'(START);
+  assign issue_valid = sample_taken && !core_reset;
   assign issue_slot = SLOT_BITS'(schedule_step - STEP_BITS'(START + 1));
-  assign sample_taken = issue_valid;
 
   // carry slot and valid down the pipeline
   always_ff @(posedge clk or negedge rst_n) begin
@@ -698,6 +698,10 @@ module shaper_lane
   // frames never overlap the slot schedule
   assert property (@(posedge clk) disable iff (!rst_n)
     !frame_valid || core_reset || schedule_step == '0);
+
+  // a core reset lasts past the end of the schedule that it cuts
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(core_reset) || core_reset || schedule_step == '0);
 
   // no channel is issued again while its previous sample is in the pipeline
   for (genvar stage = 1; stage < LATENCY; stage++) begin : g_revisit_check
