@@ -59,7 +59,8 @@ def main():
         command = [tool, "-no_splash", "-exit", "scripts/stagger.tcl"]
         if tool == "openroad":
             command.insert(1, "-no_init")
-        environment = dict(os.environ, STAGGER_LIBS=" ".join(libs), STAGGER_DESIGN=design)
+        environment = dict(os.environ, STAGGER_LIBS=" ".join(libs), STAGGER_DESIGN=design,
+                           STAGGER_SPEF=f"{BUILD}/{corner}.spef")
         run = subprocess.run(command, env=environment, capture_output=True, text=True)
         log_path = f"{BUILD}/{corner}.log"
         with open(log_path, "w") as log:
@@ -78,12 +79,14 @@ def main():
                 groups[int(fields[2])] = (0, 0.0, 0.0, 0.0)
             elif fields[:2] == ["STAGGER", "unclocked"]:
                 unclocked = int(fields[2])
-            elif fields[:2] == ["STAGGER", "parasitics"]:
-                parasitics = fields[2]
+            elif fields[:1] == ["PARASITICS"]:
+                parasitics = fields[1]
         if sorted(groups) != list(range(GROUPS)) or unclocked is None:
             fail(f"{corner}: no arrival report, see {log_path}")
-        if parasitics == "none":
-            step(f"{corner}: no wire parasitics in a netlist, cell delays only")
+        if parasitics is None:
+            fail(f"{corner}: no parasitics line, see {log_path}")
+        step(f"{corner}: wire parasitics {parasitics}"
+             + (", so cell delays only" if parasitics == "none" else ""))
 
         for group in range(GROUPS):
             count, mean, low, high = groups[group]

@@ -18,13 +18,12 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
-# wire parasitics from placement, where the database has one
+# wire parasitics, where the database is placed or routed
 if {[string match *.odb $design]} {
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-  estimate_parasitics -placement
-  puts "STAGGER parasitics placement"
+  source [file dirname [info script]]/parasitics.tcl
+  load_parasitics $::env(STAGGER_SPEF)
 } else {
-  puts "STAGGER parasitics none"
+  puts "PARASITICS none"
 }
 
 # Sort each register by the stagger mux nearest to it on its clock path, so

@@ -1,0 +1,129 @@
+#!/usr/bin/env python3
+# Clock network slew at every corner and mode
+
+import glob
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+BUILD = "build/scripts/clock_slew"
+MACROS = ("RM_IHPSG13_2P_512x16_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist",
+          "RM_IHPSG13_1P_256x64_c2_bm_bist")
+
+# corner: cell and pad library suffixes, SRAM suffix (the SRAMs' fast view is at -55 C)
+CORNERS = {
+    "slow": ("slow_1p08V_125C", "slow_1p08V_3p0V_125C", "slow_1p08V_125C"),
+    "typ": ("typ_1p20V_25C", "typ_1p2V_3p3V_25C", "typ_1p20V_25C"),
+    "fast": ("fast_1p32V_m40C", "fast_1p32V_3p6V_m40C", "fast_1p32V_m55C"),
+}
+
+
+def fail(message):
+    print(f"FAIL clock_slew: {message}", flush=True)
+    sys.exit(1)
+
+
+def step(message):
+    print(f"clock_slew: {message}", flush=True)
+
+
+def clock_path_limit(sdc):
+    # the smallest set_max_transition -clock_path value in the file, None without one
+    try:
+        with open(sdc) as handle:
+            text = handle.read()
+    except OSError as error:
+        fail(f"{sdc} not readable: {error.strerror}")
+    text = re.sub(r"\\\n", " ", text)
+    limits = []
+    for line in text.splitlines():
+        line = line.split("#", 1)[0]
+        if "set_max_transition" in line and "-clock_path" in line:
+            numbers = re.findall(r"(?<![\w.-])(\d+(?:\.\d*)?|\.\d+)(?![\w.])", line.split("set_max_transition", 1)[1])
+            if not numbers:
+                fail(f"{sdc}: no value in '{line.strip()}'")
+            limits.append(float(numbers[0]))
+    return min(limits) if limits else None
+
+
+def main():
+    if len(sys.argv) < 2:
+        fail("usage: clock_slew.py DATABASE.odb [SDC ...]")
+    design = sys.argv[1]
+    sdcs = sys.argv[2:] or sorted(glob.glob("flow/sdc/*.sdc"))
+    if not sdcs:
+        fail("no SDC found in flow/sdc (run from the repository root)")
+
+    # modes whose SDC limits the clock path slew
+    limited = {}
+    for sdc in sdcs:
+        limit = clock_path_limit(sdc)
+        if limit is None:
+            step(f"{sdc}: no set_max_transition -clock_path")
+        else:
+            step(f"{sdc}: clock path slew limit {limit} ns")
+            limited[sdc] = limit
+    if not limited:
+        print("PASS clock_slew: not needed, no SDC of " + ", ".join(sdcs)
+              + " sets set_max_transition -clock_path (note: nothing was measured)", flush=True)
+        return
+
+    if shutil.which("openroad") is None:
+        fail("openroad not found")
+    if not os.access(design, os.R_OK) or not design.endswith(".odb"):
+        fail(f"{design} is no readable database")
+    if not os.path.isfile("scripts/clock_slew.tcl"):
+        fail("scripts/clock_slew.tcl not found (run from the repository root)")
+    kit = os.path.join(os.environ.get("PDK_ROOT", "/nonexistent"), "ihp-sg13g2", "libs.ref")
+    if "FLOW_HOME" not in os.environ:
+        fail("FLOW_HOME is not set")
+    os.makedirs(BUILD, exist_ok=True)
+
+    # one session for each mode and corner
+    results = []
+    for sdc, limit in limited.items():
+        mode = os.path.splitext(os.path.basename(sdc))[0]
+        for corner, (cell_suffix, pad_suffix, sram_suffix) in CORNERS.items():
+            libs = [f"{kit}/sg13g2_stdcell/lib/sg13g2_stdcell_{cell_suffix}.lib",
+                    f"{kit}/sg13g2_io/lib/sg13g2_io_{pad_suffix}.lib"]
+            libs += [f"{kit}/sg13g2_sram/lib/{macro}_{sram_suffix}.lib" for macro in MACROS]
+            for lib in libs:
+                if not os.path.isfile(lib):
+                    fail(f"{lib} not found")
+            step(f"{mode} {corner}: reading {design}")
+            environment = dict(os.environ, SLEW_LIBS=" ".join(libs), SLEW_DESIGN=design, SLEW_SDC=sdc,
+                               SLEW_LIMIT=str(limit), SLEW_SPEF=f"{BUILD}/{corner}.spef")
+            run = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "scripts/clock_slew.tcl"],
+                                 env=environment, capture_output=True, text=True)
+            log_path = f"{BUILD}/{mode}_{corner}.log"
+            with open(log_path, "w") as log:
+                log.write(run.stdout + run.stderr)
+            summary = None
+            parasitics = None
+            for line in run.stdout.splitlines():
+                fields = line.split()
+                if fields[:2] == ["SLEW", "over"]:
+                    step(f"{mode} {corner}: {fields[2]} at {fields[3]} ns")
+                elif fields[:2] == ["SLEW", "summary"] and len(fields) >= 5:
+                    summary = (int(fields[2]), int(fields[3]), float(fields[4]), " ".join(fields[5:]))
+                elif fields[:1] == ["PARASITICS"]:
+                    parasitics = fields[1]
+            if run.returncode != 0 or summary is None:
+                fail(f"{mode} {corner}: openroad gave no result, see {log_path}")
+            checked, over, worst, worst_pin = summary
+            if checked == 0:
+                fail(f"{mode} {corner}: no clock network pin found")
+            step(f"{mode} {corner}: {checked} clock pins, parasitics {parasitics}, worst {worst:.3f} ns "
+                 f"at {worst_pin}, {over} over {limit} ns")
+            results.append((mode, corner, over, worst, limit))
+
+    figure = ", ".join(f"{mode} {corner} {worst:.3f}/{limit}" for mode, corner, over, worst, limit in results)
+    if any(over for mode, corner, over, worst, limit in results):
+        fail(f"worst clock pin slew against the limit (ns): {figure}")
+    print(f"PASS clock_slew: worst clock pin slew against the limit (ns): {figure}", flush=True)
+
+
+if __name__ == "__main__":
+    main()
