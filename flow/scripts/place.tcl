@@ -51,6 +51,7 @@ global_placement {*}$gpl_options
 estimate_parasitics -placement
 repair_design
 detailed_placement
+global_connect
 tee -quiet -variable placement_log {check_placement -verbose}
 puts $placement_log
 if {[regexp {ERROR|violation} $placement_log]} {
@@ -95,6 +96,13 @@ report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+
+# every supply pin of the placed cells on the grid
+foreach net_name {VDD VSS} {
+  if {[catch {check_power_grid -net $net_name} message]} {
+    fail "power grid check on $net_name: $message"
+  }
+}
 
 write_db $directory/$design.odb
 write_def $directory/$design.def

@@ -12,7 +12,7 @@ foreach lib $::env(SLOW_LIBS) {
 set cell_lib [lindex $::env(SLOW_LIBS) 0]
 
 # elaborate the RTL
-read_slang -D SYNTHESIS --ignore-assertions --top $top {*}$::env(RTL_FILES)
+read_slang -j $::env(THREADS) -D SYNTHESIS --ignore-assertions --top $top {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
