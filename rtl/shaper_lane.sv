@@ -586,9 +586,6 @@ module shaper_lane
             state_next = DONE;
           end
         end
-        default: begin
-          state_next = IDLE;
-        end
       endcase
     end
   end
