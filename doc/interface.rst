@@ -595,7 +595,9 @@ it is set. At power-up ``CORE_RESET`` is 1, so the core waits for its
 configuration.
 
 Any core reset restarts every lane's sample count ``n``, so each channel warms
-up again as described under Shaper.
+up again as described under Shaper. A frame that the core took before a core
+reset began still adds its 16 samples to ``SAMPLE_COUNT``, but none of it is
+processed, so the count moves by whole frames.
 
 Memory BIST
 -----------
@@ -606,7 +608,8 @@ empty and the event port is idle. Otherwise it sets ``STATUS.MBIST_REFUSED``
 and does nothing. While it runs ``STATUS.MBIST_BUSY`` and ``busy`` are high.
 At the end it sets ``MBIST_DONE``, sets ``MBIST_FAIL`` if any memory failed,
 and gives one bit a memory in ``MBIST_RESULT``: bits 0 to 7 the shaper delay
-lines of lanes 0 to 3 (raw, then difference, for each lane), bits 8 to 11 the
+lines (bit 2m the raw line and bit 2m+1 the difference line of bank m, where
+banks 0 and 1 belong to lane 0 and banks 2 and 3 to lane 1), bits 8 to 11 the
 position tables of tubes 0-1 to 6-7, bit 12 the event buffer. The test takes
 5,126 core cycles from the ``CONTROL`` write and leaves every memory word at 0.
 It overwrites the position tables, which you must load again. While it runs, a

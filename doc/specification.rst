@@ -32,11 +32,11 @@ port on the same edge.
      - ``timebase``
      - ``core_clk``
      - 32-bit internal time, ``ts_sync`` offset, per-frame veto history
-   * - Shaper lane (x4)
+   * - Shaper lane (x2)
      - ``shaper_lane``
      - ``core_clk``
-     - trapezoidal shaper, baseline restoration and peak detection for four
-       channels, two delay-line SRAMs
+     - trapezoidal shaper, baseline restoration and peak detection for eight
+       channels, four delay-line SRAMs
    * - Coincidence
      - ``coincidence``
      - ``core_clk``
@@ -78,23 +78,54 @@ Lanes and throughput
 ~~~~~~~~~~~~~~~~~~~~
 
 The sixteen channels deliver 100 MS/s together, which is 0.833 samples a core
-cycle. Channel c is shaped in lane c mod 4, so both ends of a tube sit in
-neighbouring lanes and are shaped in the same cycle. Lanes 0 and 1 take their
-four channels on consecutive cycles from the frame's arrival, and lanes 2 and
-3 start four cycles later. A lane therefore takes four samples every 19.2
-cycles, one every 4.8 cycles on average, and at most one tube pair closes in
-any cycle. The sizing parameter ``LANES`` may be 2 or 4. Both use the same
-eight two-port SRAMs. At two lanes each delay line is two banks selected by
-the channel's top bit.
+cycle. The design has two shaper lanes. Channel c is shaped in lane c mod 2,
+so lane 0 takes the A ends and lane 1 the B ends. Both lanes take their eight
+channels on consecutive cycles from the frame's arrival, tube t in slot t, so
+both ends of a tube are shaped in the same cycle and at most one pair closes
+in any cycle. A lane takes eight samples every 19.2 cycles, one every 2.4
+cycles on average.
 
-Each delay line needs one write and one read a sample. The two-port macro
-serves both in one cycle. ``K`` and ``L`` stop at 127, so the write and read
-addresses of a line always differ, and the wrapper asserts it.
+Each delay line needs one write and one read a sample, which the two-port
+SRAM serves in one cycle. A line of a lane is two macros (banks), selected by
+the slot's top bit, so the eight SRAMs hold 128 samples for each channel.
+``K`` and ``L`` stop at 127, so the write and read addresses of a macro never
+meet, and the wrapper asserts it.
 
-The accumulate loops of the shaper are one cycle long: the channel select
-into a 32-bit parallel-prefix add and back into the channel's register.
+The accumulate loops of the shaper are one cycle long: the 8:1 channel select
+into a 32-bit Kogge-Stone add and back into the channel's register.
 Everything else in the lane is pipelined, because a channel is revisited no
 sooner than 16 cycles.
+
+The number of lanes is a parameter (``LANES``, 2 or 4) of the package. Both
+values were synthesised with the full design, and the value nearer the
+planned 32,000 cells was kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Cells (ties aside)
+     - Tie cells
+     - Scan flops
+     - Cell area (um2)
+   * - 4
+     - 56,765
+     - 14,968
+     - 10,465
+     - 1,178,126
+   * - 2
+     - 48,942
+     - 14,340
+     - 9,837
+     - 1,074,074
+
+These counts come from the flow's synthesis before scan stitching (commit
+2647b0b of the RTL), with every flop mapped to the scan flop and one tie cell
+for each constant pin. Most tie cells hold the scan enables low until the
+chains are stitched. The design is about 1.5 times the planned cell count.
+The scan flops alone take 0.62 mm2 at two lanes, and the 16-place sorted
+store, the coincidence state of eight tubes and the position pipeline each
+hold over 1,100 flops.
 
 Latency and ordering
 ~~~~~~~~~~~~~~~~~~~~
@@ -186,30 +217,20 @@ about 9 ns for setup. Hold needs about 1 ns of added delay at the fast corner,
 which a short delay line after each output register provides.
 
 ``test_mode`` high replaces every functional clock by ``test_clk``. The flops
-fall into four groups, one a floorplan region, and each group has its own
-core clock mux. In shift (``scan_en`` high) the clock of group g passes g
+fall into four groups, one a floorplan region with a quarter of the flops, and
+each group has its own core clock mux. In shift (``scan_en`` high) the clock of group g passes g
 delay lines of about 2 ns each at the typical corner. The delays scale with
 the corner, to about 3 ns a step at the slow corner and 1.4 ns at the fast
 one. In capture the delay lines are bypassed and the groups are aligned.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Group
-     - Region
-     - Units
-   * - 0
-     - south-west
-     - ADC capture, lane 0
-   * - 1
-     - west
-     - lanes 1 and 2
-   * - 2
-     - centre
-     - lane 3, coincidence, position pipeline
-   * - 3
-     - east
-     - ordering, event port, ring, registers, timebase, MBIST, clocking
+The groups are the four vertical slices of the core, west to east, that hold
+a quarter of the flops each. The RTL gives each unit a first group, and after
+global placement the flow moves every core-clock flop, with the clock gate
+that feeds it, onto the clock mux of the slice in which it was placed. In
+functional mode the four muxes pass the same ``core_clk``, so the move
+changes no function. The ADC capture flops and the ring register have their
+own clock muxes in group 0, beside the ADC and ring pads on the west side.
+The event port's output registers are in group 3, beside the event pads.
 
 At the slow corner the stagger from group 0 to group 3 is about 9 ns, more
 than a core period, so a functional path between groups could not meet both

@@ -3,7 +3,9 @@
 module clock_reset
   import juazeiro_pkg::*;
 #(
-  parameter int STAGGER_STAGES = 5
+  parameter int STAGGER_STAGES = 5,
+  parameter int RING_GROUP = 0,
+  parameter int EVENT_GROUP = GROUPS - 1
 ) (
   input  logic core_clk,
   input  logic adc_clk,
@@ -82,16 +84,16 @@ module clock_reset
     .clk_out(clk_adc_fall)
   );
 
-  // ring clock (group 3)
+  // ring clock, in the group of the west pads
   clock_mux u_ring (
     .clk0(ring_clk),
-    .clk1(test_group[GROUPS-1]),
+    .clk1(test_group[RING_GROUP]),
     .select(test_mode),
     .clk_out(clk_ring)
   );
 
-  // event clock, core clock divided by two (group 3)
-  always_ff @(posedge clk_core[GROUPS-1] or negedge rst_core_n) begin
+  // event clock, core clock divided by two, in the group of the event pads
+  always_ff @(posedge clk_core[EVENT_GROUP] or negedge rst_core_n) begin
     if (!rst_core_n) begin
       evt_divider <= 1'b0;
     end else begin
@@ -101,7 +103,7 @@ module clock_reset
 
   clock_mux u_evt (
     .clk0(evt_divider),
-    .clk1(test_group[GROUPS-1]),
+    .clk1(test_group[EVENT_GROUP]),
     .select(test_mode),
     .clk_out(clk_evt)
   );

@@ -3,7 +3,7 @@
 package juazeiro_pkg;
 
   // sizing
-  localparam int LANES = 4;
+  localparam int LANES = 2;
   localparam int CHANNELS = 16;
   localparam int TUBES = 8;
   localparam int CHANNELS_PER_LANE = CHANNELS / LANES;
