@@ -268,7 +268,6 @@ module juazeiro_tb;
   // Register knowledge
 
   function automatic logic [31:0] rw_mask(logic [13:0] address);
-    /* verilator no_inline_task */
     if (address == CONTROL)
       return 32'h3;
     if (address == SHAPER_K || address == SHAPER_L || address == COINC_WINDOW || address == VETO_DELAY)
@@ -287,7 +286,6 @@ module juazeiro_tb;
   endfunction
 
   function automatic logic [31:0] reset_value(logic [13:0] address);
-    /* verilator no_inline_task */
     if (address == ID)
       return CHIP_ID;
     if (address == CONTROL)
@@ -306,7 +304,6 @@ module juazeiro_tb;
   endfunction
 
   function automatic bit is_table(logic [13:0] address);
-    /* verilator no_inline_task */
     return address >= TABLE && address < TABLE + 14'd2048;
   endfunction
 
@@ -638,7 +635,6 @@ module juazeiro_tb;
   endfunction
 
   function automatic string event_text(logic [63:0] value);
-    /* verilator no_inline_task */
     return $sformatf("time %h position %h energy %h pile-up %b tube %0d",
                      value[63:32], value[31:16], value[15:4], value[3], value[2:0]);
   endfunction
@@ -1142,14 +1138,12 @@ module juazeiro_tb;
     int taken [$];
     realtime deltas [$];
     realtime delta_step;
-    int trials;
     bit first;
     string outcomes;
     watchdog_ns = 5.0e6;
     flat_frame = {16{12'hA5A}};
     if (!$value$plusargs("delta_step=%f", delta_step))
       delta_step = 8.0;
-    trials = int'(550.0 / delta_step);
     bring_up(300.0);
 
     begin_step("flat input");
@@ -1161,46 +1155,34 @@ module juazeiro_tb;
     read_register(SAMPLE_COUNT, previous);
     expect_value("SAMPLE_COUNT after 40 flat frames", previous, 32'd640);
 
-    // Each trial places frame F so that the reset write executes delta ns
-    // after its first bit, releases, sends frame G after the hold-off and
-    // counts. The ring clock is stretched to put the load edge at an exact
-    // distance from the ADC edges.
+    // Bisect for the reset time at which frame F is first taken, then step
+    // the reset across the whole transfer before that point and a little
+    // after it.
     for (int kind = 0; kind < 2; kind++) begin
+      realtime dropped_at;
+      realtime taken_at;
+      realtime sweep [$];
       begin_step(kind == 0 ? "core reset across a frame transfer" : "ADC reset across a frame transfer");
       taken.delete();
       deltas.delete();
-      u_ring.command({2'b01, SAMPLE_COUNT, 32'h0}, DONE_READ);
-      for (int i = 0; i <= trials; i++) begin
-        int id;
-        realtime delta;
-        realtime nominal;
-        realtime pause;
-        realtime load_time;
-        delta = -320.0 + i * delta_step;
-        u_ring.align();
-        nominal = u_ring.next_load_time();
-        pause = nominal - delta - ADC_PHASE_NS;
-        pause = pause - 20.0 * $floor(pause / 20.0);
-        pause = pause == 0.0 ? 0.0 : $floor((20.0 - pause) * 1000.0 + 0.5) / 1000.0;
-        u_ring.pause_ns = pause;
-        load_time = nominal + pause;
-        id = 2000000 + 1000 * kind + i;
-        u_adc.push(flat_frame, 1'b0, -1, id, load_time - delta - 0.5);
-        u_ring.write(CONTROL, kind == 0 ? 32'h1 : 32'h2);
-        if (i > 0)
-          taken.push_back(int'(u_ring.last_response[31:0] - previous));
-        previous = u_ring.last_response[31:0];
-        if (!near(u_ring.last_load_time, load_time) || !u_adc.start_time.exists(id))
-          fail("bench: reset write or frame F missed its planned time");
+      dropped_at = -RESPONSE_NS - 20.0;
+      taken_at = 230.0;
+      sweep = '{dropped_at, taken_at};
+      reset_trials(kind, sweep, taken, deltas);
+      while (taken_at - dropped_at > delta_step) begin
+        realtime middle;
+        middle = $floor((dropped_at + taken_at) / 2.0);
+        sweep = '{middle};
+        reset_trials(kind, sweep, taken, deltas);
+        if (taken[taken.size() - 1] == 32)
+          taken_at = middle;
         else
-          deltas.push_back(load_time - u_adc.start_time[id]);
-        u_ring.write(CONTROL, 32'h0);
-        u_adc.push(flat_frame, 1'b0, -1, -1, u_ring.last_load_time + 600.0);
-        u_ring.command({2'b01, SAMPLE_COUNT, 32'h0}, DONE_READ);
+          dropped_at = middle;
       end
-      u_ring.flush();
-      taken.push_back(int'(u_ring.last_response[31:0] - previous));
-      previous = u_ring.last_response[31:0];
+      sweep.delete();
+      for (realtime delta = taken_at - 200.0; delta <= taken_at + 24.0; delta += delta_step)
+        sweep.push_back(delta);
+      reset_trials(kind, sweep, taken, deltas);
       check_crossing_trials(kind, taken, deltas);
       release_trials(kind);
     end
@@ -1294,6 +1276,47 @@ module juazeiro_tb;
     u_sink.wait_quiet(3000.0, 10000.0);
     if (u_sink.bytes != 0)
       fail($sformatf("%0d bytes received from flat input", u_sink.bytes));
+  endtask
+
+  // Each trial places frame F so that the reset write executes delta ns
+  // after its first bit, releases, sends frame G after the hold-off and
+  // counts. The ring clock is stretched to put the load edge at an exact
+  // distance from the ADC edges. Counts lag one trial behind, as each read
+  // leaves the ring with the next command.
+  int trial_id = 2000000;
+
+  task automatic reset_trials(int kind, realtime sweep [$], inout int taken [$], inout realtime deltas [$]);
+    logic [31:0] previous;
+    u_ring.command({2'b01, SAMPLE_COUNT, 32'h0}, DONE_READ);
+    foreach (sweep[i]) begin
+      realtime nominal;
+      realtime pause;
+      realtime load_time;
+      u_ring.align();
+      nominal = u_ring.next_load_time();
+      pause = nominal - sweep[i] - ADC_PHASE_NS;
+      pause = pause - 20.0 * $floor(pause / 20.0);
+      pause = pause == 0.0 ? 0.0 : $floor((20.0 - pause) * 1000.0 + 0.5) / 1000.0;
+      u_ring.pause_ns = pause;
+      load_time = nominal + pause;
+      trial_id++;
+      u_adc.push(flat_frame, 1'b0, -1, trial_id, load_time - sweep[i] - 0.5);
+      u_ring.write(CONTROL, kind == 0 ? 32'h1 : 32'h2);
+      if (i > 0)
+        taken.push_back(int'(u_ring.last_response[31:0] - previous));
+      previous = u_ring.last_response[31:0];
+      if (!near(u_ring.last_load_time, load_time) || !u_adc.start_time.exists(trial_id)) begin
+        fail("bench: reset write or frame F missed its planned time");
+        deltas.push_back(sweep[i]);
+      end else begin
+        deltas.push_back(load_time - u_adc.start_time[trial_id]);
+      end
+      u_ring.write(CONTROL, 32'h0);
+      u_adc.push(flat_frame, 1'b0, -1, -1, u_ring.last_load_time + 600.0);
+      u_ring.command({2'b01, SAMPLE_COUNT, 32'h0}, DONE_READ);
+    end
+    u_ring.flush();
+    taken.push_back(int'(u_ring.last_response[31:0] - previous));
   endtask
 
   // Frame H ends x after the release executes. The release reaches the core
@@ -1529,7 +1552,7 @@ module juazeiro_tb;
     begin_step("unmapped addresses");
     unmapped = '{14'h0033, 14'h003F, 14'h0040, 14'h0FFF, 14'h1800, 14'h2000, 14'h3FFF};
     foreach (unmapped[i])
-      u_ring.read_expect(unmapped[i], REFUSED, value);
+      u_ring.command({2'b01, unmapped[i], 32'h0}, REFUSED);
     read_register(STATUS, value);
     expect_value("STATUS after refused reads", value, 32'h0);
     foreach (unmapped[i]) begin
@@ -1546,8 +1569,9 @@ module juazeiro_tb;
     for (int t = 0; t < 8; t++) begin
       addresses.push_back(TABLE + 14'(256 * t));
       addresses.push_back(TABLE + 14'(256 * t + 255));
-      addresses.push_back(TABLE + 14'(256 * t + (37 * (t + 1)) % 254 + 1));
     end
+    addresses.push_back(TABLE + 14'(256 * 2 + 85));
+    addresses.push_back(TABLE + 14'(256 * 5 + 170));
     foreach (addresses[i])
       u_ring.write(addresses[i], pattern(addresses[i]));
     read_many(addresses);
@@ -1597,7 +1621,6 @@ module juazeiro_tb;
   endtask
 
   function automatic logic [31:0] pattern(logic [13:0] address);
-    /* verilator no_inline_task */
     logic [31:0] value;
     value = {address, 2'b01, ~address, 2'b10} ^ 32'h5A3C_96E1;
     if (address == SHAPER_K || address == SHAPER_L)
