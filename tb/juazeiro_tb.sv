@@ -956,6 +956,7 @@ module juazeiro_tb;
     logic [13:0] addresses [$];
     int rx_at_low;
     int length;
+    logic [7:0] positions;
     realtime load_time;
     realtime release_time;
     if (!$value$plusargs("case=%s", name))
@@ -1087,6 +1088,36 @@ module juazeiro_tb;
       if (sample_b - sample_a < 32'(16 * least) || sample_b - sample_a > 32'(16 * most))
         fail($sformatf("SAMPLE_COUNT rose by %0d after the ADC reset, %0d to %0d frames", sample_b - sample_a, least, most));
     end
+
+    // Core resets while an event leaves the port, at each byte position.
+    // Events pile up with evt_ready low, and evt_ready rises a little earlier
+    // before each reset.
+    begin_step("core reset at each byte position");
+    positions = 0;
+    push_traffic(3600);
+    for (int j = 0; j < 24 && positions != 8'hFF; j++) begin
+      u_sink.set_mode(1);
+      #12000;
+      u_ring.align();
+      load_time = u_ring.next_load_time();
+      fork
+        u_ring.write(CONTROL, 32'h1);
+        begin
+          #(load_time - $realtime - 120.0 - 16.667 * (j % 10) - 0.001 * $urandom_range(0, 8000));
+          u_sink.set_mode(0);
+          #(load_time - $realtime + 20.0);
+          positions[u_sink.byte_index] = 1'b1;
+        end
+      join
+      u_ring.write(CONTROL, 32'h0);
+    end
+    u_ring.flush();
+    u_sink.wait_quiet(3000.0, 50000.0);
+    note($sformatf("byte positions hit by a core reset: %b", positions));
+    if (positions != 8'hFF)
+      fail($sformatf("core resets missed byte positions, %b", positions));
+    if (u_sink.byte_index != 0 || u_sink.bytes_since_reset % 8 != 0)
+      fail($sformatf("byte count %0d is not whole events", u_sink.bytes_since_reset));
 
     begin_step("rst_n in traffic");
     push_traffic(100);
