@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 
-read_stage place
+read_stage groups
 set block [ord::get_db_block]
 
 # names as written, without the database's escapes
