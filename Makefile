@@ -5,7 +5,7 @@ include flow/settings.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place scan ci-flow FORCE
+.PHONY: synth floorplan pdn place groups scan ci-flow ci ci-steps ci-bench ci-early ci-check ci-proof FORCE
 
 SCRIPTS := flow/scripts
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -17,6 +17,7 @@ synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 pdn: $(BUILD)/pdn/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
+groups: $(BUILD)/groups/$(DESIGN).odb
 scan: $(BUILD)/scan/$(DESIGN).odb
 
 # flow through placement and scan stitching, with its checks
@@ -61,8 +62,39 @@ $(BUILD)/place/inputs.sha: $(BUILD)/pdn/$(DESIGN).odb FORCE
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
 	$(call run,place,$(OPENROAD) $(SCRIPTS)/place.tcl)
 
-$(BUILD)/scan/inputs.sha: $(BUILD)/place/$(DESIGN).odb FORCE
+$(BUILD)/groups/inputs.sha: $(BUILD)/place/$(DESIGN).odb FORCE
+	$(call stamp,$< $(SCRIPTS)/common.tcl $(SCRIPTS)/scan_groups.tcl,$(KIT_SETTINGS))
+
+$(BUILD)/groups/$(DESIGN).odb: $(BUILD)/groups/inputs.sha
+	$(call run,groups,$(OPENROAD) $(SCRIPTS)/scan_groups.tcl)
+
+$(BUILD)/scan/inputs.sha: $(BUILD)/groups/$(DESIGN).odb FORCE
 	$(call stamp,$< $(SCRIPTS)/common.tcl $(SCRIPTS)/scan_stitch.tcl,$(KIT_SETTINGS))
 
 $(BUILD)/scan/$(DESIGN).odb: $(BUILD)/scan/inputs.sha
 	$(call run,scan,$(OPENROAD) $(SCRIPTS)/scan_stitch.tcl)
+
+# continuous integration
+SIGNOFF_CONFIG := signoff/juazeiro.toml
+CI_STEPS := ci-proof ci-bench ci-flow ci-early ci-check
+
+ci-steps:
+	@echo $(CI_STEPS)
+
+ci: $(CI_STEPS)
+
+# bench on the RTL, with its mutants
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/ci/bench
+
+# constraints and taps of every mode on the stitched placement
+ci-early: $(BUILD)/scan/$(DESIGN).odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/scan/$(DESIGN).odb --out build/ci/early
+
+# floorplan and scan targets on the stitched placement
+ci-check: $(BUILD)/scan/$(DESIGN).odb
+	$(OPENROAD) scripts/check_floorplan_scan.tcl
+
+# the cell functions behind the shift constraints
+ci-proof:
+	tclsh scripts/prove_scan_cells.tcl
