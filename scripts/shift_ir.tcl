@@ -100,6 +100,10 @@ proc pad_sources {net_name master pin_name file_name} {
   }
   close $out
   puts "SHIFT_IR pads $net_name $pads $joined"
+  if {$joined == 0} {
+    puts "SHIFT_IR error no supply pad joins the $net_name grid"
+    exit 1
+  }
 }
 
 # static drop on each rail
