@@ -485,7 +485,7 @@ Registers are 32 bits wide. Unused bits read 0 and ignore writes.
      - ``SAMPLE_COUNT``
      - R
      - 0
-     - channel samples taken by the lanes, wraps
+     - channel samples taken by the lanes, wraps; a frame's 16 samples are added in one cycle
    * - 0x000B
      - ``SAMPLE_DROP``
      - R

@@ -274,7 +274,7 @@ module regs
   end
 
   // count, cleared by rst_n alone
-  logic [2:0] taken_now;
+  logic [4:0] taken_now;
   logic [1:0] event_drops_now;
   logic [32:0] sample_drop_sum;
   logic [32:0] event_drop_sum;
@@ -283,7 +283,7 @@ module regs
   always_comb begin
     taken_now = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      taken_now = taken_now + 3'(sample_taken[lane]);
+      taken_now = taken_now + (sample_taken[lane] ? 5'(CHANNELS_PER_LANE) : 5'd0);
     end
   end
 

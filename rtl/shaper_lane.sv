@@ -70,6 +70,7 @@ module shaper_lane
 
   logic [STEP_BITS-1:0] schedule_step;
   logic issue_valid;
+  logic slot_active;
   logic [SLOT_BITS-1:0] issue_slot;
   logic [LATENCY-1:1] stage_valid;
   logic [SLOT_BITS-1:0] stage_slot [1:LATENCY-1];
@@ -172,8 +173,10 @@ module shaper_lane
     end
   end
 
-  assign sample_taken = schedule_step > STEP_BITS'(START);
-  assign issue_valid = sample_taken && !core_reset;
+  // count the lane's samples of a frame at once, in its first slot
+  assign sample_taken = schedule_step == STEP_BITS'(START + 1);
+  assign slot_active = schedule_step > STEP_BITS'(START);
+  assign issue_valid = slot_active && !core_reset;
   assign issue_slot = SLOT_BITS'(schedule_step - STEP_BITS'(START + 1));
 
   // carry slot and valid down the pipeline
