@@ -538,7 +538,14 @@ module juazeiro_tb;
     read_many('{SAMPLE_COUNT, SAMPLE_DROP, EVENT_COUNT, EVENT_DROP, VETO_COUNT});
     for (int i = 0; i < 5; i++)
       values[i] = read_values[i];
+    whole_frames(values[0]);
   endtask
+
+  // SAMPLE_COUNT holds whole frames once the lanes have finished the last
+  // frame taken, and across a core reset
+  function automatic void whole_frames(logic [31:0] count);
+    expect_value("SAMPLE_COUNT modulo 16", count % 16, 32'h0);
+  endfunction
 
   task automatic prepare_case(string name);
     load_case(name);
@@ -889,6 +896,19 @@ module juazeiro_tb;
     if (drops == 0)
       fail("no event dropped, the buffer never overflowed");
 
+    // an MBIST start with a full buffer is refused and changes nothing
+    begin_step("MBIST start with a full buffer");
+    u_ring.write(CONTROL, 32'h5);
+    read_many('{STATUS, BUFFER_LEVEL, CONTROL});
+    expect_value("STATUS after a start with a full buffer", read_values[0], 32'h8);
+    expect_value("BUFFER_LEVEL after the refused start", read_values[1], 32'd256);
+    expect_value("CONTROL after the refused start", read_values[2], 32'h1);
+    u_ring.write(STATUS, 32'h8);
+    u_ring.write(CONTROL, 32'h0);
+    read_register(STATUS, drops);
+    expect_value("STATUS after clearing MBIST_REFUSED", drops, 32'h0);
+    read_register(BUFFER_LEVEL, level);
+
     // let events out in small groups across the busy level
     begin_step("BUFFER_LEVEL and busy across 192");
     previous_level = level;
@@ -1024,6 +1044,7 @@ module juazeiro_tb;
     read_many('{SAMPLE_COUNT, SAMPLE_COUNT});
     sample_a = read_values[0];
     sample_b = read_values[1];
+    whole_frames(sample_a);
     if (sample_b != sample_a)
       fail($sformatf("SAMPLE_COUNT moved from %0d to %0d in core reset", sample_a, sample_b));
     if (sample_a < held[0])
@@ -1059,6 +1080,7 @@ module juazeiro_tb;
     read_register(SAMPLE_COUNT, sample_a);
     u_ring.write(CONTROL, 32'h2);
     read_many('{SAMPLE_COUNT, SAMPLE_COUNT, CONTROL});
+    whole_frames(read_values[0]);
     if (read_values[0] < sample_a)
       fail("SAMPLE_COUNT went back at the ADC reset");
     if (read_values[1] != read_values[0])
