@@ -1,0 +1,5 @@
+run,date,commit,lanes,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilisation_pct,note
+trial-4-lanes,2026-12-25,2647b0b,4,synth,,,,,,1178126,,cells 56765 without 14968 ties; 10465 scan flops
+trial-2-lanes,2026-12-25,2647b0b,2,synth,,,,,,1074074,,cells 48942 without 14340 ties; 9837 scan flops; LANES set to 2
+place-4-lanes,2026-12-25,54d53,4,place,-0.29,-7.2,,,,,,flow's first placement at four lanes
+place-2-lanes,2026-12-25,787f658,2,place,0.472,0.0,-0.600,,,1122881,60.7,ideal clocks; slow corner; hold not repaired
