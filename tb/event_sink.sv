@@ -52,19 +52,32 @@ module event_sink (
       $display("FAIL %0.1f ns event port: %s", $realtime, message);
   endtask
 
+  // Change the level no sooner than 20 ns after the last change, the
+  // shortest level that the synchroniser is sure to see.
+  realtime ready_changed = 0.0;
+
+  task automatic drive_ready(logic level);
+    if (level !== ready_level) begin
+      if ($realtime - ready_changed < ready_short_ns)
+        #(ready_changed + ready_short_ns - $realtime);
+      ready_level = level;
+      ready_changed = $realtime;
+    end
+  endtask
+
   // 0 high, 1 low, 2 random levels, 3 set by set_ready
-  function automatic void set_mode(int mode);
+  task automatic set_mode(int mode);
     ready_mode = mode;
     if (mode == 0)
-      ready_level = 1'b1;
+      drive_ready(1'b1);
     if (mode == 1)
-      ready_level = 1'b0;
-  endfunction
+      drive_ready(1'b0);
+  endtask
 
-  function automatic void set_ready(logic level);
+  task automatic set_ready(logic level);
     ready_mode = 3;
-    ready_level = level;
-  endfunction
+    drive_ready(level);
+  endtask
 
   // Hold each random level at least 20 ns so that the synchroniser sees it,
   // and now and then hold it low long enough for the port to run dry.
@@ -76,8 +89,10 @@ module event_sink (
       else
         hold = ready_short_ns + $urandom_range(0, int'(ready_long_ns - ready_short_ns));
       #(hold + $urandom_range(0, 999) / 1000.0);
-      if (ready_mode == 2)
+      if (ready_mode == 2 && $realtime - ready_changed >= ready_short_ns) begin
         ready_level = ~ready_level;
+        ready_changed = $realtime;
+      end
     end
   end
 

@@ -46,6 +46,9 @@ module juazeiro_tb;
   // a command has acted by the fourth load edge, when its response appears
   localparam realtime RESPONSE_NS = 300.0;
 
+  // one byte on the event port
+  localparam realtime BYTE_NS = 16.667;
+
   // memory BIST length from the CONTROL write
   localparam int MBIST_CYCLES = 5126;
 
@@ -977,6 +980,8 @@ module juazeiro_tb;
     int rx_at_low;
     int length;
     logic [7:0] positions;
+    realtime first_byte_ns;
+    int resets_used;
     realtime load_time;
     realtime release_time;
     if (!$value$plusargs("case=%s", name))
@@ -1112,12 +1117,24 @@ module juazeiro_tb;
     end
 
     // Core resets while an event leaves the port, at each byte position.
-    // Events pile up with evt_ready low, and evt_ready rises a little earlier
-    // before each reset.
+    // Events pile up with evt_ready low, evt_ready rises a lead time before
+    // the reset, and the lead is steered to the first position not yet hit
+    // from the delay seen between evt_ready and the first byte.
     begin_step("core reset at each byte position");
     positions = 0;
+    resets_used = 0;
+    first_byte_ns = 60.0;
     push_traffic(3600);
     for (int j = 0; j < 24 && positions != 8'hFF; j++) begin
+      int target;
+      int seen;
+      realtime lead;
+      target = 1;
+      while (target < 8 && positions[target])
+        target++;
+      if (target == 8)
+        target = 0;
+      lead = target == 0 ? first_byte_ns + 8.0 * BYTE_NS - 8.0 : first_byte_ns + BYTE_NS * (target - 0.5);
       u_sink.set_mode(1);
       #12000;
       u_ring.align();
@@ -1125,17 +1142,21 @@ module juazeiro_tb;
       fork
         u_ring.write(CONTROL, 32'h1);
         begin
-          #(load_time - $realtime - 120.0 - 16.667 * (j % 10) - 0.001 * $urandom_range(0, 8000));
+          #(load_time + 20.0 - lead - $realtime);
           u_sink.set_mode(0);
-          #(load_time - $realtime + 20.0);
-          positions[u_sink.byte_index] = 1'b1;
+          #(load_time + 20.0 - $realtime);
+          seen = u_sink.byte_index;
+          positions[seen] = 1'b1;
         end
       join
+      resets_used++;
+      if (seen > 0 && target > 0)
+        first_byte_ns = lead - BYTE_NS * (seen - 0.5);
       u_ring.write(CONTROL, 32'h0);
     end
     u_ring.flush();
     u_sink.wait_quiet(3000.0, 50000.0);
-    note($sformatf("byte positions hit by a core reset: %b", positions));
+    note($sformatf("byte positions hit by %0d core resets: %b", resets_used, positions));
     if (positions != 8'hFF)
       fail($sformatf("core resets missed byte positions, %b", positions));
     if (u_sink.byte_index != 0 || u_sink.bytes_since_reset % 8 != 0)
