@@ -364,7 +364,9 @@ Each event is 64 bits:
 
 The port sends each event as eight bytes on ``evt_data``, bits 63 to 56
 first. ``evt_clk`` runs at 60 MHz whenever ``rst_n`` is high, and is low while
-it is low. ``evt_data`` and ``evt_valid`` change just after each rising edge
+it is low. The port leaves reset through a synchroniser on its own clock, so
+the receiver takes no byte at the first two rising edges of ``evt_clk`` after
+``rst_n`` rises. ``evt_data`` and ``evt_valid`` change just after each rising edge
 of ``evt_clk`` and the receiver samples them at the next rising edge.
 
 Every rising edge of ``evt_clk`` at which ``evt_valid`` is high transfers one

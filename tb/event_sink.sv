@@ -21,6 +21,7 @@ module event_sink (
   longint bytes = 0;
   longint bytes_since_reset = 0;
   int byte_index = 0;
+  int rises_since_reset = 0;
   logic [63:0] assembling = '0;
   int cut_by_reset = 0;
 
@@ -104,6 +105,7 @@ module event_sink (
       cut_by_reset++;
     byte_index = 0;
     bytes_since_reset = 0;
+    rises_since_reset = 0;
     low_seen = 0;
     sample_fresh = 0;
     rise_seen = 0;
@@ -142,9 +144,10 @@ module event_sink (
     end
     rise_seen = 1;
     last_rise = $realtime;
+    rises_since_reset++;
 
-    // take a byte
-    if (sample_fresh && rst_n) begin
+    // take bytes once the port's own reset has released, after two evt_clk edges
+    if (sample_fresh && rst_n && rises_since_reset > 2) begin
       if (valid_sampled === 1'b1) begin
         assembling = {assembling[55:0], data_sampled};
         byte_index++;
