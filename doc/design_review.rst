@@ -25,11 +25,14 @@ it lands.
        pairs close in bursts and the last event reaches ordering after 28
        cycles, over the 27-cycle bound.
      - high
-     - Channel c goes to lane c mod 4, so both ends of a tube are shaped in
-       the same cycle. Lanes 2 and 3 start four cycles after lanes 0 and 1, so
-       at most one pair closes a cycle.
-     - Bench run ``all_tubes``. Latency assertions in ``coincidence`` and
-       ``position_pipe`` on every event. A run at two lanes is planned.
+     - Channel c goes to lane c mod ``LANES``, so both ends of a tube are
+       shaped in the same cycle. At four lanes, lanes 2 and 3 start four
+       cycles after lanes 0 and 1. Either way at most one pair closes a
+       cycle.
+     - Bench run ``all_tubes`` at two lanes, the chosen value. Latency
+       assertions in ``coincidence`` and ``position_pipe`` on every event.
+       The chip bench has not run at four lanes, only the lane's own unit
+       simulation.
    * - DR-2
      - A second same-end peak inside the window after a paired event. Flagging
        the earlier event would hold it about 99 cycles, over the bound.
@@ -54,8 +57,8 @@ it lands.
      - medium
      - The event buffer and the port follow ``rst_n`` alone. The core reset
        clears only the pipeline up to the buffer.
-     - Bench run ``resets`` (core reset during port traffic, byte count a
-       multiple of 8). A reset at each of the 8 byte positions is planned.
+     - Bench run ``resets`` (core reset at each of the 8 byte positions of an
+       event and while ``evt_ready`` is low, byte count a multiple of 8).
    * - DR-5
      - ``K`` or ``L`` of 128 makes the write and the read of a delay line meet
        on one address, which the two-port macro does not resolve.
@@ -139,8 +142,8 @@ it lands.
      - high
      - MBIST starts only in core reset with the buffer empty and the port
        idle. Otherwise ``MBIST_REFUSED`` is set.
-     - Bench run ``mbist_regs`` (refused start). A start with a full buffer is
-       planned.
+     - Bench runs ``mbist_regs`` (refused start outside core reset) and
+       ``backpressure`` (start refused with a full buffer, nothing changed).
    * - R2-4
      - Veto has no defined instant. A veto raised at an unwanted pulse could
        drop a good neutron from about 10 us earlier.
