@@ -396,19 +396,20 @@ def pileup():
     return case.finish(table_per_tube=4)
 
 
-# All eight tubes peak in one frame (design review DR-1), seven times, the
+# All eight tubes peak in one frame (design review DR-1), fourteen times, the
 # first burst in the first frame after warm-up. The case keeps the reset
 # values of THRESHOLD, COINC_WINDOW, VETO_DELAY, GAIN and OFFSET. With
-# K = L = 6 the shaped pulse is a triangle without a flat top, so all
-# sixteen peaks fall on pulse frame + 5 whatever the rounding of the tails.
+# K = L = 3 the shaped pulse is a triangle of six frames, and bursts seven
+# frames apart never overlap. Two bursts lie within the 224-cycle reorder
+# window, so the ordering unit holds all sixteen of its places.
 def all_tubes():
     case = Case("all_tubes", 110, seed=4)
-    case.shaper(k=6, l=6, m=3, shift=2)
-    for burst in range(7):
-        frame = 6 + 12 * burst
+    case.shaper(k=3, l=3, m=3, shift=2)
+    for burst in range(14):
+        frame = 6 + 7 * burst
         for tube in range(model.TUBES):
             case.fire(tube, frame, case.random.randint(64, 1900), case.random.randint(64, 1900))
-            case.expect(tube, frame + 5)
+            case.expect(tube, frame + 2)
     return case.finish(table_per_tube=7)
 
 

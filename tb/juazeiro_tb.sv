@@ -1692,6 +1692,15 @@ module juazeiro_tb;
     expect_value("SHAPER_L after refused writes", read_values[2], 32'd11);
     expect_value("table word 0x10FF after the refused start", read_values[3], pattern(TABLE + 14'd255));
     expect_value("table word 0x1400 after the refused start", read_values[4], pattern(TABLE + 14'd1024));
+
+    // a load window too short for the response leaves the frame pending
+    begin_step("ring_load held two cycles");
+    u_ring.load_cycles = 2;
+    u_ring.read_expect(ID, 0, value);
+    u_ring.flush();
+    u_ring.load_cycles = 4;
+    read_register(ID, value);
+    expect_value("ID after a short load window", value, 32'h4A50_5344);
   endtask
 
   function automatic logic [31:0] pattern(logic [13:0] address);
