@@ -129,17 +129,23 @@ Pad timing
      - valid at most 40 ns after the edge
    * - ``adc_data[7:0]`` (scan in)
      - rising edge of ``test_clk``
-     - valid at most 10 ns after the edge, test mode
+     - changes no sooner than 20 ns and settles at most 30 ns after the edge,
+       test mode
    * - ``evt_data[7:0]`` (scan out)
      - rising edge of ``test_clk``
-     - valid at most 10 ns after the edge, test mode
+     - valid at the pad 10 ns before the next edge, held until the edge, test
+       mode
    * - ``scan_en``
      - rising edge of ``test_clk``
-     - valid at most 10 ns after the edge, test mode
+     - changes only between shift and capture, 20 to 30 ns after an edge,
+       test mode
 
-In test mode every other input is timed with the same 10 ns budget against
-``test_clk``, and the tester changes ``rst_n`` only while ``test_clk`` is
-stopped.
+In test mode every other input is timed like the scan inputs, every other
+output like the scan outputs, and the tester changes ``rst_n`` only while
+``test_clk`` is stopped. The tester drives inputs around the falling edge of
+``test_clk`` because the shift clock of the last group comes up to about 9 ns
+after the edge at the slow corner, and an input that changed sooner would
+need that much hold delay on the chain heads.
 
 ``veto``, ``ts_sync`` and ``evt_ready`` pass through two-flop synchronisers
 and have no timing relation to any clock. Each must stay at a level for at

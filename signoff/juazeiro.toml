@@ -47,11 +47,12 @@ name = ["evt_divided"]
 modes = ["func"]
 period_ns = 16.666
 
-# test modes: every pad on the tester, 10 ns from the test clock edge at the pin (the default at pads)
+# test modes: every pad on the tester; inputs change 20 to 30 ns after the test clock edge at the
+# pin, outputs are strobed 10 ns before the next edge
 [[timing.port]]
 name = ["adc_data*", "adc_frame", "ring_din", "ring_load", "veto", "ts_sync", "evt_ready"]
 modes = ["shift", "capture"]
-input_ns = [0.0, 10.0]
+input_ns = [20.0, 30.0]
 
 [[timing.port]]
 name = ["evt_data*", "evt_valid", "evt_clk", "busy", "ring_dout"]

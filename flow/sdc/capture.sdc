@@ -25,15 +25,15 @@ set_max_fanout 8 [current_design]
 
 # scan pins, 10 ns after the test clock edge at the pins
 set scan_inputs [get_ports {adc_data[0] adc_data[1] adc_data[2] adc_data[3] adc_data[4] adc_data[5] adc_data[6] adc_data[7]}]
-set_input_delay -clock test_clk -max 10.0 $scan_inputs
-set_input_delay -clock test_clk -min 0.0 $scan_inputs
+set_input_delay -clock test_clk -max 30.0 $scan_inputs
+set_input_delay -clock test_clk -min 20.0 $scan_inputs
 set_output_delay -clock test_clk -max 10.0 [get_ports {evt_data[*]}]
 set_output_delay -clock test_clk -min 0.0 [get_ports {evt_data[*]}]
 
 # other pads, driven and strobed by the tester like the scan pins
 set tester_inputs [get_ports {adc_data[8] adc_data[9] adc_data[10] adc_data[11] adc_data[12] adc_data[13] adc_data[14] adc_data[15] adc_frame ring_din ring_load veto ts_sync evt_ready}]
-set_input_delay -clock test_clk -max 10.0 $tester_inputs
-set_input_delay -clock test_clk -min 0.0 $tester_inputs
+set_input_delay -clock test_clk -max 30.0 $tester_inputs
+set_input_delay -clock test_clk -min 20.0 $tester_inputs
 set tester_outputs [get_ports {evt_valid evt_clk busy ring_dout}]
 set_output_delay -clock test_clk -max 10.0 $tester_outputs
 set_output_delay -clock test_clk -min 0.0 $tester_outputs
