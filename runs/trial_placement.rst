@@ -89,3 +89,21 @@ What was not checked
 No clock tree, routing, extraction, power or IR analysis ran on this
 database. The utilisation of 60.7% is over the 52% target because the die
 height stays at 2100 um until RTL freeze.
+
+Die sized for 52%
+-----------------
+
+The stitched placement held 1.049 mm2 of cells and 1.120 mm2 of macros in a
+3.692 mm2 core, 58.7%. The die was raised to 2290 um, which gives a
+4.206 mm2 core and 51.7% after stitching. Placed setup at the slow corner
+then came out at -0.185 ns, inside the 5% of the period allowed for a
+trial::
+
+   Startpoint: u_core.g_lane[1].u_lane.stage_slot[20]$_DFF_PN0_
+   Endpoint: u_core.g_lane[1].u_lane.double_difference[13]$_DFF_PN0_
+                                       -0.185   slack (VIOLATED)
+
+The path selects the difference-line bank by the slot's top bit, applies the
+warm-up rule and subtracts, 20 cells deep. Registering the bank select one
+stage earlier is the RTL fix if timing repair after the clock tree does not
+close it.

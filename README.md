@@ -28,13 +28,14 @@ layout targets below are open.
 | Channel throughput (sustained workload) | at least 99.5 MS/s | 100.04 MS/s | bench `workload`, commit 00d93aa |
 | Sample drops in the workload | 0 | 0 | bench `workload`, commit 00d93aa |
 | Bench runs | all pass | 12 of 12 | `signoff --only lock,design,bench`, commit 00d93aa |
-| Setup, slow corner, functional | WNS at least 0 | +0.472 ns, placed, ideal clocks | `runs/trial_placement.rst` |
+| Mutants | 85% overall, 70% in control | 26 of 30 overall, control draw passed | `signoff --only mutants`, commit 089fe92, `runs/mutants.rst` |
+| Setup, slow corner, functional | WNS at least 0 | +0.472 ns placed at a 2100 um die, -0.185 ns at 2290 um, ideal clocks | `runs/trial_placement.rst` |
 | Setup and hold, slow and fast, all modes, routed | clean | not run | |
 | Hold buffers | under 10% of cell area | not run (no hold repair yet) | |
 | Scan chain balance | within 10% | 0.4% (1,227 to 1,232 flops) | `make ci-check` |
 | Static IR drop, functional, 1.25 x workload | 2% per rail | not run | |
 | Static IR drop, shift | 2% per rail | not run on a routed database | |
-| Core utilisation at RTL freeze | 52% | 58.7% at a 2100 um die; die now 2290 um | `make ci-check` |
+| Core utilisation at RTL freeze | 52% | 51.7% on the stitched placement at a 2290 um die (RTL not frozen) | `make ci-check` |
 | Cell count | about 32,000 (estimate) | 48,942 without tie cells | `runs/trial_placement.rst` |
 
 ## Running
