@@ -83,9 +83,9 @@ ci-steps:
 
 ci: $(CI_STEPS)
 
-# bench on the RTL, with its mutants
+# bench on the RTL, with its coverage and mutants
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/ci/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/bench
 
 # constraints and taps of every mode on the stitched placement
 ci-early: $(BUILD)/scan/$(DESIGN).odb

@@ -47,7 +47,7 @@ the Makefile one by one (`make ci-steps` lists them):
 | Step | What it runs |
 |---|---|
 | `make ci-proof` | proof on the kit's cell models that behind the shift constraints |
-| `make ci-bench` | `signoff run signoff/juazeiro.toml --only lock,design,bench,mutants` |
+| `make ci-bench` | `signoff run signoff/juazeiro.toml --only lock,design,bench,coverage,mutants` |
 | `make ci-flow` | synthesis, floorplan, power grid, placement, region groups and scan stitching, failing on an unconstrained endpoint, an SDC name that matches nothing, an illegal macro or an unconnected supply |
 | `make ci-early` | `signoff run --early` on the stitched placement |
 | `make ci-check` | the floorplan and scan check: utilisation, halos, pad order, macro orientation, chains, routing layers |
