@@ -131,17 +131,20 @@ Latency and ordering
 ~~~~~~~~~~~~~~~~~~~~
 
 The latency from the later end's peak leaving its lane to the event entering
-``event_order`` is at most 27 cycles. The budget is coincidence 3, hand-over
-1, gain and offset 3, sum 1, divider 9, table read 3, interpolation 2 and
-hand-over 1, which is 23 cycles. Both units have a fixed latency and assert
-it on every event.
+``event_order`` is at most 27 cycles. The plan's budget was coincidence 3,
+hand-over 1, gain and offset 3, sum 1, divider 9, table read 3,
+interpolation 2 and hand-over 1, 23 cycles in all. The design takes 21:
+coincidence 3, hand-over 1, the position pipeline 16 and hand-over 1. Both
+units have a fixed latency and assert it on every event, together with a
+check of the sum against 27.
 
-An event reaches ordering late by at most the coincidence window (127), the
-detection delay (one frame of 20 cycles, a slot offset of up to 7 and the
-lane's pipeline of up to 16) and the 27 cycles above, 197 cycles in all. The
-ordering unit releases an event 224 cycles after its time, which covers that
-with margin, and holds 16 events. At the port's rate of one event in 16 cycles
-no more than 14 are held at once.
+An event reaches ordering late by at most the coincidence window (127
+cycles), the detection delay (one frame of at most 20 cycles, a slot offset
+of up to 8 and the lane's pipeline of 9) and the 21 cycles above, 185 cycles
+in all, or 197 with the plan's larger budgets. The ordering unit releases an
+event 224 cycles after its time and holds 16 events. At the port's rate of
+one event in 16 cycles no more than 14 are held at once. Faster bursts can
+fill the 16 places, and an event that then arrives is dropped and counted.
 
 Memories
 --------
