@@ -83,12 +83,13 @@ module shaper_lane
   logic [6:0] raw_read_pointer;
   logic [6:0] difference_read_pointer;
 
+  logic [BANKS-1:0] raw_pick;
+  logic [BANKS-1:0] difference_pick;
   logic [BANKS-1:0][SAMPLE_BITS-1:0] raw_delayed;
   logic [SAMPLE_BITS-1:0] sample;
   logic [SAMPLE_BITS-1:0] raw_selected;
   logic [SAMPLE_BITS-1:0] delayed_sample;
   logic [BANKS-1:0][12:0] difference_delayed;
-  logic [12:0] difference_selected;
   logic [12:0] delayed_difference;
   logic [12:0] difference_next;
   logic [12:0] difference;
@@ -238,7 +239,7 @@ module shaper_lane
 
   // delay lines, one raw and one difference macro a bank
   // Both lines are read in stage 0 and written later, the raw line in stage 2 where the sample is
-  // selected and the difference line in stage 3. The two ports of a macro then serve different
+  // used and the difference line in stage 3. The two ports of a macro then serve different
   // channels in one cycle, so their addresses never meet.
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     logic raw_write;
@@ -294,22 +295,35 @@ module shaper_lane
     end
   end
 
-  // select the delayed words of the slot's bank
-  always_comb begin
-    raw_selected = raw_delayed[0];
-    difference_selected = difference_delayed[0];
-    for (int bank = 1; bank < BANKS; bank++) begin
-      if ((int'(stage_slot[2]) >> BANK_SHIFT) == bank) begin
-        raw_selected = raw_delayed[bank];
-        difference_selected = difference_delayed[bank];
+  // pick the sample and the bank a cycle ahead
+  // The difference pick also carries the warm-up rule, so stage 2 only masks and subtracts. The
+  // samples input holds a frame from its frame_valid to the next one, which lets stage 1 read it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample <= '0;
+      raw_pick <= '0;
+      difference_pick <= '0;
+    end else begin
+      sample <= samples[stage_slot[1]];
+      for (int bank = 0; bank < BANKS; bank++) begin
+        raw_pick[bank] <= (int'(stage_slot[1]) >> BANK_SHIFT) == bank;
+        difference_pick[bank] <= (int'(stage_slot[1]) >> BANK_SHIFT) == bank && difference_ready;
       end
     end
   end
 
-  // d = x - vk and e = x - vk - dl, with vk = x and dl = 0 while the lines warm up
-  assign sample = samples[stage_slot[2]];
+  // select the delayed words of the slot's bank, dl = 0 while the lines warm up
+  always_comb begin
+    raw_selected = '0;
+    delayed_difference = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      raw_selected = raw_selected | ({SAMPLE_BITS{raw_pick[bank]}} & raw_delayed[bank]);
+      delayed_difference = delayed_difference | ({13{difference_pick[bank]}} & difference_delayed[bank]);
+    end
+  end
+
+  // d = x - vk and e = x - vk - dl, with vk = x while the lines warm up
   assign delayed_sample = raw_ready ? raw_selected : sample;
-  assign delayed_difference = difference_ready ? difference_selected : '0;
   assign difference_next = {1'b0, sample} - {1'b0, delayed_sample};
   assign double_difference_next = {2'b0, sample} - {2'b0, delayed_sample} - {delayed_difference[12], delayed_difference};
 
@@ -716,6 +730,10 @@ module shaper_lane
   // the warm-up flags agree with the count wherever they are used
   assert property (@(posedge clk) disable iff (!rst_n)
     !(issue_valid || stage_valid[2]) || (raw_ready == raw_filled && difference_ready == difference_filled));
+
+  // the difference pick of stage 1 still agrees with the flag in stage 2
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !stage_valid[2] || (|difference_pick) == difference_ready);
 
   // the sample count stays at 128 or more until a reset
   assert property (@(posedge clk) disable iff (!rst_n)
