@@ -53,7 +53,7 @@ bench:
    * - ``adc_capture.sv`` line 89
      - a bit of the pair count after a late frame
      - needs a late frame rise at a falling edge in one exact slot
-   * - ``shaper_lane.sv`` lines 179, 454, 528
+   * - ``shaper_lane.sv`` lines 180, 468, 542
      - valid bits stuck at 1 in the lane pipeline
      - the affected registers are overwritten before they are used in the
        cases run; a core reset in mid-frame with a peak due may reach them
