@@ -4,3 +4,4 @@ trial-2-lanes,2026-12-25,2647b0b,2,synth,,,,,,1074074,,cells 48942 without 14340
 place-4-lanes,2026-12-25,54d53,4,place,-0.29,-7.2,,,,,,flow's first placement at four lanes
 place-2-lanes,2026-12-25,787f658,2,place,0.472,0.0,-0.600,,,1122881,60.7,ideal clocks; slow corner; hold not repaired
 place-2290,2026-12-25,089fe92,2,scan,-0.185,,-0.601,,,1124019,51.7,die 2290 um; worst path lane 1 stage_slot to double_difference; utilisation after stitching
+place-lanefix,2026-12-25,455ee88,2,scan,-0.393,,-0.611,,,,53.5,worst path position_pipe output to event_order arrival compare; lane path no longer worst

@@ -107,3 +107,21 @@ The path selects the difference-line bank by the slot's top bit, applies the
 warm-up rule and subtracts, 20 cells deep. Registering the bank select one
 stage earlier is the RTL fix if timing repair after the clock tree does not
 close it.
+
+Lane stage 2 registered earlier
+-------------------------------
+
+The lane now registers the sample, the bank pick and the warm-up decision at
+the end of stage 1 (commit 455ee88), which cut the path into
+``double_difference`` from 23 to 17 cells in a synthesis of the lane alone.
+The next placement no longer shows a lane path among the worst. Its worst
+path runs from the position pipeline's output register into the ordering
+unit's arrival compare, which fans each incoming time out to 16 comparators::
+
+   Startpoint: u_core.event_data[39]$_DFF_P_
+   Endpoint: u_core.u_event_order.arrival_earlier[13]$_DFF_PN0_
+                                       -0.393   slack (VIOLATED)
+
+This is still within 5% of the period at placement, before the clock tree
+and timing repair. The figures move by a few tenths of a nanosecond from one
+placement to the next, so the paths are judged again after repair.
