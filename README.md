@@ -30,7 +30,7 @@ layout targets below are open.
 | Bench runs | all pass | 12 of 12 | `signoff --only lock,design,bench`, commit 00d93aa |
 | Line and branch coverage | 90% each | passed | `signoff --only coverage`, commit 700af3e |
 | Mutants | 85% overall, 70% in control | 26 of 30 overall, control draw passed | `signoff --only mutants`, commit 089fe92, `runs/mutants.rst` |
-| Setup, slow corner, functional | WNS at least 0 | +0.472 ns placed at a 2100 um die, -0.185 ns at 2290 um, ideal clocks | `runs/trial_placement.rst` |
+| Setup, slow corner, functional | WNS at least 0 | -0.393 ns placed, ideal clocks, before timing repair (commit 455ee88) | `runs/trial_placement.rst` |
 | Setup and hold, slow and fast, all modes, routed | clean | not run | |
 | Hold buffers | under 10% of cell area | not run (no hold repair yet) | |
 | Scan chain balance | within 10% | 0.4% (1,227 to 1,232 flops) | `make ci-check` |
