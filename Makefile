@@ -74,6 +74,30 @@ $(BUILD)/scan/inputs.sha: $(BUILD)/groups/$(DESIGN).odb FORCE
 $(BUILD)/scan/$(DESIGN).odb: $(BUILD)/scan/inputs.sha
 	$(call run,scan,$(OPENROAD) $(SCRIPTS)/scan_stitch.tcl)
 
+# clock tree and timing repair, global route, detailed route
+.PHONY: cts groute route
+cts: $(BUILD)/cts/$(DESIGN).odb
+groute: $(BUILD)/groute/$(DESIGN).odb
+route: $(BUILD)/route/$(DESIGN).odb
+
+$(BUILD)/cts/inputs.sha: $(BUILD)/scan/$(DESIGN).odb FORCE
+	$(call stamp,$< $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) $(SCRIPTS)/common.tcl $(SCRIPTS)/timing.tcl $(SCRIPTS)/cts.tcl,$(CTS_SETTINGS))
+
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
+	$(call run,cts,$(OPENROAD) $(SCRIPTS)/cts.tcl)
+
+$(BUILD)/groute/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
+	$(call stamp,$< $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) $(SCRIPTS)/common.tcl $(SCRIPTS)/timing.tcl $(SCRIPTS)/groute.tcl,$(GROUTE_SETTINGS))
+
+$(BUILD)/groute/$(DESIGN).odb: $(BUILD)/groute/inputs.sha
+	$(call run,groute,$(OPENROAD) $(SCRIPTS)/groute.tcl)
+
+$(BUILD)/route/inputs.sha: $(BUILD)/groute/$(DESIGN).odb FORCE
+	$(call stamp,$< $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) $(SCRIPTS)/common.tcl $(SCRIPTS)/timing.tcl $(SCRIPTS)/route.tcl,$(ROUTE_SETTINGS))
+
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
+	$(call run,route,$(OPENROAD) $(SCRIPTS)/route.tcl)
+
 # continuous integration
 SIGNOFF_CONFIG := signoff/juazeiro.toml
 CI_STEPS := ci-proof ci-bench ci-flow ci-early ci-check

@@ -1,0 +1,64 @@
+# Juazeiro-PSD detailed route
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/timing.tcl
+
+read_corners
+read_db $build/groute/$design.odb
+set block [ord::get_db_block]
+set directory $build/route
+file mkdir $directory
+read_modes 1
+
+source $::env(RC_SETUP)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# route only a design that global routing could close
+if {![grt::have_routes]} {
+  fail "the global route checkpoint holds no routes"
+}
+set file [open $build/groute/summary.txt]
+array set global [read $file]
+close $file
+if {$global(overflow) > 0} {
+  fail "global route left an overflow of $global(overflow)"
+}
+if {$global(setup_ns) < $::env(ROUTE_SETUP_LIMIT)} {
+  fail "setup at global route is $global(setup_ns) ns, below $::env(ROUTE_SETUP_LIMIT) ns"
+}
+
+# Fill the rows before routing, which keeps the fill clean of the routed wires.
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# detailed route
+detailed_route -output_drc $directory/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+
+# repair antennas, each round routed again
+for {set round 0} {$round < $::env(ANTENNA_ITERATIONS)} {incr round} {
+  if {[check_antennas -report_file $directory/antennas.rpt] == 0} {
+    break
+  }
+  repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+  detailed_route -output_drc $directory/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+}
+global_connect
+
+# timing on extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM)/IHP_rcx_patterns.rules
+report_scenes "after detailed route"
+report_timing_files $directory
+report_clocks
+report_cells
+
+# route violations left
+set violations 0
+if {[file exists $directory/drc.rpt]} {
+  set file [open $directory/drc.rpt]
+  set violations [regexp -all -line {^violation type} [read $file]]
+  close $file
+}
+puts "Detailed route: $violations violations"
+
+write_db $directory/$design.odb

@@ -1,0 +1,113 @@
+# Timing setup shared by the stages after the clock tree
+
+set scenes {func_slow func_fast shift_slow shift_fast capture_slow capture_fast}
+set scan_inputs {adc_data[0] adc_data[1] adc_data[2] adc_data[3] adc_data[4] adc_data[5] adc_data[6] adc_data[7]}
+
+proc plain {name} {
+  return [string map {\\ ""} $name]
+}
+
+# read the cells and macros of the slow and fast corners
+proc read_corners {} {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+  foreach lib [concat $::env(SLOW_LIBS) $::env(FAST_LIBS)] {
+    read_liberty $lib
+  }
+}
+
+# Read every mode's constraints once, the functional ones last. Later commands apply to the
+# last mode read, and the tree builder takes the clocks of the last scene defined, so both
+# are functional. A mode's constraints read a second time land in the functional mode, so
+# the test modes get their propagated clocks right after their own read. The scenes are
+# defined once, before any parasitics are estimated, since the estimate crashes on a scene
+# added after it.
+proc read_modes {tree_built} {
+  set ::clock_tree_built $tree_built
+  foreach mode {shift capture func} {
+    read_sdc -mode $mode $::env(SDC_[string toupper $mode])
+    if {$tree_built || $mode != "func"} {
+      set_propagated_clock [all_clocks]
+    }
+  }
+  foreach mode {shift capture func} {
+    define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIBS)
+    define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIBS)
+  }
+}
+
+# worst slack and total negative slack of each scene
+proc report_scenes {title} {
+  global scenes
+  puts "Slack $title"
+  puts [format "  %-14s %10s %10s %10s %10s" scene setup_ns tns_ns hold_ns hold_tns_ns]
+  foreach scene $scenes {
+    puts [format "  %-14s %10.3f %10.3f %10.3f %10.3f" $scene \
+      [expr {[sta::worst_slack_scene $scene max] * 1e9}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e9}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
+  }
+}
+
+# paths of every scene and the electrical checks, into a stage's folder
+proc report_timing_files {directory} {
+  global scenes
+  foreach scene $scenes {
+    report_checks -path_delay max -scenes $scene -fields {slew cap input_pins fanout} -digits 3 \
+      > $directory/setup_$scene.rpt
+    report_checks -path_delay max -scenes $scene -group_path_count 20 -endpoint_path_count 1 -format end \
+      >> $directory/setup_$scene.rpt
+    report_checks -path_delay min -scenes $scene -fields {slew cap input_pins fanout} -digits 3 \
+      > $directory/hold_$scene.rpt
+    report_checks -path_delay min -scenes $scene -group_path_count 20 -endpoint_path_count 1 -format end \
+      >> $directory/hold_$scene.rpt
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $directory/electrical.rpt
+}
+
+# skew and latency of the functional clocks at both corners
+proc report_clocks {} {
+  foreach scene {func_slow func_fast} {
+    report_clock_skew -setup -scenes $scene -digits 3
+    report_clock_latency -scenes $scene -digits 3
+  }
+}
+
+# cells, clock and hold buffers, and utilisation
+proc report_cells {} {
+  set block [ord::get_db_block]
+  set cell_count 0
+  set cell_area 0.0
+  set clock_cells 0
+  set hold_cells 0
+  set hold_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master getType] == "BLOCK"} {
+      set macro_area [expr {$macro_area + $area}]
+      continue
+    }
+    if {![$master isCore] || [string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} {
+      continue
+    }
+    incr cell_count
+    set cell_area [expr {$cell_area + $area}]
+    set name [plain [$inst getName]]
+    if {[regexp {^(clkbuf|clkload|group_delay)} $name]} {
+      incr clock_cells
+    } elseif {[regexp {^hold[0-9]+$} $name]} {
+      incr hold_cells
+      set hold_area [expr {$hold_area + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+  puts [format "Cells: %d, area %.0f um2, %d clock tree cells, %d hold cells (%.2f%% of cell area), utilisation %.1f%%" \
+    $cell_count $cell_area $clock_cells $hold_cells [expr {100.0 * $hold_area / $cell_area}] \
+    [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+}
