@@ -24,11 +24,11 @@ add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} \
   -core_offsets [list $::env(RING_OFFSET) [expr {$::env(RING_OFFSET) + $widening}] $::env(RING_OFFSET) $::env(RING_OFFSET)]
 
 # rails and stripes over the logic
-# Each Metal5 line is centred on a rail of its own net, so the via stacks of the other rails to
-# TopMetal1 pass beside it. Extended to the ring, the Metal5 lines cut the rails under them off
-# the grid (PDN-0179), so they stop at the core edge.
+# Centre each Metal5 line on the middle of a row, clear of both rails. The offset places the
+# centre line. A Metal5 line over any part of a rail stops that rail's via stacks to TopMetal1,
+# which leaves it fed only at the core edge through up to 2 mm of Metal1.
 set row_height 3.78
-set m5_offset [expr {$row_height - $::env(M5_WIDTH) / 2.0}]
+set m5_offset [expr {$row_height / 2.0}]
 set m5_spacing [expr {$row_height - $::env(M5_WIDTH)}]
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer Metal5 -width $::env(M5_WIDTH) -spacing $m5_spacing \
