@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Shift-mode static IR drop per rail
 
+import csv
 import os
 import re
 import shutil
@@ -22,6 +23,18 @@ def fail(message):
 
 def step(message):
     print(f"shift_ir: {message}", flush=True)
+
+
+def worst_pin(path, supply):
+    worst = None
+    with open(path) as voltages:
+        for row in csv.DictReader(voltages):
+            drop = abs(supply - float(row["Voltage"]))
+            if worst is None or drop > worst[0]:
+                worst = (drop, row["Instance"], float(row["X location"]), float(row["Y location"]))
+    if worst is None:
+        return ""
+    return f", at {worst[1]} ({worst[2]:.1f}, {worst[3]:.1f}) um"
 
 
 def main():
@@ -51,6 +64,8 @@ def main():
                        SHIFT_IR_SDC=SDC, SHIFT_IR_BUILD=BUILD)
     log_path = f"{BUILD}/shift_ir.log"
     net = None
+    clocks = None
+    grid_power_w = {}
     parasitics = None
     power_w = None
     drops = {}
@@ -68,6 +83,11 @@ def main():
             if fields[:1] == ["PARASITICS"]:
                 parasitics = fields[1]
                 step(f"wire parasitics {parasitics}")
+            elif fields[:2] == ["SHIFT_IR", "clocks"]:
+                clocks = fields[2]
+                step(f"clocks {clocks}, largest flop clock net {fields[3]} pins")
+            elif fields[:2] == ["SHIFT_IR", "unloaded"]:
+                step(f"{fields[2]} pads draw no current from the core grid")
             elif fields[:2] == ["SHIFT_IR", "flops"]:
                 step(f"{fields[2]} scan flop outputs at 20 MHz")
             elif fields[:1] == ["Total"] and power_w is None and len(fields) >= 5:
@@ -81,6 +101,8 @@ def main():
             elif fields[:2] == ["SHIFT_IR", "analyse"]:
                 net = fields[2]
                 step(f"{net}: solving")
+            elif net and line.startswith("Total power"):
+                grid_power_w[net] = float(re.findall(r"[-+0-9.eE]+", line.split(":", 1)[1])[0])
             elif net and line.startswith("Worstcase IR drop"):
                 drops[net] = float(re.findall(r"[-+0-9.eE]+", line.split(":", 1)[1])[0])
         run.wait()
@@ -88,6 +110,8 @@ def main():
         fail(f"openroad stopped, see {log_path}")
     if power_w is None:
         fail(f"no power report, see {log_path}")
+    if clocks is None:
+        fail(f"no clock setting reported, see {log_path}")
     for rail in unjoined:
         step(f"supply pad not joined to the grid: {rail}")
 
@@ -96,19 +120,23 @@ def main():
     for rail in ("VDD", "VSS"):
         if rail not in pads or pads[rail][1] == 0:
             fail(f"{rail}: no supply pad joins the grid, so there is no source")
-        if rail not in drops:
+        if rail not in drops or rail not in grid_power_w:
             fail(f"{rail}: no drop reported, see {log_path}")
         drop_pct = 100.0 * drops[rail] / SUPPLY_VOLTS
         figures.append(f"{rail} {drops[rail] * 1e3:.1f} mV ({drop_pct:.2f}%)")
-        step(f"{rail}: worst static drop {drops[rail] * 1e3:.2f} mV, {drop_pct:.2f}% of {SUPPLY_VOLTS} V")
+        step(f"{rail}: worst static drop {drops[rail] * 1e3:.2f} mV, {drop_pct:.2f}% of {SUPPLY_VOLTS} V"
+             + worst_pin(f"{BUILD}/{rail}.voltage.csv", SUPPLY_VOLTS if rail == "VDD" else 0.0))
         if drop_pct > LIMIT_PCT:
             problems.append(rail)
     if unjoined:
         problems.append(f"{len(unjoined)} supply pads unjoined")
     if parasitics != "extracted":
         step("note: the database is not routed, so this is an estimate before routing")
+    if clocks == "ideal":
+        step("note: no clock tree yet, so its buffers' power is missing")
 
-    figure = f"shift power {power_w * 1e3:.1f} mW, worst drop " + ", ".join(figures) + f" (limit {LIMIT_PCT}%)"
+    figure = (f"shift power {power_w * 1e3:.1f} mW ({grid_power_w['VDD'] * 1e3:.1f} mW without the pads), "
+              "worst drop " + ", ".join(figures) + f" (limit {LIMIT_PCT}%)")
     if problems:
         fail(figure)
     print(f"PASS shift_ir: {figure}", flush=True)

@@ -8,12 +8,27 @@ foreach lib $::env(SHIFT_IR_LIBS) {
 }
 read_db $::env(SHIFT_IR_DB)
 read_sdc $::env(SHIFT_IR_SDC)
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 source [file dirname [info script]]/parasitics.tcl
 load_parasitics $build/shift.spef
+
+# propagate the clocks only through a built tree
+# Before the tree one net drives a whole stagger group, and its slew of several ns
+# would inflate every flop's internal power about 2.5 times.
+set clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*" *] -filter "name == CLK"]
+set largest_fanout 0
+foreach net [get_nets -of_objects $clock_pins] {
+  set fanout [llength [get_pins -of_objects $net -filter "direction == input"]]
+  set largest_fanout [expr {max($largest_fanout, $fanout)}]
+}
+if {$largest_fanout > 64} {
+  puts "SHIFT_IR clocks ideal $largest_fanout"
+} else {
+  set_propagated_clock [all_clocks]
+  puts "SHIFT_IR clocks propagated $largest_fanout"
+}
 
 # Every scan flop's output toggles once a test clock cycle (activity 1); the
 # logic behind the flops takes its activity from them, the clocks from the SDC.
@@ -23,10 +38,31 @@ if {[llength $scan_outputs] == 0} {
   exit 1
 }
 set test_clock [get_clocks test_clk]
-set_power_activity -input -activity 0.5 -duty 0.5 -clock $test_clock
+
+# toggle the tester's inputs, but not the clock or the pins that shift holds
+# An activity on scan_en or test_mode overrides their case analysis and toggles every
+# flop's scan enable, which doubles the flops' power.
+set held {test_clk test_mode scan_en}
+set tester_inputs {}
+foreach port [all_inputs] {
+  if {[lsearch -exact $held [get_name $port]] < 0} {
+    lappend tester_inputs $port
+  }
+}
+set_power_activity -input_ports $tester_inputs -activity 0.5 -duty 0.5 -clock $test_clock
 set_power_activity -pins $scan_outputs -activity 1.0 -duty 0.5 -clock $test_clock
 puts "SHIFT_IR flops [llength $scan_outputs]"
 report_power
+
+# leave the pads' own current out of the grid, as sign-off does
+set pads 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power 0.0
+    incr pads
+  }
+}
+puts "SHIFT_IR unloaded $pads"
 
 # The top layer of a wire on the given layer, or of a via that lands on it;
 # empty for any other shape. A strap can meet a pad's pin through a via.
