@@ -57,8 +57,9 @@ FLOORPLAN_SETTINGS := $(KIT_SETTINGS) TOP DIE_HEIGHT SEAL_RING BOND_PAD PAD_HEIG
 # The functional estimate is 164 mW in the core (typical corner, activity 0.2, before the clock
 # tree), about 137 mA a rail. Each rail has a via stack to every TopMetal1 stripe of its net, and
 # at a 75.6 um pitch the mesh drops 4.5 mV at the median pin and 8 mV at the 99.9th percentile,
-# against 19.2 mV (1.6%). A 37.8 um pitch gives 2.9 and 4.2 mV, but its stacks block about 23%
-# of the Metal2 and Metal4 tracks instead of 12%.
+# against 19.2 mV (1.6%). With the tree built the worst pin drops 9.3 mV at 143 mW. A 37.8 um
+# pitch cuts the median by a third and the worst pin by half, but its stacks block about 23% of
+# the Metal2 and Metal4 tracks instead of 12%.
 RING_WIDTH := 10
 RING_WIDTH_SOUTH := 20
 RING_SPACING := 5

@@ -23,7 +23,7 @@ foreach net [get_nets -of_objects $clock_pins] {
   set fanout [llength [get_pins -of_objects $net -filter "direction == input"]]
   set largest_fanout [expr {max($largest_fanout, $fanout)}]
 }
-if {$largest_fanout > 64} {
+if {$largest_fanout > 200} {
   puts "SHIFT_IR clocks ideal $largest_fanout"
 } else {
   set_propagated_clock [all_clocks]
