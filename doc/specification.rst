@@ -299,6 +299,17 @@ is widest on that side. TopMetal2 lines wider than 5 um keep 5 um to any
 parallel TopMetal2 line that runs beside them for more than 50 um, in the
 ring too.
 
+The core draws about 164 mW at the typical corner with 20% activity on the
+data inputs and ideal clocks, 143 mW once the clock tree is built, which is
+about 137 mA on each rail. TopMetal1 (4 um) and TopMetal2 (5 um) stripes run
+at a 75.6 um pitch, with TopMetal2 at 37.8 um in the 250 um south band.
+Metal5 stripes are 2 um wide, at 18.9 um over the SRAMs and 75.6 um over the
+logic, where each runs along the middle of a row, clear of both rails, so
+that every Metal1 rail gets a via stack at least every 75.6 um. A stack of
+about 9 ohm at that pitch and at most 11.6 ohm of Metal1 rail between stacks
+leave most of the drop in the mesh between the pads. The ring is 10 um wide,
+20 um on the south side, and 30 um straps join it to the pads.
+
 The IR limit is 2% of 1.2 V per rail at 1.25 times the power of the
 sustained workload. Static drop is linear in current, so the limit is 1.6% at
 the workload's own power. The chip is one flat level, so the whole limit
