@@ -34,8 +34,8 @@ layout targets below are open.
 | Setup and hold, slow and fast, all modes, routed | clean | not run | |
 | Hold buffers | under 10% of cell area | not run (no hold repair yet) | |
 | Scan chain balance | within 10% | 0.4% (1,227 to 1,232 flops) | `make ci-check` |
-| Static IR drop, functional, 1.25 x workload | 2% per rail | not run | |
-| Static IR drop, shift | 2% per rail | not run on a routed database | |
+| Static IR drop, functional, 1.25 x workload | 2% per rail (1.6% at the workload) | 0.78% (VSS) estimated at 20% activity, placed with clock tree, not routed | `runs/power_grid.rst` |
+| Static IR drop, shift | 2% per rail | 0.40% (VSS) estimated, placed with clock tree, not routed | `scripts/shift_ir.py`, `runs/power_grid.rst` |
 | Core utilisation at RTL freeze | 52% | 51.7% on the stitched placement at a 2290 um die (RTL not frozen) | `make ci-check` |
 | Cell count | about 32,000 (estimate) | 48,942 without tie cells | `runs/trial_placement.rst` |
 
