@@ -58,9 +58,7 @@ global_connect
 foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-tee -quiet -variable route_log {global_route -congestion_iterations 100 -congestion_report_file $directory/congestion.rpt \
-  -allow_congestion -verbose}
-puts $route_log
+tee -variable route_log {global_route -congestion_iterations 100 -allow_congestion -verbose}
 
 # timing with global-route parasitics
 estimate_parasitics -global_routing
@@ -75,9 +73,7 @@ if {$::env(GROUTE_REPAIR)} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
   set_dont_use $::env(DONT_USE_PLACE)
   detailed_placement
-  tee -quiet -variable incremental_log {global_route -end_incremental \
-    -congestion_report_file $directory/congestion_repair.rpt -allow_congestion}
-  puts $incremental_log
+  tee -variable incremental_log {global_route -end_incremental -allow_congestion}
   if {[regexp -line {^Total\s} $incremental_log]} {
     set route_log $incremental_log
   }
