@@ -81,6 +81,9 @@ if {$::env(GROUTE_REPAIR)} {
   report_scenes "after repair at global route"
 }
 
+# keep the routed state before the antenna rounds, which reroute and take long
+write_db $directory/$design.odb
+
 # antennas
 repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
 check_placement -verbose
