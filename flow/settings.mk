@@ -31,10 +31,11 @@ SYNTH_KEEP := sg13g2_IOPad*
 SYNTH_SETTINGS := TOP SLOW_LIBS CLOCK_PERIOD_PS TIE_HIGH TIE_LOW DONT_USE SYNTH_KEEP
 
 # floorplan
-# The stitched trial placement holds 1.049 mm2 of cells and 1.120 mm2 of macros in a
-# 2720.6 um wide core, so 52% utilisation needs a core about 1540 um tall: 743 um of pad
-# ring and margins make the die 2290 um.
-DIE_HEIGHT := 2290
+# The stitched trial placement holds 1.059 mm2 of cells and 1.120 mm2 of macros in a
+# 2720.6 um wide core, so 52% utilisation needs a core about 1540 um tall. The die is
+# 2300 um, a core of 1556 um after 744 um of pad ring and margins, which leaves 0.5% of
+# margin for repair buffers that move from one placement to the next.
+DIE_HEIGHT := 2300
 SEAL_RING := 70
 BOND_PAD := 70
 PAD_HEIGHT := 180
