@@ -6,3 +6,4 @@ place-2-lanes,2026-12-25,787f658,2,place,0.472,0.0,-0.600,,,1122881,60.7,ideal c
 place-2290,2026-12-25,089fe92,2,scan,-0.185,,-0.601,,,1124019,51.7,die 2290 um; worst path lane 1 stage_slot to double_difference; utilisation after stitching
 place-lanefix,2026-12-25,455ee88,2,scan,-0.393,,-0.611,,,,53.5,worst path position_pipe output to event_order arrival compare; lane path no longer worst
 pdn-fix,2026-12-25,fa68793,2,cts (scratch),,,,,,,,IR functional 0.78% VSS and shift 0.40% VSS estimated at typical after the Metal5 offset fix (was 122.83% and 55.34%)
+cts-groute-2100,2026-12-25,30e2dff,2,groute,-4.910,-176.2,-2.908,87,,1210174,63.1,2100 um die; func slow at global route; after tree func slow -1.953 hold -3.715; hold cells 2.54%
