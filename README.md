@@ -19,9 +19,9 @@ the east, and the ADC and event pads on the south edge.
 
 The design is **not signed off**. The RTL, its testbench and reference model,
 the constraints of the three modes and the flow through placement and scan
-stitching are in place. Clock trees, routing, extraction, IR analysis, the
-GDS and the full sign-off run are not done yet, so the timing, IR and
-layout targets below are open.
+stitching are in place, and a first clock tree and global route have run.
+Detailed routing, extraction, the GDS and the full sign-off run are not done
+yet, so the timing, IR and layout targets below are open.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -31,8 +31,8 @@ layout targets below are open.
 | Line and branch coverage | 90% each | passed | `signoff --only coverage`, commit 700af3e |
 | Mutants | 85% overall, 70% in control | 26 of 30 overall, control draw passed | `signoff --only mutants`, commit 089fe92, `runs/mutants.rst` |
 | Setup, slow corner, functional | WNS at least 0 | -0.393 ns placed, ideal clocks, before timing repair (commit 455ee88) | `runs/trial_placement.rst` |
-| Setup and hold, slow and fast, all modes, routed | clean | not run | |
-| Hold buffers | under 10% of cell area | not run (no hold repair yet) | |
+| Setup and hold, slow and fast, all modes, routed | clean | not routed; after the first clock tree func slow setup -1.953 ns, hold -6.856 ns at fast; global route overflow 87 | `runs/clock_tree_groute.rst` |
+| Hold buffers | under 10% of cell area | 2.54% after the first clock tree, by the stage's own count | `runs/clock_tree_groute.rst` |
 | Scan chain balance | within 10% | 0.4% (1,227 to 1,232 flops) | `make ci-check` |
 | Static IR drop, functional, 1.25 x workload | 2% per rail (1.6% at the workload) | 0.78% (VSS) estimated at 20% activity, placed with clock tree, not routed | `runs/power_grid.rst` |
 | Static IR drop, shift | 2% per rail | 0.40% (VSS) estimated, placed with clock tree, not routed | `scripts/shift_ir.py`, `runs/power_grid.rst` |
