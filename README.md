@@ -33,10 +33,10 @@ yet, so the timing, IR and layout targets below are open.
 | Setup, slow corner, functional | WNS at least 0 | -0.393 ns placed, ideal clocks, before timing repair (commit 455ee88) | `runs/trial_placement.rst` |
 | Setup and hold, slow and fast, all modes, routed | clean | not routed; after the first clock tree func slow setup -1.953 ns, hold -6.856 ns at fast; global route overflow 87 | `runs/clock_tree_groute.rst` |
 | Hold buffers | under 10% of cell area | 2.54% after the first clock tree, by the stage's own count | `runs/clock_tree_groute.rst` |
-| Scan chain balance | within 10% | 0.4% (1,227 to 1,232 flops) | `make ci-check` |
+| Scan chain balance | within 10% | 1.0% or less (about 1,230 flops a chain) | `make ci-check` |
 | Static IR drop, functional, 1.25 x workload | 2% per rail (1.6% at the workload) | 0.78% (VSS) estimated at 20% activity, placed with clock tree, not routed | `runs/power_grid.rst` |
 | Static IR drop, shift | 2% per rail | 0.40% (VSS) estimated, placed with clock tree, not routed | `scripts/shift_ir.py`, `runs/power_grid.rst` |
-| Core utilisation at RTL freeze | 52% | 51.7% on the stitched placement at a 2290 um die (RTL not frozen) | `make ci-check` |
+| Core utilisation at RTL freeze | 52% | 51.3% on the stitched placement at a 2300 um die (RTL not frozen) | `make ci-check` |
 | Cell count | about 32,000 (estimate) | 48,942 without tie cells | `runs/trial_placement.rst` |
 
 ## Running
