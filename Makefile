@@ -81,10 +81,16 @@ groute: $(BUILD)/groute/$(DESIGN).odb
 route: $(BUILD)/route/$(DESIGN).odb
 
 $(BUILD)/cts/inputs.sha: $(BUILD)/scan/$(DESIGN).odb FORCE
-	$(call stamp,$< $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) $(SCRIPTS)/common.tcl $(SCRIPTS)/timing.tcl $(SCRIPTS)/cts.tcl,$(CTS_SETTINGS))
+	$(call stamp,$< $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) $(SCRIPTS)/common.tcl $(SCRIPTS)/timing.tcl $(SCRIPTS)/cts.tcl $(SCRIPTS)/corner_timing.tcl,$(CTS_SETTINGS))
 
+# the tree and two-corner repair, then hold of the event clocks at the fast corner alone,
+# then a report at the slow corner alone
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
 	$(call run,cts,$(OPENROAD) $(SCRIPTS)/cts.tcl)
+	$(call run,cts_fast,CORNER=fast CORNER_REPAIR=hold CORNER_PARASITICS=placement \
+	  CORNER_DB_IN=$(@D)/tree.odb CORNER_DB_OUT=$@ $(OPENROAD) $(SCRIPTS)/corner_timing.tcl)
+	$(call run,cts_slow,CORNER=slow CORNER_REPAIR=none CORNER_PARASITICS=placement \
+	  CORNER_DB_IN=$@ CORNER_DB_OUT=$@ $(OPENROAD) $(SCRIPTS)/corner_timing.tcl)
 
 $(BUILD)/groute/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
 	$(call stamp,$< $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) $(SCRIPTS)/common.tcl $(SCRIPTS)/timing.tcl $(SCRIPTS)/groute.tcl,$(GROUTE_SETTINGS))

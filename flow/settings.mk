@@ -3,7 +3,7 @@
 DESIGN := juazeiro
 TOP := juazeiro_chip
 BUILD := build/$(DESIGN)
-THREADS := 4
+THREADS := 8
 
 # kit views
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref

@@ -30,6 +30,7 @@ proc find_instance {name} {
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 set scan_enable [[[find_instance u_pad_scan_en] findITerm p2c] getNet]
@@ -67,6 +68,32 @@ clock_tree_synthesis \
   -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
   -repair_clock_nets \
   -apply_ndr none
+
+# The tree builder stops at the ADC clock inverter and leaves the falling-edge capture
+# clock behind it unbuffered, so build that tree, and any other clock mux net over the
+# fanout limit, by name.
+set unbuilt {}
+foreach inst [$block getInsts] {
+  if {[regexp {u_clock_reset\..*u_cell$} [plain [$inst getName]]] && [[$inst getMaster] getName] == "sg13g2_mux2_2"} {
+    set net [[$inst findITerm X] getNet]
+    if {[llength [$net getITerms]] - 1 > $::env(CTS_CLUSTER_SIZE)} {
+      lappend unbuilt [plain [$net getName]]
+    }
+  }
+}
+puts "Clock nets left without a tree: $unbuilt"
+if {[llength $unbuilt]} {
+  clock_tree_synthesis \
+    -clk_nets $unbuilt \
+    -buf_list $::env(CTS_BUFFERS) \
+    -root_buf $::env(CTS_ROOT_BUFFER) \
+    -sink_clustering_enable \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
+    -repair_clock_nets \
+    -apply_ndr none
+}
 
 # put the SRAM clock pins back on their gates
 foreach entry $macro_clocks {
@@ -192,6 +219,7 @@ report_scenes "after the tree, first constraints"
 set ::clock_tree_built 1
 read_sdc -mode func $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
+event_clock_exceptions
 estimate_parasitics -placement
 report_scenes "after the tree"
 
@@ -224,4 +252,4 @@ report_clocks
 puts [join $balance_log \n]
 report_cells
 
-write_db $directory/$design.odb
+write_db $directory/tree.odb

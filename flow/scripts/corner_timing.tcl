@@ -1,0 +1,90 @@
+# Juazeiro-PSD single-corner timing
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/timing.tcl
+
+set corner $::env(CORNER)
+set libs $::env([string toupper $corner]_LIBS)
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+foreach lib $libs {
+  read_liberty $lib
+}
+read_db $::env(CORNER_DB_IN)
+set directory [file dirname $::env(CORNER_DB_OUT)]
+
+# every mode at this corner alone
+set ::clock_tree_built 1
+foreach mode {shift capture func} {
+  read_sdc -mode $mode $::env(SDC_[string toupper $mode])
+  set_propagated_clock [all_clocks]
+}
+foreach mode {shift capture func} {
+  define_scene ${mode}_$corner -mode $mode -liberty $libs
+}
+set scenes [lmap mode {func shift capture} {set _ ${mode}_$corner}]
+
+source $::env(RC_SETUP)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_PLACE)
+set parasitics $::env(CORNER_PARASITICS)
+estimate_parasitics -$parasitics
+
+proc event_port_report {title} {
+  puts "Event port, $title"
+  report_checks -path_delay min -scenes func_$::corner -to [get_ports {evt_data* evt_valid}] -digits 3 \
+    -group_path_count 3 -endpoint_path_count 1 -format end
+  report_checks -path_delay max -scenes func_$::corner -to [get_ports {evt_data* evt_valid evt_clk}] -digits 3 \
+    -group_path_count 3 -endpoint_path_count 1 -format end
+}
+report_scenes "at the $corner corner alone"
+event_port_report "before repair"
+
+# repair hold with this corner alone
+# The two-corner session leaves the event clock paths out (see event_clock_exceptions), so
+# the fast corner repairs them here, with nothing else failing at it.
+if {$::env(CORNER_REPAIR) == "hold"} {
+  if {$parasitics == "global_routing"} {
+    global_route -start_incremental
+  }
+  unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
+  set_dont_use $::env(DONT_USE_PLACE)
+  detailed_placement
+  if {$parasitics == "global_routing"} {
+    global_route -end_incremental -allow_congestion
+  }
+  tee -quiet -variable placement_log {check_placement -verbose}
+  if {[regexp {ERROR|violation} $placement_log]} {
+    puts $placement_log
+    fail "placement is not legal"
+  }
+  global_connect
+  estimate_parasitics -$parasitics
+  report_scenes "after hold repair at the $corner corner alone"
+  event_port_report "after repair"
+}
+
+foreach scene $scenes {
+  report_checks -path_delay max -scenes $scene -fields {slew cap input_pins fanout} -digits 3 \
+    > $directory/${scene}_setup.rpt
+  report_checks -path_delay max -scenes $scene -group_path_count 20 -endpoint_path_count 1 -format end \
+    >> $directory/${scene}_setup.rpt
+  report_checks -path_delay min -scenes $scene -fields {slew cap input_pins fanout} -digits 3 \
+    > $directory/${scene}_hold.rpt
+  report_checks -path_delay min -scenes $scene -group_path_count 20 -endpoint_path_count 1 -format end \
+    >> $directory/${scene}_hold.rpt
+}
+set file [open $directory/corner_$corner.txt w]
+foreach scene $scenes {
+  puts $file [format "%s setup_ns %.3f hold_ns %.3f" $scene \
+    [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
+}
+close $file
+report_cells
+
+if {$::env(CORNER_DB_OUT) != $::env(CORNER_DB_IN)} {
+  write_db $::env(CORNER_DB_OUT)
+}
