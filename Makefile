@@ -93,16 +93,40 @@ $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
 	  CORNER_DB_IN=$@ CORNER_DB_OUT=$@ $(OPENROAD) $(SCRIPTS)/corner_timing.tcl)
 
 $(BUILD)/groute/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
-	$(call stamp,$< $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) $(SCRIPTS)/common.tcl $(SCRIPTS)/timing.tcl $(SCRIPTS)/groute.tcl,$(GROUTE_SETTINGS))
+	$(call stamp,$< $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) $(SCRIPTS)/common.tcl $(SCRIPTS)/timing.tcl $(SCRIPTS)/groute.tcl $(SCRIPTS)/corner_timing.tcl,$(GROUTE_SETTINGS))
 
 $(BUILD)/groute/$(DESIGN).odb: $(BUILD)/groute/inputs.sha
 	$(call run,groute,$(OPENROAD) $(SCRIPTS)/groute.tcl)
+	$(call run,groute_fast,CORNER=fast CORNER_REPAIR=none CORNER_PARASITICS=global_routing \
+	  CORNER_DB_IN=$@ CORNER_DB_OUT=$@ $(OPENROAD) $(SCRIPTS)/corner_timing.tcl)
+	$(call run,groute_slow,CORNER=slow CORNER_REPAIR=none CORNER_PARASITICS=global_routing \
+	  CORNER_DB_IN=$@ CORNER_DB_OUT=$@ $(OPENROAD) $(SCRIPTS)/corner_timing.tcl)
 
 $(BUILD)/route/inputs.sha: $(BUILD)/groute/$(DESIGN).odb FORCE
-	$(call stamp,$< $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) $(SCRIPTS)/common.tcl $(SCRIPTS)/timing.tcl $(SCRIPTS)/route.tcl,$(ROUTE_SETTINGS))
+	$(call stamp,$< $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) $(SCRIPTS)/common.tcl $(SCRIPTS)/timing.tcl $(SCRIPTS)/route.tcl $(SCRIPTS)/corner_timing.tcl,$(ROUTE_SETTINGS))
 
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 	$(call run,route,$(OPENROAD) $(SCRIPTS)/route.tcl)
+	$(call run,route_fast,CORNER=fast CORNER_REPAIR=none CORNER_PARASITICS=extracted \
+	  CORNER_DB_IN=$@ CORNER_DB_OUT=$@ $(OPENROAD) $(SCRIPTS)/corner_timing.tcl)
+	$(call run,route_slow,CORNER=slow CORNER_REPAIR=none CORNER_PARASITICS=extracted \
+	  CORNER_DB_IN=$@ CORNER_DB_OUT=$@ $(OPENROAD) $(SCRIPTS)/corner_timing.tcl)
+
+# timing ECO on the routed database: both corners with the event clocks held out, then
+# their hold at the fast corner alone, each round routed again
+.PHONY: eco
+eco: $(BUILD)/eco/$(DESIGN).odb
+
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
+	$(call stamp,$< $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) $(SCRIPTS)/common.tcl $(SCRIPTS)/timing.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/corner_timing.tcl,$(ROUTE_SETTINGS))
+
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
+	$(call run,eco,ECO_CORNERS="slow fast" ECO_REPAIR="setup hold" \
+	  ECO_DB_IN=$(BUILD)/route/$(DESIGN).odb ECO_DB_OUT=$(@D)/both.odb $(OPENROAD) $(SCRIPTS)/eco.tcl)
+	$(call run,eco_fast,ECO_CORNERS=fast ECO_REPAIR=hold \
+	  ECO_DB_IN=$(@D)/both.odb ECO_DB_OUT=$@ $(OPENROAD) $(SCRIPTS)/eco.tcl)
+	$(call run,eco_slow,CORNER=slow CORNER_REPAIR=none CORNER_PARASITICS=extracted \
+	  CORNER_DB_IN=$@ CORNER_DB_OUT=$@ $(OPENROAD) $(SCRIPTS)/corner_timing.tcl)
 
 # continuous integration
 SIGNOFF_CONFIG := signoff/juazeiro.toml

@@ -30,7 +30,15 @@ source $::env(RC_SETUP)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_PLACE)
 set parasitics $::env(CORNER_PARASITICS)
-estimate_parasitics -$parasitics
+proc parasitics {} {
+  if {$::parasitics == "extracted"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM)/IHP_rcx_patterns.rules
+  } else {
+    estimate_parasitics -$::parasitics
+  }
+}
+parasitics
 
 proc event_port_report {title} {
   puts "Event port, $title"
@@ -46,6 +54,9 @@ event_port_report "before repair"
 # The two-corner session leaves the event clock paths out (see event_clock_exceptions), so
 # the fast corner repairs them here, with nothing else failing at it.
 if {$::env(CORNER_REPAIR) == "hold"} {
+  if {$parasitics == "extracted"} {
+    fail "hold repair on a routed database belongs to the ECO stage"
+  }
   if {$parasitics == "global_routing"} {
     global_route -start_incremental
   }
@@ -62,7 +73,7 @@ if {$::env(CORNER_REPAIR) == "hold"} {
     fail "placement is not legal"
   }
   global_connect
-  estimate_parasitics -$parasitics
+  parasitics
   report_scenes "after hold repair at the $corner corner alone"
   event_port_report "after repair"
 }

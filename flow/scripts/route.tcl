@@ -20,12 +20,13 @@ if {![grt::have_routes]} {
 set file [open $build/groute/summary.txt]
 array set global [read $file]
 close $file
-if {$global(overflow) > 0} {
-  fail "global route left an overflow of $global(overflow)"
+if {$global(overflow) > $::env(ROUTE_OVERFLOW_LIMIT)} {
+  fail "global route left an overflow of $global(overflow), over $::env(ROUTE_OVERFLOW_LIMIT)"
 }
 if {$global(setup_ns) < $::env(ROUTE_SETUP_LIMIT)} {
   fail "setup at global route is $global(setup_ns) ns, below $::env(ROUTE_SETUP_LIMIT) ns"
 }
+puts "Global route: overflow $global(overflow), setup $global(setup_ns) ns"
 
 # Fill the rows before routing, which keeps the fill clean of the routed wires.
 filler_placement $::env(FILL_CELLS)
@@ -33,6 +34,7 @@ global_connect
 
 # detailed route
 detailed_route -output_drc $directory/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+write_db $directory/routed.odb
 
 # repair antennas, each round routed again
 for {set round 0} {$round < $::env(ANTENNA_ITERATIONS)} {incr round} {
