@@ -71,8 +71,16 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilisation [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-result utilisation [expr {$utilisation <= 52.0}] [format "%.1f%% (cells %.3f mm2, macros %.3f mm2, core %.3f mm2, limit 52%%)" \
+set figure [format "%.1f%% (cells %.3f mm2, macros %.3f mm2, core %.3f mm2, limit 52%%)" \
   $utilisation [expr {$cell_area / $um / $um / 1e6}] [expr {$macro_area / $um / $um / 1e6}] [expr {$core_area / $um / $um / 1e6}]]
+
+# The 52% holds for the stitched placement, before the clock tree and hold cells are added.
+# CHECK_UTILISATION=report prints the figure of a later database without judging it.
+if {[info exists ::env(CHECK_UTILISATION)] && $::env(CHECK_UTILISATION) == "report"} {
+  puts [format "%-4s %-12s %s" INFO utilisation "$figure, not judged after placement"]
+} else {
+  result utilisation [expr {$utilisation <= 52.0}] $figure
+}
 
 # halos: a hard blockage around each macro, clear of standard cells
 set halo [expr {round([dict get $settings MACRO_HALO] * $um)}]
@@ -258,6 +266,7 @@ proc driver_of {net} {
 }
 
 # the loads of a net, through buffers
+# Hold repair puts delay cells on scan paths, so a chain is followed through them too.
 proc loads_of {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -265,7 +274,7 @@ proc loads_of {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+    if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
       set output [$inst findITerm X]
       if {[$output getNet] != "NULL"} {
         lappend loads {*}[loads_of [$output getNet]]

@@ -8,7 +8,8 @@ import shutil
 import subprocess
 import sys
 
-BUILD = "build/scripts/clock_slew"
+BUILD = os.environ.get("CHECK_BUILD", "build/scripts/clock_slew")
+SETTINGS = "flow/settings.mk"
 MACROS = ("RM_IHPSG13_2P_512x16_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist",
           "RM_IHPSG13_1P_256x64_c2_bm_bist")
 
@@ -48,6 +49,22 @@ def clock_path_limit(sdc):
     return min(limits) if limits else None
 
 
+def flow_limit():
+    # CLOCK_SLEW_LIMIT of the flow settings, None without one
+    try:
+        with open(SETTINGS) as handle:
+            text = handle.read()
+    except OSError as error:
+        fail(f"{SETTINGS} not readable: {error.strerror} (run from the repository root)")
+    match = re.search(r"^CLOCK_SLEW_LIMIT\s*:?=\s*(\S+)", text, re.M)
+    if match is None:
+        return None
+    try:
+        return float(match.group(1))
+    except ValueError:
+        fail(f"{SETTINGS}: unreadable CLOCK_SLEW_LIMIT '{match.group(1)}'")
+
+
 def main():
     if len(sys.argv) < 2:
         fail("usage: clock_slew.py DATABASE.odb [SDC ...]")
@@ -56,7 +73,13 @@ def main():
     if not sdcs:
         fail("no SDC found in flow/sdc (run from the repository root)")
 
-    # modes whose SDC limits the clock path slew
+    # The clock tree stage adds set_max_transition -clock_path on every clock of every
+    # mode from the flow settings, so that limit binds each mode beside its SDC's own.
+    tree_limit = flow_limit()
+    if tree_limit is not None:
+        step(f"{SETTINGS}: CLOCK_SLEW_LIMIT {tree_limit} ns, set on every clock path by the clock tree stage")
+
+    # modes whose constraints limit the clock path slew
     limited = {}
     for sdc in sdcs:
         limit = clock_path_limit(sdc)
@@ -64,10 +87,13 @@ def main():
             step(f"{sdc}: no set_max_transition -clock_path")
         else:
             step(f"{sdc}: clock path slew limit {limit} ns")
+        if tree_limit is not None:
+            limit = tree_limit if limit is None else min(limit, tree_limit)
+        if limit is not None:
             limited[sdc] = limit
     if not limited:
-        print("PASS clock_slew: not needed, no SDC of " + ", ".join(sdcs)
-              + " sets set_max_transition -clock_path (note: nothing was measured)", flush=True)
+        print("PASS clock_slew: not needed, neither the flow settings nor an SDC of " + ", ".join(sdcs)
+              + " set set_max_transition -clock_path (note: nothing was measured)", flush=True)
         return
 
     if shutil.which("openroad") is None:
@@ -80,6 +106,9 @@ def main():
     if "FLOW_HOME" not in os.environ:
         fail("FLOW_HOME is not set")
     os.makedirs(BUILD, exist_ok=True)
+    spef = f"{BUILD}/extracted.spef"
+    if os.path.exists(spef):
+        os.remove(spef)
 
     # one session for each mode and corner
     results = []
@@ -94,8 +123,8 @@ def main():
                     fail(f"{lib} not found")
             step(f"{mode} {corner}: reading {design}")
             environment = dict(os.environ, SLEW_LIBS=" ".join(libs), SLEW_DESIGN=design, SLEW_SDC=sdc,
-                               SLEW_LIMIT=str(limit), SLEW_SPEF=f"{BUILD}/{corner}.spef")
-            run = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "scripts/clock_slew.tcl"],
+                               SLEW_LIMIT=str(limit), SLEW_SPEF=spef)
+            run = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "4", "scripts/clock_slew.tcl"],
                                  env=environment, capture_output=True, text=True)
             log_path = f"{BUILD}/{mode}_{corner}.log"
             with open(log_path, "w") as log:

@@ -4,7 +4,7 @@
 set -u -o pipefail
 
 design=${1:-build/juazeiro/final/juazeiro.odb}
-build=build/scripts/hold_area
+build=${CHECK_BUILD:-build/scripts/hold_area}
 
 fail() {
   echo "FAIL hold_area: $*"
@@ -18,7 +18,7 @@ mkdir -p $build || fail "cannot create $build"
 
 # the Tcl prints the verdict; no verdict line is a failure
 echo "hold_area: reading $design"
-HOLD_AREA_DB=$design openroad -no_init -no_splash -exit scripts/hold_area.tcl 2>&1 | tee $build/hold_area.log \
+HOLD_AREA_DB=$design openroad -no_init -no_splash -exit -threads 4 scripts/hold_area.tcl 2>&1 | tee $build/hold_area.log \
   | grep -E "^(hold_area|PASS|FAIL)|ERROR"
 verdict=$(grep -E "^(PASS|FAIL) hold_area" $build/hold_area.log | tail -1)
 [ -n "$verdict" ] || fail "openroad gave no figure, see $build/hold_area.log"

@@ -7,7 +7,7 @@ import shutil
 import subprocess
 import sys
 
-BUILD = "build/scripts/mbist"
+BUILD = os.environ.get("CHECK_BUILD", "build/scripts/mbist")
 BENCH = "tests/mbist_tb.sv"
 MACRO_COUNT = 13
 

@@ -19,10 +19,14 @@ proc load_parasitics {spef} {
   }
 
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  # The extraction rules hold one corner, so a script that times several corners in turn
+  # extracts once and reads that SPEF again. The caller removes a stale one first.
   if {$routed} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-    write_spef $spef
+    if {![file exists $spef]} {
+      define_process_corner -ext_model_index 0 X
+      extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+      write_spef $spef
+    }
     read_spef $spef
     puts "PARASITICS extracted"
   } elseif {$placed} {

@@ -4,7 +4,7 @@
 set -u -o pipefail
 
 netlist=${1:-}
-build=build/scripts/reset_x
+build=${CHECK_BUILD:-build/scripts/reset_x}
 kit=${PDK_ROOT:-}/ihp-sg13g2/libs.ref
 bench=tests/reset_x_tb.sv
 

@@ -9,7 +9,7 @@ import subprocess
 import sys
 
 CHAINS = 8
-BUILD = "build/scripts/scan_shift"
+BUILD = os.environ.get("CHECK_BUILD", "build/scripts/scan_shift")
 BENCH = "tests/scan_shift_tb.sv"
 STAGGER_CELL = "sg13g2_dlygate4sd3_1"
 
@@ -63,7 +63,7 @@ def main():
         step(f"writing {netlist_path} from {args.design}")
         with open(f"{BUILD}/write_netlist.tcl", "w") as script:
             script.write(f"read_db {args.design}\nwrite_verilog {netlist_path}\n")
-        written = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", f"{BUILD}/write_netlist.tcl"],
+        written = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "4", f"{BUILD}/write_netlist.tcl"],
                                  capture_output=True, text=True)
         if written.returncode != 0 or not os.path.isfile(netlist_path):
             fail(f"no netlist written from {args.design}: {(written.stdout + written.stderr).strip()[-300:]}")

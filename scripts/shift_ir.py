@@ -8,7 +8,7 @@ import shutil
 import subprocess
 import sys
 
-BUILD = "build/scripts/shift_ir"
+BUILD = os.environ.get("CHECK_BUILD", "build/scripts/shift_ir")
 SDC = "flow/sdc/shift.sdc"
 SUPPLY_VOLTS = 1.2
 LIMIT_PCT = 2.0
@@ -57,6 +57,8 @@ def main():
         if not os.path.isfile(lib):
             fail(f"{lib} not found")
     os.makedirs(BUILD, exist_ok=True)
+    if os.path.exists(f"{BUILD}/shift.spef"):
+        os.remove(f"{BUILD}/shift.spef")
 
     # power and both rails in one session, typical corner
     step(f"reading {design} with {SDC}, every scan flop toggling at 20 MHz")

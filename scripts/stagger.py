@@ -6,7 +6,7 @@ import shutil
 import subprocess
 import sys
 
-BUILD = "build/scripts/stagger"
+BUILD = os.environ.get("CHECK_BUILD", "build/scripts/stagger")
 GROUPS = 4
 MIN_STEP_FAST_NS = 1.0
 MACROS = ("RM_IHPSG13_2P_512x16_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist",
@@ -43,6 +43,9 @@ def main():
         fail("scripts/stagger.tcl not found (run from the repository root)")
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
     os.makedirs(BUILD, exist_ok=True)
+    spef = f"{BUILD}/extracted.spef"
+    if os.path.exists(spef):
+        os.remove(spef)
 
     steps = {}
     problems = []
@@ -58,9 +61,9 @@ def main():
         step(f"{corner}: timing {design} with {tool}")
         command = [tool, "-no_splash", "-exit", "scripts/stagger.tcl"]
         if tool == "openroad":
-            command.insert(1, "-no_init")
+            command[1:1] = ["-no_init", "-threads", "4"]
         environment = dict(os.environ, STAGGER_LIBS=" ".join(libs), STAGGER_DESIGN=design,
-                           STAGGER_SPEF=f"{BUILD}/{corner}.spef")
+                           STAGGER_SPEF=spef)
         run = subprocess.run(command, env=environment, capture_output=True, text=True)
         log_path = f"{BUILD}/{corner}.log"
         with open(log_path, "w") as log:

@@ -8,7 +8,7 @@ import sys
 
 import klayout.db as db
 
-BUILD = "build/scripts/tm2_spacing"
+BUILD = os.environ.get("CHECK_BUILD", "build/scripts/tm2_spacing")
 TOPMETAL2 = (134, 0)
 INDUCTOR = (27, 0)
 WIDE_UM = 5.0
@@ -76,7 +76,7 @@ foreach net [$block getNets] {{
 }}
 close $out
 """)
-    run = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", f"{BUILD}/dump.tcl"],
+    run = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "4", f"{BUILD}/dump.tcl"],
                          capture_output=True, text=True)
     with open(f"{BUILD}/dump.log", "w") as log:
         log.write(run.stdout + run.stderr)
