@@ -16,12 +16,15 @@ set checked 0
 set over 0
 set worst 0.0
 set worst_pin ""
-# The pad side of a clock pad carries the board's edge (the input transition or the 10 pF
-# load of evt_clk), which no tree on the chip drives, so it is left out.
+# Pins on a port's net carry the board's edge (the input transition, or the 10 pF load
+# of evt_clk), which no tree on the chip drives, so they are left out.
 foreach cell [get_cells *] {
-  set pad_cell [string match sg13g2_IOPad* [get_property $cell ref_name]]
   foreach pin [get_pins -of_objects $cell] {
-    if {![sta::is_clock $pin] || ($pad_cell && [get_property $pin lib_pin_name] == "pad")} {
+    if {![sta::is_clock $pin]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net != "" && [llength [get_ports -quiet -of_objects $net]] > 0} {
       continue
     }
     set slew [get_property $pin slew_max]

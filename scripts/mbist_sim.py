@@ -89,7 +89,7 @@ def main():
                 result = line
         run.wait()
     if result is None:
-        fail(f"the bench stopped without a result, see {BUILD}/mbist.log")
+        fail(f"the bench stopped without a result (vvp exit {run.returncode}), see {BUILD}/mbist.log")
     fields = dict(re.findall(r"(\w+)=(\S+)", result))
     for key in ("done", "fail", "busy", "refused", "result", "errors", "elapsed_us"):
         if key not in fields or "x" in fields[key].lower() or "z" in fields[key].lower():

@@ -50,7 +50,7 @@ def commands(args):
 
 
 def first(pattern, text):
-    match = re.search(pattern, text)
+    match = re.search(pattern, text, re.M)
     return match.group(1) if match else None
 
 
@@ -69,7 +69,7 @@ def figure_of(name, message, log):
     if name == "clock_slew":
         if message.startswith("not needed"):
             return "no limit set, nothing measured"
-        worst = max(re.findall(r"(\w+ \w+) (\d+\.\d+)/(\S+)", message), key=lambda item: float(item[1]),
+        worst = max(re.findall(r"(\w+ \w+) (\d+\.\d+)/([\d.]+)", message), key=lambda item: float(item[1]),
                     default=None)
         return None if worst is None else f"worst {worst[1]} ns ({worst[0]}) against {worst[2]} ns"
     if name == "stagger":

@@ -149,7 +149,7 @@ def main():
                 result = line
         run.wait()
     if result is None:
-        fail(f"the bench stopped without a result, see {BUILD}/scan_shift.log")
+        fail(f"the bench stopped without a result (vvp exit {run.returncode}), see {BUILD}/scan_shift.log")
     match = re.search(r"failed=(\d+)", result)
     if not match:
         fail(f"unreadable result '{result.strip()}'")

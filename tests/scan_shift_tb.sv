@@ -52,10 +52,15 @@ module scan_shift_tb;
   logic [CHAINS-1:0] seen [MAX_CYCLES];
 
   // Find the shift depth that reproduces the whole pattern, -1 if none
+  // Icarus 13 crashes on a variable declared with an initial value inside this loop, so
+  // the variables are declared at the top.
   function automatic int measured_depth(int chain);
-    for (int depth = 1; depth < cycles - EXTRA_CYCLES / 2; depth++) begin
-      bit match = 1;
-      for (int cycle = depth; cycle < cycles && match; cycle++)
+    int depth;
+    int cycle;
+    bit match;
+    for (depth = 1; depth < cycles - EXTRA_CYCLES / 2; depth++) begin
+      match = 1;
+      for (cycle = depth; cycle < cycles && match; cycle++)
         if (seen[cycle][chain] !== pattern[cycle-depth][chain])
           match = 0;
       if (match)
