@@ -123,9 +123,11 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+# Fill, decap and antenna cells of the finished layout may sit in a halo.
 set intruders 0
 foreach inst [$block getInsts] {
-  if {![string match CORE* [[$inst getMaster] getType]] || ![$inst isPlaced]} {
+  if {[[$inst getMaster] getType] != "CORE" || ![$inst isPlaced]} {
     continue
   }
   set box [$inst getBBox]

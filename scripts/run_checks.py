@@ -61,8 +61,13 @@ def figure_of(name, message, log):
     if name.startswith("floorplan"):
         utilisation = first(r"^(?:PASS|FAIL|INFO) utilisation\s+(\S+)", log)
         balance = first(r"^(?:PASS|FAIL) balance\s+.*?, (\S+%) apart", log)
-        failed = first(r"floorplan and scan check: (\d+) failed", log)
-        return f"utilisation {utilisation}, chains {balance} apart, {failed} items failed"
+        failed = sorted(set(re.findall(r"^FAIL (\S+)", log, re.M)))
+        if first(r"^(INFO) utilisation", log):
+            utilisation += " (not judged)"
+        figures = [f"utilisation {utilisation}" if utilisation else "",
+                   f"chains {balance} apart" if balance else "",
+                   f"failed: {' '.join(failed)}" if failed else ""]
+        return ", ".join(figure for figure in figures if figure) or None
     if name == "tm2_spacing":
         count = first(r"^(\d+) places", message)
         return None if count is None else f"{count} places too close"
