@@ -128,6 +128,56 @@ $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
 	$(call run,eco_slow,CORNER=slow CORNER_REPAIR=none CORNER_PARASITICS=extracted \
 	  CORNER_DB_IN=$@ CORNER_DB_OUT=$@ $(OPENROAD) $(SCRIPTS)/corner_timing.tcl)
 
+# final database, layout with seal ring and fill, and its picture
+.PHONY: final signoff handoff
+final: $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).png
+
+$(BUILD)/final/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
+	$(call stamp,$< $(SCRIPTS)/common.tcl $(SCRIPTS)/final.tcl,$(FINAL_SETTINGS))
+
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
+	$(call run,final,$(OPENROAD) $(SCRIPTS)/final.tcl)
+
+$(BUILD)/final/stream.sha: $(BUILD)/final/$(DESIGN).odb FORCE
+	$(call stamp,$< $(SCRIPTS)/stream.py $(SCRIPTS)/fill.py,$(STREAM_SETTINGS))
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/stream.sha
+	$(call run,stream,$(PYTHON_EXE) $(SCRIPTS)/stream.py)
+	$(call run,fill,$(PYTHON_EXE) $(SCRIPTS)/fill.py)
+
+$(BUILD)/final/$(DESIGN).png: $(BUILD)/final/$(DESIGN).gds $(SCRIPTS)/picture.py
+	$(call run,picture,$(PYTHON_EXE) $(SCRIPTS)/picture.py)
+
+# Sign-off and the project's own checks both run whatever the other gives, and the target
+# fails after them if either failed (an open sign-off exits 0).
+signoff: final
+	@signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT); verdict=$$?; \
+	  $(MAKE) --no-print-directory checks; checks=$$?; \
+	  echo "Sign-off run exited with $$verdict, project checks with $$checks"; \
+	  test $$verdict -eq 0 -a $$checks -eq 0
+
+# hand-off views of the signed-off layout
+SIGNOFF_REPORT := $(SIGNOFF_OUT)/report.json
+
+handoff: $(BUILD)/final/$(DESIGN).gds
+	@if [ ! $(SIGNOFF_REPORT) -nt $< ]; then \
+	  echo "HANDOFF FAIL: no sign-off report newer than $<, run make signoff first"; exit 1; fi
+	@verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(SIGNOFF_REPORT)); \
+	  echo "Sign-off verdict $$verdict"; \
+	  if [ "$$verdict" != PASS -a "$$verdict" != OPEN ]; then echo "HANDOFF FAIL: sign-off verdict $$verdict"; exit 1; fi
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $< $(BUILD)/final/$(DESIGN).v $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) $(SIGNOFF_REPORT) $(HANDOFF)/
+	@abstract=1; for corner in $(HANDOFF_CORNERS); do \
+	  spef=$$(find $(SIGNOFF_OUT) -name '*.spef' -path "*$$corner*" | sort | head -1); \
+	  if [ -z "$$spef" ]; then echo "HANDOFF FAIL: no $$corner parasitics under $(SIGNOFF_OUT)"; exit 1; fi; \
+	  cp $$spef $(HANDOFF)/$(DESIGN)_$$corner.spef; \
+	  echo "Writing the $$corner views"; \
+	  CORNER=$$corner SPEF=$$spef ABSTRACT=$$abstract $(OPENROAD) $(SCRIPTS)/handoff.tcl \
+	    > $(BUILD)/final/handoff_$$corner.log 2>&1 || { tail -20 $(BUILD)/final/handoff_$$corner.log; exit 1; }; \
+	  abstract=0; \
+	done
+	@ls -l $(HANDOFF)
+
 # continuous integration
 SIGNOFF_CONFIG := signoff/juazeiro.toml
 CI_STEPS := ci-proof ci-bench ci-flow ci-early ci-check

@@ -62,7 +62,31 @@ lowers ``evt_ready``.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the signed-off database into
-``build/juazeiro/handoff/``: GDS with seal ring and fill, LEF, Liberty at the
-three corners, the final netlist, SPEF at each corner and the SDC of each
-mode.
+Once ``make signoff`` has passed, or has left only open items, ``make handoff``
+collects the views of the signed-off layout in ``build/juazeiro/handoff/`` and
+lists them. It stops if the sign-off report is older than the GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``juazeiro.gds``
+     - Layout of ``juazeiro_chip`` with every cell, pad and SRAM, the seal
+       ring and the fill
+   * - ``juazeiro.v``
+     - Final netlist, without fill, corner and bond pad cells
+   * - ``juazeiro.lef``
+     - Abstract of the chip
+   * - ``juazeiro_slow_1p08V_125C.lib``, ``juazeiro_typ_1p20V_25C.lib``,
+       ``juazeiro_fast_1p32V_m40C.lib``
+     - Timing models in functional mode, one for each corner
+   * - ``juazeiro_slow_1p08V_125C.spef`` and the same for the other corners
+     - Parasitics of the sign-off run
+   * - ``func.sdc``, ``shift.sdc``, ``capture.sdc``
+     - Constraints of each mode
+   * - ``report.json``
+     - Sign-off report
+
+Each timing model is written in an OpenROAD session of its own, because a
+session with several corners loaded mixes their clock latencies.

@@ -128,3 +128,25 @@ ROUTE_SETUP_LIMIT := -0.1
 ROUTE_OVERFLOW_LIMIT := 0
 ROUTE_ITERATIONS := 64
 ROUTE_SETTINGS := $(GROUTE_SETTINGS) PLATFORM FILL_CELLS ROUTE_SETUP_LIMIT ROUTE_OVERFLOW_LIMIT ROUTE_ITERATIONS
+
+# finishing
+TYP_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+            $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+            $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+FINAL_SETTINGS := $(KIT_SETTINGS) FILL_CELLS PAD_FILLERS
+KLAYOUT_TECH := $(PLATFORM)/sg13g2.lyt
+LAYER_MAP := $(PLATFORM)/sg13g2.map
+GDS_FILES := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+             $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
+             $(PLATFORM)/gds/bondpad_70x70.gds \
+             $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
+# The kit's SRAM layouts hold these bit-cell frames empty.
+GDS_EMPTY_ALLOWED := RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+SEAL_RING_SCRIPT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py
+LAYER_PROPERTIES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+PICTURE_WIDTH := 2400
+STREAM_SETTINGS := TOP TECH_LEF CELL_LEFS MACRO_LEFS KLAYOUT_TECH LAYER_MAP GDS_FILES GDS_EMPTY_ALLOWED SEAL_RING_SCRIPT
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+SIGNOFF_CORES := $(THREADS)
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
