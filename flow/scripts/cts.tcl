@@ -59,6 +59,12 @@ puts "SRAM clock pins held off the tree: [llength $macro_clocks]"
 # hold 8 sinks at most. The slew limit on the clock paths guides the tree builder and the
 # clock net repair, to meet the clock pin slew at the slow corner.
 set_max_transition $::env(CLOCK_SLEW_LIMIT) -clock_path [all_clocks]
+
+# Give the tree builder a clock at the ADC clock inverter for this build only. It stops at
+# an inverter, which left the 281 falling-edge flops behind the fall mux on one unbuffered
+# net, and a second build in the same session stops on CTS-0065.
+create_generated_clock -name adc_clk_inverted -source [get_ports adc_clk] -invert -divide_by 1 \
+  [get_pins u_core.u_clock_reset.u_adc_invert.u_cell/Y]
 clock_tree_synthesis \
   -buf_list $::env(CTS_BUFFERS) \
   -root_buf $::env(CTS_ROOT_BUFFER) \
@@ -68,32 +74,7 @@ clock_tree_synthesis \
   -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
   -repair_clock_nets \
   -apply_ndr none
-
-# The tree builder stops at the ADC clock inverter and leaves the falling-edge capture
-# clock behind it unbuffered, so build that tree, and any other clock mux net over the
-# fanout limit, by name.
-set unbuilt {}
-foreach inst [$block getInsts] {
-  if {[regexp {u_clock_reset\..*u_cell$} [plain [$inst getName]]] && [[$inst getMaster] getName] == "sg13g2_mux2_2"} {
-    set net [[$inst findITerm X] getNet]
-    if {[llength [$net getITerms]] - 1 > $::env(CTS_CLUSTER_SIZE)} {
-      lappend unbuilt [plain [$net getName]]
-    }
-  }
-}
-puts "Clock nets left without a tree: $unbuilt"
-if {[llength $unbuilt]} {
-  clock_tree_synthesis \
-    -clk_nets $unbuilt \
-    -buf_list $::env(CTS_BUFFERS) \
-    -root_buf $::env(CTS_ROOT_BUFFER) \
-    -sink_clustering_enable \
-    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-    -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
-    -repair_clock_nets \
-    -apply_ndr none
-}
+delete_generated_clock [get_clocks adc_clk_inverted]
 
 # put the SRAM clock pins back on their gates
 foreach entry $macro_clocks {

@@ -21,13 +21,11 @@ proc read_corners {} {
 # Hold the divided and forwarded event clocks out of the two-corner session. With both
 # corners loaded, their latency takes the slow delays up to the divider at the fast corner
 # too, which showed hold misses of 3.7 to 6.9 ns at the event outputs where one corner
-# alone shows 1.2 ns, and a 1.95 ns setup miss at the evt_clk port that one corner does
-# not show. These paths are repaired and reported in single-corner sessions
+# alone shows 1.2 ns. These paths are repaired and reported in single-corner sessions
 # (corner_timing.tcl), as sign-off times them. Call this in the functional mode.
 proc event_clock_exceptions {} {
   set_false_path -hold -to [get_clocks {evt_divided evt_clk}]
   set_false_path -hold -from [get_clocks evt_divided]
-  set_false_path -setup -to [get_ports evt_clk]
 }
 
 # Read every mode's constraints once, the functional ones last. Later commands apply to the

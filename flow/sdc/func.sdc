@@ -139,8 +139,3 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay $crossing_bound -ignore_clock_latency -to [get_ports busy]
 # no clock samples it on the board
 set_false_path -hold -to [get_ports busy]
-
-# forwarded clock port
-# evt_clk carries the divided clock itself. Its pad path is timed as data against core_clk,
-# whose edges launch the divider, so that the port counts as constrained.
-set_output_delay 0.0 -clock core_clk [get_ports evt_clk]
