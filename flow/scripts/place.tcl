@@ -15,10 +15,29 @@ if {[llength $sdc_warnings]} {
 }
 
 # every endpoint constrained
+# A forwarded clock's output port carries its generated clock and has no budget of its own,
+# so only ports that are no clock's source may appear here.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
 tee -quiet -variable setup_log {check_setup -unconstrained_endpoints -verbose}
-if {[regexp -line {(\d+) unconstrained endpoint} $setup_log -> count] && $count > 0} {
+set unconstrained {}
+if {[regexp {unconstrained endpoints?\.\n(.*)} $setup_log -> names]} {
+  foreach {line name} [regexp -all -inline -line {^\s+(\S+)\s*$} $names] {
+    if {$name ni $clock_ports} {
+      lappend unconstrained $name
+    }
+  }
+} elseif {[regexp {unconstrained} $setup_log]} {
   puts $setup_log
-  fail "$count unconstrained endpoints"
+  fail "unread check_setup report"
+}
+if {[llength $unconstrained]} {
+  puts $setup_log
+  fail "[llength $unconstrained] unconstrained endpoints, the first [lindex $unconstrained 0]"
 }
 
 source $::env(RC_SETUP)
