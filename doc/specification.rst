@@ -260,10 +260,20 @@ Floorplan
 
 The south edge holds 35 pads at 80 um. With a 70 um seal ring offset and a
 70 um bond pad band on each side and 180 um corners, the die is
-2 x (70 + 70 + 180) + 35 x 80 = 3440 um wide. The core inside the pad ring is
-2800 um wide. The core height follows from 52% utilisation at RTL freeze,
+2 x (70 + 70 + 180) + 35 x 80 = 3440 um wide, and 3441 um with the 1 um
+I/O filler between an IOVDD pad and the IOVSS pad that follows it. The core rows start 40 um inside the pad ring
+and are 2720.6 um wide. The core height follows from 52% utilisation at RTL freeze,
 where utilisation is the area of standard cells (scan included, fill and tap
-excluded) plus macros over the core area. Until then the die is 2100 um tall.
+excluded) plus macros over the core area.
+
+The RTL was frozen at commit 455ee88, the last change to ``rtl/``. On the
+stitched placement of that RTL (run ``freeze`` in ``runs/runs.csv``) the
+standard cells take 1.056 mm2 and the 13 macros 1.120 mm2. At 52% that needs
+4.185 mm2 of core, 1538 um of height over the 2720.6 um wide row area. The
+die is 3441 x 2300 um, which gives a core of 2720.6 x 1557.4 um
+(4.237 mm2) and 51.3% utilisation. The 19 um above the exact 52% height
+keeps the figure under 52% as repair buffers change from one placement to
+the next (51.3% to 51.8% were measured on placements of this RTL).
 
 The core coordinates run from its south-west corner.
 
