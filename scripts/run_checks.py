@@ -6,6 +6,7 @@ import os
 import re
 import subprocess
 import sys
+import threading
 import time
 
 ORDER = ("hold_area", "floorplan_placed", "floorplan_final", "tm2_spacing", "clock_slew", "stagger",
@@ -94,7 +95,7 @@ def figure_of(name, message, log):
     return None
 
 
-def run_check(name, command, environment, out):
+def run_check(name, command, environment, out, timeout):
     log_path = os.path.join(out, f"{name}.log")
     build = os.path.join(out, name)
     os.makedirs(build, exist_ok=True)
@@ -104,15 +105,23 @@ def run_check(name, command, environment, out):
     try:
         with open(log_path, "w") as log:
             run = subprocess.Popen(command, env=dict(os.environ, CHECK_BUILD=build, **environment),
-                                   stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+                                   stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                   start_new_session=True)
+
+            # stop the whole process group of a script that overruns
+            timer = threading.Timer(timeout, os.killpg, (run.pid, 9))
+            timer.start()
             for line in run.stdout:
                 log.write(line)
                 lines.append(line.rstrip("\n"))
                 print(f"  {line}", end="", flush=True)
             status = run.wait()
+            timer.cancel()
     except OSError as error:
         return "FAIL", f"could not start: {error.strerror}", time.time() - start
     seconds = time.time() - start
+    if seconds >= timeout:
+        return "FAIL", f"stopped after the time-out of {timeout:.0f} s, see {log_path}", seconds
     text = "\n".join(lines)
 
     # the last verdict line decides, and only together with the exit status
@@ -141,6 +150,7 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--timeout", type=float, default=3600.0, help="seconds a script may take")
     parser.add_argument("names", nargs="*")
     args = parser.parse_args()
     names = args.names or list(ORDER)
@@ -156,7 +166,7 @@ def main():
     rows = []
     for name in names:
         command, environment = table[name]
-        verdict, figure, seconds = run_check(name, command, environment, args.out)
+        verdict, figure, seconds = run_check(name, command, environment, args.out, args.timeout)
         step(f"{verdict} {name}: {figure} ({seconds:.0f} s)")
         rows.append((name, figure, LIMITS[name], verdict, f"{seconds:.0f} s"))
 
