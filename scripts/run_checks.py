@@ -55,7 +55,7 @@ def first(pattern, text):
     return match.group(1) if match else None
 
 
-# the short figure of a verdict line, or None to keep the whole line
+# shorten a verdict line to its figure, or give None to keep the whole line
 def figure_of(name, message, log):
     if name == "hold_area":
         return first(r"(\d+\.\d+%)", message)
