@@ -1,6 +1,7 @@
 # Juazeiro-PSD
 
 include flow/settings.mk
+include flow/checks.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
