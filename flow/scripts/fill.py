@@ -85,12 +85,16 @@ def density(number):
 scratch = layout.create_cell("fill_scratch")
 
 
-def fill(region, shapes, pitch_x, pitch_y):
+def fill(region, shapes, pitch_x, pitch_y, footprint=None, origin=(0, 0)):
     pattern = layout.create_cell("fill_pattern")
     for index, box in shapes:
         pattern.shapes(index).insert(db.Box(units(box[0]), units(box[1]), units(box[2]), units(box[3])))
-    footprint = db.Box(0, 0, units(pitch_x), units(pitch_y))
-    scratch.fill_region(region, pattern.cell_index(), footprint, db.Point(0, 0), None, db.Vector(), None, db.Box())
+    if footprint is None:
+        footprint = (0, 0, pitch_x, pitch_y)
+    scratch.fill_region(region, pattern.cell_index(), db.Box(*[units(value) for value in footprint]),
+                        db.Vector(units(pitch_x), 0), db.Vector(0, units(pitch_y)),
+                        db.Point(units(origin[0]), units(origin[1])),
+                        None, db.Vector(), None, db.Box())
     placed = {}
     for index, box in shapes:
         placed[index] = db.Region(scratch.begin_shapes_rec(index))
@@ -118,8 +122,9 @@ step(f"Activ and GatPoly fill: {large[activ_fill]} squares and {small[activ_fill
 
 # metal fill, squares sized to bring each layer to 45%, and small ones in what is left
 # Fill keeps at least 1.1 um from other metal (MFil.c is 0.42) and 1.2 um between squares, and the
-# aim stays clear of the 35% and 60% global limits (Mn.j, Mn.k) on either side. Metal1 has room
-# only outside the rows, and the estimate counts the rails twice, so it gets the largest squares.
+# aim stays clear of the 35% and 60% global limits (Mn.j, Mn.k) on either side. Squares of 3 um
+# at least keep the core's 800 um windows above 25% (MFil.h), unless that would pass 55% overall.
+# Metal1 gets the largest squares, since the estimate counts the rails twice.
 target = 0.45
 for name, number in [("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)]:
     before = density(number)
@@ -130,12 +135,23 @@ for name, number in [("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 5
     area = inside - blocked.sized(units(0.5))
     index = layer(number, 22)
     pitch = 5.0
-    share = (target - before) * die.width() * die.height() / area.area()
-    side = min(max(round(pitch * share ** 0.5, 1), 1.6), pitch - 1.2)
+    fraction = area.area() / (die.width() * die.height())
+    side = min(max(round(pitch * ((target - before) / fraction) ** 0.5, 1), 3.0), pitch - 1.2)
+    while side > 1.6 and before + (side / pitch) ** 2 * fraction > 0.55:
+        side = round(side - 0.1, 1)
     if number == 8:
         side = pitch - 1.2
     margin = (pitch - side) / 2
     large = fill(area, [(index, (margin, margin, margin + side, margin + side))], pitch, pitch)[index]
+
+    # Metal1 strips between the rails of each row, which are 3.78 um apart from y = 0, with
+    # 0.45 um to other metal
+    if number == 8:
+        strip = (0.0, 0.0, 1.0, 2.44)
+        left = inside - (blocked + db.Region(top.shapes(index))).sized(units(0.45))
+        rows = fill(left, [(index, strip)], 1.45, 3.78, strip, (0.0, 0.67))[index]
+        step(f"Metal1 fill in the rows: {rows} strips")
+
     left = area - db.Region(top.shapes(index)).sized(units(1.2))
     small = fill(left, [(index, (0.6, 0.6, 2.2, 2.2))], 3.2, 3.2)[index]
     step(f"{name} fill: {large} squares of {side:.1f} um and {small} small ones, {100.0 * density(number):.1f}%")
