@@ -150,10 +150,12 @@ $(BUILD)/final/$(DESIGN).png: $(BUILD)/final/$(DESIGN).gds $(SCRIPTS)/picture.py
 	$(call run,picture,$(PYTHON_EXE) $(SCRIPTS)/picture.py)
 
 # Sign-off and the project's own checks both run whatever the other gives, and the target
-# fails after them if either failed (an open sign-off exits 0).
+# fails after them if either failed (an open sign-off exits 0). The sign-off run stands on a
+# line without $(MAKE), which make -n would run.
 signoff: final
-	@signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT); verdict=$$?; \
-	  $(MAKE) --no-print-directory checks; checks=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT); echo $$? > $(BUILD)/final/signoff.status
+	$(MAKE) --no-print-directory checks; echo $$? > $(BUILD)/final/checks.status
+	@verdict=$$(cat $(BUILD)/final/signoff.status); checks=$$(cat $(BUILD)/final/checks.status); \
 	  echo "Sign-off run exited with $$verdict, project checks with $$checks"; \
 	  test $$verdict -eq 0 -a $$checks -eq 0
 
