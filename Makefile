@@ -133,7 +133,7 @@ $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
 .PHONY: final signoff handoff
 final: $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).png
 
-$(BUILD)/final/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
+$(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN).odb FORCE
 	$(call stamp,$< $(SCRIPTS)/common.tcl $(SCRIPTS)/final.tcl,$(FINAL_SETTINGS))
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha

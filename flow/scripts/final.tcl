@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 
-read_stage route
+read_stage eco
 set block [ord::get_db_block]
 set directory $build/final
 file mkdir $directory
