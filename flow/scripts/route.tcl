@@ -28,6 +28,25 @@ if {$global(setup_ns) < $::env(ROUTE_SETUP_LIMIT)} {
 }
 puts "Global route: overflow $global(overflow), setup $global(setup_ns) ns"
 
+# keep one pin a port, on its bond pad
+# place_io_terminals gives each port a pin on its bond pad and a second on the pad cell's
+# edge beneath it, and the detailed router stops on a port with two (DRT-0302).
+set removed 0
+foreach bterm [$block getBTerms] {
+  set pins [lsort -command {apply {{a b} {
+    set area_a 0
+    set area_b 0
+    foreach box [$a getBoxes] { incr area_a [expr {[$box getDX] * [$box getDY]}] }
+    foreach box [$b getBoxes] { incr area_b [expr {[$box getDX] * [$box getDY]}] }
+    expr {$area_b > $area_a ? 1 : ($area_b < $area_a ? -1 : 0)}
+  }}} [$bterm getBPins]]
+  foreach pin [lrange $pins 1 end] {
+    odb::dbBPin_destroy $pin
+    incr removed
+  }
+}
+puts "Port pins removed: $removed"
+
 # Fill the rows before routing, which keeps the fill clean of the routed wires.
 filler_placement $::env(FILL_CELLS)
 global_connect
