@@ -1,6 +1,9 @@
 include = "signoff/juazeiro.limits.toml"
 design = "design.json"
 
+# a full chip of 70,000 cells on a 3.4 x 2.3 mm die: every tool gets four times its time-out
+patience = 4
+
 [files]
 synth = "build/juazeiro/synth/juazeiro.v"
 odb = "build/juazeiro/final/juazeiro.odb"
