@@ -91,7 +91,13 @@ puts "ECO: $changed cells new, resized or moved, [array size nets] nets to route
 global_route -end_incremental -allow_congestion
 
 # route the changed nets, then fill
-detailed_route -output_drc $directory/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+# A round that changed nothing skips the detailed router, whose pin access alone takes
+# about 15 minutes on this design.
+if {$changed > 0} {
+  detailed_route -output_drc $directory/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+} else {
+  file delete $directory/drc.rpt
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 
