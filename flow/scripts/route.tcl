@@ -60,8 +60,11 @@ for {set round 0} {$round < $::env(ANTENNA_ITERATIONS)} {incr round} {
   if {[check_antennas -report_file $directory/antennas.rpt] == 0} {
     break
   }
+  # clear the fill so that the diodes find room
+  remove_fillers
   repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
   detailed_route -output_drc $directory/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  filler_placement $::env(FILL_CELLS)
 }
 global_connect
 
