@@ -67,7 +67,7 @@ detailed_placement
 # destroy the wires of every net on a new, resized or moved cell
 # The detailed router keeps a net's old wires, so the changed nets are routed afresh.
 set changed 0
-set nets {}
+array set nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[info exists before($name)] && $before($name) == [list [[$inst getMaster] getName] [$inst getLocation]]} {
