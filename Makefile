@@ -114,7 +114,7 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 	  CORNER_DB_IN=$@ CORNER_DB_OUT=$@ $(OPENROAD) $(SCRIPTS)/corner_timing.tcl)
 
 # timing ECO on the routed database: both corners with the event clocks held out, then
-# their hold at the fast corner alone, each round routed again
+# their hold at the fast corner alone, then the whole design routed again
 .PHONY: eco
 eco: $(BUILD)/eco/$(DESIGN).odb
 
@@ -122,9 +122,9 @@ $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
 	$(call stamp,$< $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) $(SCRIPTS)/common.tcl $(SCRIPTS)/timing.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/corner_timing.tcl,$(ROUTE_SETTINGS))
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
-	$(call run,eco,ECO_CORNERS="slow fast" ECO_REPAIR="setup hold" \
+	$(call run,eco,ECO_CORNERS="slow fast" ECO_REPAIR="setup hold" ECO_ROUTE=0 \
 	  ECO_DB_IN=$(BUILD)/route/$(DESIGN).odb ECO_DB_OUT=$(@D)/both.odb $(OPENROAD) $(SCRIPTS)/eco.tcl)
-	$(call run,eco_fast,ECO_CORNERS=fast ECO_REPAIR=hold \
+	$(call run,eco_fast,ECO_CORNERS=fast ECO_REPAIR=hold ECO_ROUTE=1 \
 	  ECO_DB_IN=$(@D)/both.odb ECO_DB_OUT=$@ $(OPENROAD) $(SCRIPTS)/eco.tcl)
 	$(call run,eco_slow,CORNER=slow CORNER_REPAIR=none CORNER_PARASITICS=extracted \
 	  CORNER_DB_IN=$@ CORNER_DB_OUT=$@ $(OPENROAD) $(SCRIPTS)/corner_timing.tcl)

@@ -53,7 +53,6 @@ foreach inst [$block getInsts] {
 
 # repair on the extracted wires
 remove_fillers
-global_route -start_incremental
 if {"setup" in $::env(ECO_REPAIR)} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
 }
@@ -63,40 +62,49 @@ if {"hold" in $::env(ECO_REPAIR)} {
   set_dont_use $::env(DONT_USE_PLACE)
 }
 detailed_placement
-
-# destroy the wires of every net on a new, resized or moved cell
-# The detailed router keeps a net's old wires, so the changed nets are routed afresh.
 set changed 0
-array set nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists before($name)] && $before($name) == [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  if {![info exists before($name)] || $before($name) != [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    incr changed
+  }
+}
+puts "ECO: $changed cells new, resized or moved"
+
+# a round without routing leaves the rows unfilled for the next round
+if {!$::env(ECO_ROUTE)} {
+  write_db $::env(ECO_DB_OUT)
+  exit
+}
+
+# route every signal net afresh
+# Incremental routing on the restored guides gave diagonal segments at the SRAM pins, which
+# the detailed router refuses (DRT-1010), so the round routes the whole design again.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
     continue
   }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net != "NULL" && [$net getSigType] == "SIGNAL"} {
-      set nets([$net getName]) $net
-    }
-  }
-}
-foreach name [array names nets] {
-  set wire [$nets($name) getWire]
+  set wire [$net getWire]
   if {$wire != "NULL"} {
     odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
-puts "ECO: $changed cells new, resized or moved, [array size nets] nets to route again"
-global_route -end_incremental -allow_congestion
+puts "ECO: wires of $destroyed nets removed"
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 100 -verbose
+detailed_route -output_drc $directory/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 
-# route the changed nets, then fill
-# A round that changed nothing skips the detailed router, whose pin access alone takes
-# about 15 minutes on this design.
-if {$changed > 0} {
+# repair antennas, each round routed again
+for {set round 0} {$round < $::env(ANTENNA_ITERATIONS)} {incr round} {
+  if {[check_antennas -report_file $directory/antennas.rpt] == 0} {
+    break
+  }
+  repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
   detailed_route -output_drc $directory/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-} else {
-  file delete $directory/drc.rpt
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
