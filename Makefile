@@ -114,20 +114,23 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 	  CORNER_DB_IN=$@ CORNER_DB_OUT=$@ $(OPENROAD) $(SCRIPTS)/corner_timing.tcl)
 
 # timing ECO on the routed database: both corners with the event clocks held out, then
-# their hold at the fast corner alone, then the whole design routed again
+# hold at the fast corner alone and at the slow corner alone, then the whole design routed
+# again
 .PHONY: eco
 eco: $(BUILD)/eco/$(DESIGN).odb
 
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
-	$(call stamp,$< $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) $(SCRIPTS)/common.tcl $(SCRIPTS)/timing.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/corner_timing.tcl,$(ROUTE_SETTINGS))
+	$(call stamp,$< $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) $(SCRIPTS)/common.tcl $(SCRIPTS)/timing.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/corner_timing.tcl,$(ECO_SETTINGS))
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
-	$(call run,eco,ECO_CORNERS="slow fast" ECO_REPAIR="setup hold" ECO_ROUTE=0 \
+	$(call run,eco,ECO_CORNERS="slow fast" ECO_REPAIR="setup hold" ECO_ROUTE=0 ECO_CLOCKS=1 ECO_RC_FACTOR=1.12 \
 	  ECO_DB_IN=$(BUILD)/route/$(DESIGN).odb ECO_DB_OUT=$(@D)/both.odb $(OPENROAD) $(SCRIPTS)/eco.tcl)
-	$(call run,eco_fast,ECO_CORNERS=fast ECO_REPAIR=hold ECO_ROUTE=1 \
-	  ECO_DB_IN=$(@D)/both.odb ECO_DB_OUT=$@ $(OPENROAD) $(SCRIPTS)/eco.tcl)
-	$(call run,eco_slow,CORNER=slow CORNER_REPAIR=none CORNER_PARASITICS=extracted \
-	  CORNER_DB_IN=$@ CORNER_DB_OUT=$@ $(OPENROAD) $(SCRIPTS)/corner_timing.tcl)
+	$(call run,eco_fast,ECO_CORNERS=fast ECO_REPAIR=hold ECO_ROUTE=0 ECO_CLOCKS=0 ECO_RC_FACTOR=0.88 \
+	  ECO_DB_IN=$(@D)/both.odb ECO_DB_OUT=$(@D)/fast.odb $(OPENROAD) $(SCRIPTS)/eco.tcl)
+	$(call run,eco_slow,ECO_CORNERS=slow ECO_REPAIR=hold ECO_ROUTE=1 ECO_CLOCKS=0 ECO_RC_FACTOR=1.12 \
+	  ECO_DB_IN=$(@D)/fast.odb ECO_DB_OUT=$@ $(OPENROAD) $(SCRIPTS)/eco.tcl)
+	$(call run,eco_report_fast,ECO_CORNERS=fast ECO_REPAIR=none ECO_ROUTE=0 ECO_CLOCKS=0 ECO_RC_FACTOR=0.88 \
+	  ECO_DB_IN=$@ ECO_DB_OUT=$@ $(OPENROAD) $(SCRIPTS)/eco.tcl)
 
 # final database, layout with seal ring and fill, and its picture
 .PHONY: final signoff handoff

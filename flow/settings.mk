@@ -129,6 +129,12 @@ ROUTE_OVERFLOW_LIMIT := 0
 ROUTE_ITERATIONS := 64
 ROUTE_SETTINGS := $(GROUTE_SETTINGS) PLATFORM FILL_CELLS ROUTE_SETUP_LIMIT ROUTE_OVERFLOW_LIMIT ROUTE_ITERATIONS
 
+# timing ECO
+# One dlygate4sd3 adds about 0.62 ns at the slow corner in front of the rising-edge ADC tree.
+ADC_DELAY_CELL := sg13g2_dlygate4sd3_1
+ADC_DELAY_STEP := 0.62
+ECO_SETTINGS := $(ROUTE_SETTINGS) ADC_DELAY_CELL ADC_DELAY_STEP
+
 # finishing
 TYP_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
             $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \

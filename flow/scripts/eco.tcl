@@ -42,17 +42,114 @@ foreach mode {func shift capture} {
 source $::env(RC_SETUP)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_PLACE)
+# extract, with the capacitance scaled to the corner as sign-off does
+# Sign-off reads the rules' capacitance times 1.12 at the slow corner and 0.88 at the fast
+# one. Read unscaled, the routed database showed +0.70 ns of setup where sign-off found
+# -0.73 ns; scaled and read back from SPEF, -0.90 ns.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM)/IHP_rcx_patterns.rules
+proc extract {} {
+  extract_parasitics -ext_model_file $::env(PLATFORM)/IHP_rcx_patterns.rules
+  set factor $::env(ECO_RC_FACTOR)
+  adjust_rc -cc_factor $factor -gndc_factor $factor
+  write_spef $::directory/eco.spef
+  read_spef $::directory/eco.spef
+}
+extract
 report_scenes "before the ECO"
+if {$::env(ECO_REPAIR) == "none"} {
+  exit
+}
 
 # note every cell's master and place, to find what the repair touches
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# repair on the extracted wires
+# mean capture-side clock latency of some flops' D pins at one scene
+proc mean_latency {pattern scene} {
+  set pins [get_pins $pattern]
+  report_checks -scenes $scene -path_delay max -to $pins -group_path_count [llength $pins] \
+    -endpoint_path_count 1 -digits 4 > $::directory/latency.rpt
+  set file [open $::directory/latency.rpt]
+  set paths [read $file]
+  close $file
+  set total 0.0
+  set count 0
+  foreach {launch chunk} [split [string map {"data arrival time" \x01} $paths] \x01] {
+    if {[regexp {([-0-9.]+)\s+[-0-9.]+\s+clock network delay \(propagated\)} $chunk -> value]} {
+      set total [expr {$total + $value}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    fail "no clock latency found at $pattern"
+  }
+  return [expr {$total / $count}]
+}
+
 remove_fillers
+if {$::env(ECO_CLOCKS)} {
+  # take the repair buffers off the clock nets
+  # Setup repair after the tree put buffers on the clock roots, for the evt_clk port path
+  # in shift, and they skewed the core groups by about 0.8 ns in functional mode.
+  set names {}
+  foreach inst [$block getInsts] {
+    set input [$inst findITerm A]
+    if {[string match rebuffer* [$inst getName]] && $input != "NULL" && [$input getNet] != "NULL" \
+      && [[$input getNet] getSigType] == "CLOCK"} {
+      lappend names [$inst getName]
+    }
+  }
+  puts "ECO: repair buffers on clock nets: $names"
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+
+  # delay the rising-edge ADC tree to the falling-edge one
+  # The two trees hold 99 and 281 flops, so the ADC port registers on the rising edge were
+  # clocked 1.3 ns before those on the falling edge.
+  estimate_parasitics -placement
+  set early [mean_latency {u_core.u_adc_capture.g_lane*.rise_bits[0]*/D} func_slow]
+  set late [mean_latency {u_core.u_adc_capture.g_lane*.fall_bits[0]*/D} func_slow]
+  set mux u_core.u_clock_reset.u_adc_rise.u_cell
+  set count [expr {int(round(($late - $early) / $::env(ADC_DELAY_STEP)))}]
+  unset_dont_use [get_lib_cells $::env(ADC_DELAY_CELL)]
+  for {set index 0} {$index < $count} {incr index} {
+    set net [[[$block findInst $mux] findITerm A0] getNet]
+    insert_buffer -buffer_cell $::env(ADC_DELAY_CELL) -net [get_nets [plain [$net getName]]] \
+      -load_pins [get_pins $mux/A0] -buffer_name adc_rise_delay_$index
+  }
+  set_dont_use $::env(DONT_USE_PLACE)
+  estimate_parasitics -placement
+  puts [format "ECO: ADC port registers at %.3f ns (rising) and %.3f ns (falling), %d delay cells, then %.3f ns" \
+    $early $late $count [mean_latency {u_core.u_adc_capture.g_lane*.rise_bits[0]*/D} func_slow]]
+  extract
+}
+
+# keep repair off the clock trees
+foreach net [$block getNets] {
+  if {[$net getSigType] == "CLOCK"} {
+    $net setDoNotTouch 1
+  }
+}
+
+# repair slew and load, the test mode nets too
+# Case analysis holds test_mode and scan_en in every mode and repair skips a constant net,
+# which left a 3.8 ns slew at the clock mux selects. Lift it in every mode for this repair.
+if {$::env(ECO_CLOCKS)} {
+  foreach mode {shift capture func} {
+    set_mode $mode
+    unset_case_analysis [get_ports {test_mode scan_en}]
+  }
+  repair_design
+  foreach {mode test enable} {shift 1 1 capture 1 0 func 0 0} {
+    set_mode $mode
+    set_case_analysis $test [get_ports test_mode]
+    set_case_analysis $enable [get_ports scan_en]
+  }
+}
+
+# repair on the extracted wires
 if {"setup" in $::env(ECO_REPAIR)} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
 }
@@ -70,6 +167,12 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: $changed cells new, resized or moved"
+
+foreach net [$block getNets] {
+  if {[$net getSigType] == "CLOCK"} {
+    $net setDoNotTouch 0
+  }
+}
 
 # a round without routing leaves the rows unfilled for the next round
 if {!$::env(ECO_ROUTE)} {
@@ -110,7 +213,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 
 # timing after the ECO
-extract_parasitics -ext_model_file $::env(PLATFORM)/IHP_rcx_patterns.rules
+extract
 report_scenes "after the ECO"
 report_cells
 set violations 0
