@@ -7,3 +7,8 @@ place-2290,2026-12-25,089fe92,2,scan,-0.185,,-0.601,,,1124019,51.7,die 2290 um; 
 place-lanefix,2026-12-25,455ee88,2,scan,-0.393,,-0.611,,,,53.5,worst path position_pipe output to event_order arrival compare; lane path no longer worst
 pdn-fix,2026-12-25,fa68793,2,cts (scratch),,,,,,,,IR functional 0.78% VSS and shift 0.40% VSS estimated at typical after the Metal5 offset fix (was 122.83% and 55.34%)
 cts-groute-2100,2026-12-25,30e2dff,2,groute,-4.910,-176.2,-2.908,87,,1210174,63.1,2100 um die; func slow at global route; after tree func slow -1.953 hold -3.715; hold cells 2.54%
+freeze,2026-12-25,88f2987,2,scan,,,,,,1056000,51.3,RTL frozen at 455ee88; stitched placement of the first full pass; cells 1.056 mm2 and macros 1.120 mm2 over a 4.237 mm2 core
+cts-2300,2026-12-25,88f2987,2,cts,0.023,0.000,0.051,,,1229878,55.5,each corner alone with placement parasitics; group latencies 3.122 to 3.149 ns; 2008 hold cells (2.67%)
+groute-2300,2026-12-25,88f2987,2,groute,0.001,0.000,-0.080,0,,1251101,56.0,setup -3.622 before repair at global route; hold -0.080 at the fast corner alone (+0.047 in the two-corner session)
+route-2300,2026-12-25,07bfd21,2,route,0.700,0.000,-0.435,0,0,1251237,56.0,extracted; each corner alone; hold misses at lane SRAM address pins; 2 antenna rounds (25 diodes)
+eco-2300,2026-12-26,5f5949e,2,eco,0.115,0.000,-0.162,0,0,1254015,56.0,extracted x1.12 slow alone after rerouting; fast alone hold -0.057 setup +2.375; hold cells 2.97%
