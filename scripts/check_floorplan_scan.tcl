@@ -442,8 +442,11 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] == "NULL"} {
     continue
   }
-  foreach shape [[$net getWire] getGeometry] {
-    if {[$shape getTechLayer] != "NULL" && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set wire_layer [$decoder getLayer]
+    if {$wire_layer != "NULL" && [$wire_layer getRoutingLevel] > $top_level} {
       incr high_wires
     }
   }
