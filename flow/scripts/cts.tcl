@@ -10,6 +10,7 @@ set directory $build/cts
 file mkdir $directory
 
 read_modes 0
+protect_clock_cells
 
 source $::env(RC_SETUP)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -212,11 +213,13 @@ foreach scene {shift_slow shift_fast} {
 }
 
 # repair setup, then hold at both corners in every mode
+protect_clock_nets 1
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
 set_dont_use $::env(DONT_USE_PLACE)
+protect_clock_nets 0
 detailed_placement
 tee -quiet -variable placement_log {check_placement -verbose}
 puts $placement_log

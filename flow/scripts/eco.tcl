@@ -16,6 +16,7 @@ foreach corner $corners {
 }
 read_db $::env(ECO_DB_IN)
 set block [ord::get_db_block]
+protect_clock_cells
 set directory [file dirname $::env(ECO_DB_OUT)]
 file mkdir $directory
 

@@ -9,6 +9,7 @@ set block [ord::get_db_block]
 set directory $build/groute
 file mkdir $directory
 read_modes 1
+protect_clock_cells
 
 source $::env(RC_SETUP)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -67,11 +68,13 @@ report_scenes "at global route"
 # repair what the routed wires broke, and route the changed nets again
 if {$::env(GROUTE_REPAIR)} {
   global_route -start_incremental
+  protect_clock_nets 1
   repair_design
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
   unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
   set_dont_use $::env(DONT_USE_PLACE)
+  protect_clock_nets 0
   detailed_placement
   tee -variable incremental_log {global_route -end_incremental -allow_congestion}
   if {[regexp -line {^Total\s} $incremental_log]} {

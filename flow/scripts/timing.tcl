@@ -28,6 +28,28 @@ proc event_clock_exceptions {} {
   set_false_path -hold -from [get_clocks evt_divided]
 }
 
+# keep repair off the cells that the clock wrappers place by name
+# Setup repair took three of the five delay cells out of the first stagger line to speed the
+# shift evt_clk output, which left groups 0 and 1 only 0.83 ns apart at the typical corner.
+proc protect_clock_cells {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {\.u_cell$} [plain [$inst getName]]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+
+# keep repair off the clock nets, or release them
+# Setup repair after the tree put buffers on the clock roots for the shift evt_clk output,
+# which skewed the core groups by 0.8 ns in functional mode.
+proc protect_clock_nets {protect} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] == "CLOCK"} {
+      $net setDoNotTouch $protect
+    }
+  }
+}
+
 # Read every mode's constraints once, the functional ones last. Later commands apply to the
 # last mode read, and the tree builder takes the clocks of the last scene defined, so both
 # are functional. A mode's constraints read a second time land in the functional mode, so
