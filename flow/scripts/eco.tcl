@@ -213,6 +213,9 @@ for {set round 0} {$round < $::env(ANTENNA_ITERATIONS)} {incr round} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 
+# write the database before extraction, which drops the router's patches
+write_db $::env(ECO_DB_OUT)
+
 # timing after the ECO
 extract
 report_scenes "after the ECO"
@@ -225,4 +228,3 @@ if {[file exists $directory/drc.rpt]} {
 }
 puts "ECO detailed route: $violations violations"
 
-write_db $::env(ECO_DB_OUT)

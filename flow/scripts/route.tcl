@@ -68,6 +68,9 @@ for {set round 0} {$round < $::env(ANTENNA_ITERATIONS)} {incr round} {
 }
 global_connect
 
+# write the database before extraction, which drops the router's patches
+write_db $directory/$design.odb
+
 # timing on extracted parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM)/IHP_rcx_patterns.rules
@@ -85,4 +88,3 @@ if {[file exists $directory/drc.rpt]} {
 }
 puts "Detailed route: $violations violations"
 
-write_db $directory/$design.odb
