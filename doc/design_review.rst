@@ -92,7 +92,8 @@ it lands.
        wrappers hold the memory enables low in test modes and stop the macro
        clocks in shift. MBIST starts only in core reset with an idle port.
      - Wrapper assertions in every run. Scan shift through all eight chains
-       and MBIST on the final netlist are planned with the first full pass.
+       (``make check-scan-shift``) and MBIST over the ring
+       (``make check-mbist``), both on the final netlist of run ``eco-2300``.
    * - DR-9
      - Stagger at the slow corner reaches 9 ns, so shift hold on functional
        paths between groups could not meet functional setup.
@@ -100,7 +101,10 @@ it lands.
      - The shift constraints cut paths to scan flops' D pins and clock gates'
        enable pins, with a proof on the cell models. Only pads cross groups.
      - Proof of the scan flop and clock gate functions. Sign-off timing in
-       shift and the stagger script are planned with the first full pass.
+       shift on run ``eco-2300``, and the stagger script
+       (``make check-stagger``), which fails there: timing repair had cut
+       the first stagger line to two of its five cells (see
+       ``signoff/pending``).
    * - DR-10
      - 35 pads need 3440 um with the seal ring and bond pads, more than the
        planned 3.3 mm.
@@ -114,13 +118,16 @@ it lands.
      - The output registers run on the divided clock and launch on its
        forwarded edge. A planned delay follows each output register.
      - Constraint check before routing (``signoff run --early``). Output
-       budgets at slow and fast are planned with the first full pass.
+       budgets at slow and fast in the sign-off run on run ``eco-2300``,
+       after hold repair of the event clock paths at each corner alone
+       (``runs/clock_tree_route.rst``).
    * - DR-12
      - 0.65 mm2 of cells allows too few scan flops for the design's state.
      - medium
      - The first estimate is 0.8 mm2 of cells. The outline is fixed from the
        measured area at RTL freeze.
-     - Trial synthesis counts. Utilisation on the placed database.
+     - Trial synthesis counts. Utilisation on the stitched placement at RTL
+       freeze, 51.3% (run ``freeze``), which set the die height.
    * - R2-1
      - The receiver lowers ``evt_ready`` inside an event. Bytes that the port
        still sends are lost to a receiver using a valid-ready rule.
