@@ -9,35 +9,59 @@ time-ordered events on an 8-bit port. A daisy-chained register ring
 configures it. It is a full chip in IHP SG13G2: a 120 MHz core, 13 SRAM
 macros, 65 pads and scan in four staggered clock groups.
 
-![Placed chip](doc/images/juazeiro_placed.png)
+![Routed chip](doc/images/juazeiro_routed.png)
 
-The picture shows the trial placement: the eight delay-line SRAMs of the two
-shaper lanes in the west, the four position tables and the event buffer in
-the east, and the ADC and event pads on the south edge.
+The picture shows the routed chip with its fill hidden (run ``eco-2300``). The
+raw delay-line SRAMs of the two shaper lanes form the north row in the west
+and their difference SRAMs the row near the south edge. The four position
+tables lie in the east, two in the north row and two facing them lower down,
+and the event buffer sits in the south-east under the event pads.
 
 ## Status
 
-The design is **not signed off**. The RTL, its testbench and reference model,
-the constraints of the three modes and the flow through placement and scan
-stitching are in place, and a first clock tree and global route have run.
-Detailed routing, extraction, the GDS and the full sign-off run are not done
-yet, so the timing, IR and layout targets below are open.
+The design is **not signed off**. The RTL was frozen at commit 455ee88. The
+first full pass took it from synthesis through scan stitching, the clock
+trees, global and detailed routing, a timing ECO, fill and the seal ring to a
+GDS, and ran `signoff run signoff/juazeiro.toml` (every group, every mode and
+corner) and the project's own checks on it. Items that fail are listed in
+`signoff/pending` with their figures. The run record is
+`runs/clock_tree_route.rst`, and `runs/runs.csv` holds the run table.
+
+Sign-off on the final layout of run `eco-2300` (one `signoff run` of every
+group, started by hand on the output of `make final`):
+
+| Group | Result |
+|---|---|
+| lock, design, size, structure, bench, equiv, crossings, coverage, rtl, mutants, gatesim | pass |
+| placement, macros, grid, antenna, power, ir, corners, parasitics | pass |
+| lvs | pass (27 of 27) |
+| sdc, constrained, exceptions | pass |
+| routing | fails: 19,396 minimum-area markers (patches dropped by extraction before the database was written), 5 Metal2 spacing markers, and the bond pad port pins counted above Metal5 |
+| slack | fails: func setup -0.204 ns at slow (5 endpoints, `event_order` arrival compare), func hold -0.172 ns at slow, -0.091 ns at typical, -0.003 ns at fast (6, 3 and 1 endpoints), shift output setup -0.589 ns at slow (evt_clk through the stagger lines); capture passes |
+SIGNOFF_MORE
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Channel throughput (sustained workload) | at least 99.5 MS/s | 100.04 MS/s | bench `workload`, commit 00d93aa |
 | Sample drops in the workload | 0 | 0 | bench `workload`, commit 00d93aa |
-| Bench runs | all pass | 12 of 12 | `signoff --only lock,design,bench`, commit 00d93aa |
-| Line and branch coverage | 90% each | passed | `signoff --only coverage`, commit 700af3e |
-| Mutants | 85% overall, 70% in control | 26 of 30 overall, control draw passed | `signoff --only mutants`, commit 089fe92, `runs/mutants.rst` |
-| Setup, slow corner, functional | WNS at least 0 | -0.393 ns placed, ideal clocks, before timing repair (commit 455ee88) | `runs/trial_placement.rst` |
-| Setup and hold, slow and fast, all modes, routed | clean | not routed; after the first clock tree func slow setup -1.953 ns, hold -6.856 ns at fast; global route overflow 87 | `runs/clock_tree_groute.rst` |
-| Hold buffers | under 10% of cell area | 2.54% after the first clock tree, by the stage's own count | `runs/clock_tree_groute.rst` |
-| Scan chain balance | within 10% | 1.0% or less (about 1,230 flops a chain) | `make ci-check` |
-| Static IR drop, functional, 1.25 x workload | 2% per rail (1.6% at the workload) | 0.78% (VSS) estimated at 20% activity, placed with clock tree, not routed | `runs/power_grid.rst` |
-| Static IR drop, shift | 2% per rail | 0.40% (VSS) estimated, placed with clock tree, not routed | `scripts/shift_ir.py`, `runs/power_grid.rst` |
-| Core utilisation at RTL freeze | 52% | 51.3% on the stitched placement at a 2300 um die (RTL not frozen) | `make ci-check` |
-| Cell count | about 32,000 (estimate) | 48,942 without tie cells | `runs/trial_placement.rst` |
+| Bench runs | all pass | 12 of 12 | `signoff --only lock,design,bench`, CI |
+| Line and branch coverage | 90% each | passed | `signoff --only coverage`, CI |
+| Mutants | 85% overall, 70% in control | 26 of 30 overall, control draw passed | `signoff --only mutants`, CI, `runs/mutants.rst` |
+| Setup and hold, every mode, slow and fast, extracted | clean | sign-off: see the summary above; flow's own reading after the ECO: func setup +0.115 ns and hold -0.162 ns at slow, hold -0.057 ns at fast | run `eco-2300`, `runs/clock_tree_route.rst` |
+| Global route overflow | 0 | 0 (17.85% usage) | run `groute-2300` |
+| Detailed route violations (router's count) | 0 | 0 after 6 iterations; antennas 0 after repair | runs `route-2300`, `eco-2300` |
+| Hold buffers | under 10% of cell area | 3.02% | `make checks` (hold_area), run `eco-2300` |
+| Static IR drop, shift | 2% per rail | VDD 0.30%, VSS 0.33% | `make checks` (shift_ir), run `eco-2300` |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | 0 places too close | `make checks` (tm2_spacing), run `eco-2300` |
+| Stagger, 2 ns a group at typical | groups in order | fails: 0.83/1.97/2.05 ns at typical (first line cut by repair) | `make checks` (stagger), `signoff/pending` |
+| Clock-pin slew | tree target 0.15 ns | fails: 1.314 ns at slow in test modes | `make checks` (clock_slew), `signoff/pending` |
+| Scan shift, MBIST, four-state reset on the final netlist | pass | 8 of 8 chains; MBIST result 0; 0 unknown outputs | `make checks`, run `eco-2300` |
+| Scan chain balance | within 10% | 0.5% (1,230 to 1,236 flops a chain) | `make ci-check`, run `eco-2300` |
+| Core utilisation at RTL freeze | 52% | 51.3% on the stitched placement (cells 1.056 mm2, macros 1.120 mm2, core 4.237 mm2) | `make ci-check`, run `freeze` |
+| Cell count | about 32,000 (estimate) | 49,061 without tie cells at synthesis, 70,521 cells after the ECO | run `eco-2300` |
+
+The die is 3441 x 2300 um. Its height follows from the measured area at RTL
+freeze (see the floorplan section of `doc/specification.rst`).
 
 ## Running
 
@@ -56,6 +80,23 @@ the Makefile one by one (`make ci-steps` lists them):
 Each flow stage writes a checkpoint under `build/juazeiro/<stage>/` and reruns
 only when the content of its inputs changes. `build/` is never committed.
 
+The full chip is built and judged by `make signoff`. It runs every stage from
+a clean checkout to the GDS, then `signoff run signoff/juazeiro.toml` and
+`make checks`, and fails if either fails. On this machine (15 cores, the flow
+at 8 threads) the stages took about 2 hours in the first full pass, the
+sign-off run about 40 minutes and the checks 20 minutes.
+
+| Target | What it builds |
+|---|---|
+| `make synth` ... `make scan` | synthesis, floorplan, power grid, placement, region groups, scan stitching |
+| `make cts` | clock trees, group balancing and timing repair; hold of the event clocks at the fast corner alone |
+| `make groute` | antenna diodes at the SRAM pins, global route, repair and antenna rounds |
+| `make route` | fill, detailed route, antenna rounds, extracted timing at each corner alone |
+| `make eco` | the scripted timing ECO on the routed database, routed again |
+| `make final` | final database and netlist, GDS with seal ring and fill, the layout picture |
+| `make checks` | the project's own checks on the final layout (`build/juazeiro/checks/summary.txt`) |
+| `make handoff` | the hand-off views, after a sign-off run (see `doc/integration.rst`) |
+
 ## Tools
 
 The project needs the installed sign-off command `signoff`, which judges the
@@ -63,6 +104,11 @@ design; only its SIGNOFF PASS counts as signed off. It also needs Yosys (with
 `read_slang`), OpenROAD, Verilator, Icarus Verilog, SymbiYosys, KLayout, the
 IHP SG13G2 kit under `$PDK_ROOT` and the OpenROAD flow platform files under
 `$FLOW_HOME` (bond pad views and RC settings, read where they lie).
+
+One sign-off item is open with a reason that starts with `tool:`: the routing
+check counts the signal ports' bond pad pins, which lie on TopMetal2 in the
+kit's pad cells, as nets above Metal5. The project's floorplan and scan check
+stands in for it by counting signal wires above Metal5 on the final database.
 
 ## Contents
 
