@@ -292,3 +292,69 @@ A first run of this ECO was lost: its script was edited while the session
 that sourced it was still running, and OpenROAD went on reading the edited
 file, which stopped it with an undefined variable after 25 minutes. Scripts
 are not edited while a run uses them.
+
+Finishing and sign-off
+----------------------
+
+``make final`` wrote the final database, the netlist and the GDS with its
+seal ring and fill in about 6 minutes (fill 290 s). ``signoff run
+signoff/juazeiro.toml`` and ``make checks`` were then started by hand, side
+by side, on that output.
+
+Sign-off timing, worst slack of each kind (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+     - Output setup / hold
+   * - func slow
+     - -0.204
+     - -0.172
+     - +4.526 / +2.245
+   * - func typical
+     - +2.001
+     - -0.091
+     - +6.355 / +0.820
+   * - func fast
+     - +2.379
+     - -0.003
+     - +7.343 / +0.063
+   * - shift slow / typical / fast
+     - +13.536 / +15.916 / +17.184
+     - +0.269 / +0.154 / +0.071
+     - -0.589 / +5.093 / +8.046 (setup)
+   * - capture slow / typical / fast
+     - +13.536 / +15.916 / +17.159
+     - +0.174 / +0.101 / +0.062
+     - all met
+
+Against the routed database before the ECO, functional setup went from
+-0.729 to -0.204 ns, slow hold from -0.536 to -0.172 ns and the event port's
+output hold at fast from -0.251 to +0.063 ns. The shift evt_clk output
+went from -0.304 to -0.589 ns, since the clock-root buffers that had sped it
+up were removed.
+
+The project checks (``build/juazeiro/checks/summary.txt``):
+
+.. code-block:: text
+
+   hold_area         3.02%                                   PASS
+   floorplan_placed  utilisation 51.3%, chains 0.5% apart    PASS
+   tm2_spacing       0 places too close                      PASS
+   clock_slew        worst 1.314 ns (capture slow) against 0.15 ns   FAIL
+   stagger           slow 1.31/3.12/3.17, typ 0.83/1.97/2.05, fast 0.58/1.35/1.44 ns   FAIL
+   shift_ir          VDD 0.30%, VSS 0.33%                    PASS
+   reset_x           0 unknown of 3000 samples               PASS
+   scan_shift        8 of 8 chains                           PASS
+   mbist             DONE=1 FAIL=0 RESULT=0x0000             PASS
+
+``floorplan_final`` stopped on the final database (``dbWire`` has no
+``getGeometry``); after the fix it passed there, with 0 signal wires above
+Metal5, and failed on a copy given one TopMetal1 wire. The stagger failure
+led to the finding that setup repair had removed three of the five delay
+cells of the first stagger line. The flow now keeps repair off the clock
+wrapper cells, and off the clock nets while it repairs after the tree; this
+has not run yet.
