@@ -38,7 +38,13 @@ group, started by hand on the output of `make final`):
 | sdc, constrained, exceptions | pass |
 | routing | fails: 19,396 minimum-area markers (patches dropped by extraction before the database was written), 5 Metal2 spacing markers, and the bond pad port pins counted above Metal5 |
 | slack | fails: func setup -0.204 ns at slow (5 endpoints, `event_order` arrival compare), func hold -0.172 ns at slow, -0.091 ns at typical, -0.003 ns at fast (6, 3 and 1 endpoints), shift output setup -0.589 ns at slow (evt_clk through the stagger lines); capture passes |
-SIGNOFF_MORE
+
+| clocks | fails: port skew at the test clock in shift (4.35 ns at slow, the four staggered groups) and capture (1.61 ns at slow, ADC port registers); clock pin slew 158.9 ps against 150 ps at typical (5 pins); the functional ADC port skew now passes |
+| electrical | fails: slew 3.3 ns at slow on 17 pins (net of `_052488_`), 80 fF on the event buffer's data outputs against 64 fF |
+
+The groups drc, levels, goals, faults and record had not reported when this
+status was written, about 65 minutes into the run (the DRC decks alone had
+run for 50 minutes), so the run has no verdict here.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
