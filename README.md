@@ -43,8 +43,8 @@ group, started by hand on the output of `make final`):
 | electrical | fails: slew 3.3 ns at slow on 17 pins (net of `_052488_`), 80 fF on the event buffer's data outputs against 64 fF |
 
 The groups drc, levels, goals, faults and record had not reported when this
-status was written, about 65 minutes into the run (the DRC decks alone had
-run for 50 minutes), so the run has no verdict here.
+status was written, 80 minutes into the run (the DRC decks alone had
+run for 65 minutes), so the run has no verdict here.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
