@@ -133,7 +133,9 @@ ROUTE_SETTINGS := $(GROUTE_SETTINGS) PLATFORM FILL_CELLS ROUTE_SETUP_LIMIT ROUTE
 # One dlygate4sd3 adds about 0.62 ns at the slow corner in front of the rising-edge ADC tree.
 ADC_DELAY_CELL := sg13g2_dlygate4sd3_1
 ADC_DELAY_STEP := 0.62
-ECO_SETTINGS := $(ROUTE_SETTINGS) ADC_DELAY_CELL ADC_DELAY_STEP
+# The ECO's setup repair times the nets of its new buffers without wires until they are routed.
+ECO_SETUP_MARGIN := 0.1
+ECO_SETTINGS := $(ROUTE_SETTINGS) ADC_DELAY_CELL ADC_DELAY_STEP ECO_SETUP_MARGIN
 
 # finishing
 TYP_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \

@@ -10,7 +10,6 @@ set directory $build/cts
 file mkdir $directory
 
 read_modes 0
-protect_clock_cells
 
 source $::env(RC_SETUP)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -76,6 +75,9 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -apply_ndr none
 delete_generated_clock [get_clocks adc_clk_inverted]
+
+# keep the repairs below off the delay lines
+protect_clock_cells
 
 # put the SRAM clock pins back on their gates
 foreach entry $macro_clocks {

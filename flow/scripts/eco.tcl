@@ -56,7 +56,7 @@ proc extract {} {
   read_spef $::directory/eco.spef
 }
 extract
-report_scenes "before the ECO"
+report_scenes [expr {$::env(ECO_REPAIR) == "none" ? "of the ECO's database, extracted afresh" : "before the ECO"}]
 if {$::env(ECO_REPAIR) == "none"} {
   exit
 }
@@ -67,8 +67,7 @@ foreach inst [$block getInsts] {
 }
 
 # mean capture-side clock latency of some flops' D pins at one scene
-proc mean_latency {pattern scene} {
-  set pins [get_pins $pattern]
+proc mean_latency {pins scene} {
   report_checks -scenes $scene -path_delay max -to $pins -group_path_count [llength $pins] \
     -endpoint_path_count 1 -digits 4 > $::directory/latency.rpt
   set file [open $::directory/latency.rpt]
@@ -83,9 +82,40 @@ proc mean_latency {pattern scene} {
     }
   }
   if {$count == 0} {
-    fail "no clock latency found at $pattern"
+    fail "no clock latency found at [llength $pins] pins"
   }
   return [expr {$total / $count}]
+}
+
+# an instance by its name without escapes
+proc find_plain {name} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[plain [$inst getName]] == $name} {
+      return $inst
+    }
+  }
+  fail "no instance $name"
+}
+
+# register clock pins behind a clock net, through buffers, inverters and clock gates
+proc group_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|inv|slgcp)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+          lappend sinks {*}[group_sinks [$output getNet]]
+        }
+      }
+    } elseif {[string match sg13g2_sdfrbpq* [[$inst getMaster] getName]]} {
+      lappend sinks "[plain [$inst getName]]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $sinks
 }
 
 remove_fillers
@@ -106,25 +136,58 @@ if {$::env(ECO_CLOCKS)} {
     remove_buffers {*}$names
   }
 
+  # Clock latencies are read on this session's extraction of the routed wires. The nets that
+  # the delay cells split keep their old wires until the round is routed again, so the
+  # latencies after the insertion are not read here; the report sessions read them afresh.
+
   # delay the rising-edge ADC tree to the falling-edge one
   # The two trees hold 99 and 281 flops, so the ADC port registers on the rising edge were
   # clocked 1.3 ns before those on the falling edge.
-  estimate_parasitics -placement
-  set early [mean_latency {u_core.u_adc_capture.g_lane*.rise_bits[0]*/D} func_slow]
-  set late [mean_latency {u_core.u_adc_capture.g_lane*.fall_bits[0]*/D} func_slow]
-  set mux u_core.u_clock_reset.u_adc_rise.u_cell
-  set count [expr {int(round(($late - $early) / $::env(ADC_DELAY_STEP)))}]
-  unset_dont_use [get_lib_cells $::env(ADC_DELAY_CELL)]
-  for {set index 0} {$index < $count} {incr index} {
-    set net [[[$block findInst $mux] findITerm A0] getNet]
-    insert_buffer -buffer_cell $::env(ADC_DELAY_CELL) -net [get_nets [plain [$net getName]]] \
-      -load_pins [get_pins $mux/A0] -buffer_name adc_rise_delay_$index
+  set early [mean_latency [get_pins {u_core.u_adc_capture.g_lane*.rise_bits[0]*/D}] func_slow]
+  set late [mean_latency [get_pins {u_core.u_adc_capture.g_lane*.fall_bits[0]*/D}] func_slow]
+  set adc_count [expr {max(0, int(round(($late - $early) / $::env(ADC_DELAY_STEP))))}]
+
+  # delay the earlier core groups to the latest one
+  # The tree stage balances the four group trees on estimated wires. On the routed and
+  # extracted layout of run eco-2300, groups 2 and 3 were clocked 0.4 to 0.5 ns before
+  # groups 0 and 1 at slow (2.87, 2.97, 2.48, 2.49 ns), which the functional paths between
+  # them paid in setup and, through hold repair, in delay cells.
+  set group_log {}
+  for {set group 0} {$group < 4} {incr group} {
+    set mux [find_plain "u_core.u_clock_reset.g_core\[$group\].u_mux.u_cell"]
+    set flops [lsearch -all -inline -glob [group_sinks [[$mux findITerm X] getNet]] */CLK]
+    set step [expr {max(1, [llength $flops] / $::env(GROUP_SAMPLE))}]
+    set pins {}
+    for {set index 0} {$index < [llength $flops]} {incr index $step} {
+      lappend pins [sta::find_pin [string map {/CLK /D} [lindex $flops $index]]]
+    }
+    set group_latency($group) [mean_latency $pins func_slow]
+    lappend group_log [format %.3f $group_latency($group)]
   }
+  set latest [tcl::mathfunc::max {*}[lmap group {0 1 2 3} {set group_latency($group)}]]
+
+  # the delay cells go in front of the mux's functional input
+  proc delay_mux_input {mux cell count prefix} {
+    set inst [find_plain $mux]
+    for {set index 0} {$index < $count} {incr index} {
+      set net [[$inst findITerm A0] getNet]
+      insert_buffer -buffer_cell $cell -net [get_nets [plain [$net getName]]] \
+        -load_pins [get_pins [plain $mux]/A0] -buffer_name ${prefix}_$index
+    }
+  }
+  unset_dont_use [get_lib_cells $::env(ADC_DELAY_CELL)]
+  delay_mux_input u_core.u_clock_reset.u_adc_rise.u_cell $::env(ADC_DELAY_CELL) $adc_count adc_rise_delay
   set_dont_use $::env(DONT_USE_PLACE)
-  estimate_parasitics -placement
-  puts [format "ECO: ADC port registers at %.3f ns (rising) and %.3f ns (falling), %d delay cells, then %.3f ns" \
-    $early $late $count [mean_latency {u_core.u_adc_capture.g_lane*.rise_bits[0]*/D} func_slow]]
-  extract
+  set group_counts {}
+  for {set group 0} {$group < 4} {incr group} {
+    set count [expr {min($::env(GROUP_BALANCE_LIMIT), int(round(($latest - $group_latency($group)) / $::env(GROUP_BALANCE_STEP))))}]
+    lappend group_counts $count
+    delay_mux_input "u_core.u_clock_reset.g_core\[$group\].u_mux.u_cell" $::env(GROUP_BALANCE_BUFFER) $count \
+      eco_group_delay_$group
+  }
+  puts [format "ECO: ADC port registers at %.3f ns (rising) and %.3f ns (falling), %d delay cells" \
+    $early $late $adc_count]
+  puts "ECO: core group latencies $group_log ns, delay buffers $group_counts"
 }
 
 # keep repair off the clock trees
@@ -152,7 +215,7 @@ if {$::env(ECO_CLOCKS)} {
 
 # repair on the extracted wires
 if {"setup" in $::env(ECO_REPAIR)} {
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 }
 if {"hold" in $::env(ECO_REPAIR)} {
   unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
@@ -213,12 +276,12 @@ for {set round 0} {$round < $::env(ANTENNA_ITERATIONS)} {incr round} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-# write the database before extraction, which drops the router's patches
+# write the database before any extraction, which drops the router's patches
 write_db $::env(ECO_DB_OUT)
 
-# timing after the ECO
-extract
-report_scenes "after the ECO"
+# Timing after the ECO is read in a fresh session (ECO_REPAIR=none): extracted in this
+# session after the new routing, run eco-2300 read +0.115 ns of setup at slow where a fresh
+# session on the same database, and sign-off, read -0.34 and -0.20 ns.
 report_cells
 set violations 0
 if {[file exists $directory/drc.rpt]} {
@@ -227,4 +290,3 @@ if {[file exists $directory/drc.rpt]} {
   close $file
 }
 puts "ECO detailed route: $violations violations"
-

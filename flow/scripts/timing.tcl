@@ -28,12 +28,14 @@ proc event_clock_exceptions {} {
   set_false_path -hold -from [get_clocks evt_divided]
 }
 
-# keep repair off the cells that the clock wrappers place by name
+# keep repair off the delay lines' cells
 # Setup repair took three of the five delay cells out of the first stagger line to speed the
 # shift evt_clk output, which left groups 0 and 1 only 0.83 ns apart at the typical corner.
+# Only the delay cells are held: a held clock gate or mux stops repair_design with RSZ-3006
+# when it buffers the enable or the test_mode net that drives them.
 proc protect_clock_cells {} {
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {\.u_cell$} [plain [$inst getName]]]} {
+    if {[regexp {\.u_cell$} [plain [$inst getName]]] && [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
       $inst setDoNotTouch 1
     }
   }
