@@ -66,58 +66,6 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# mean capture-side clock latency of some flops' D pins at one scene
-proc mean_latency {pins scene} {
-  report_checks -scenes $scene -path_delay max -to $pins -group_path_count [llength $pins] \
-    -endpoint_path_count 1 -digits 4 > $::directory/latency.rpt
-  set file [open $::directory/latency.rpt]
-  set paths [read $file]
-  close $file
-  set total 0.0
-  set count 0
-  foreach {launch chunk} [split [string map {"data arrival time" \x01} $paths] \x01] {
-    if {[regexp {([-0-9.]+)\s+[-0-9.]+\s+clock network delay \(propagated\)} $chunk -> value]} {
-      set total [expr {$total + $value}]
-      incr count
-    }
-  }
-  if {$count == 0} {
-    fail "no clock latency found at [llength $pins] pins"
-  }
-  return [expr {$total / $count}]
-}
-
-# an instance by its name without escapes
-proc find_plain {name} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[plain [$inst getName]] == $name} {
-      return $inst
-    }
-  }
-  fail "no instance $name"
-}
-
-# register clock pins behind a clock net, through buffers, inverters and clock gates
-proc group_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[regexp {^sg13g2_(buf|inv|slgcp)} [[$inst getMaster] getName]]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
-          lappend sinks {*}[group_sinks [$output getNet]]
-        }
-      }
-    } elseif {[string match sg13g2_sdfrbpq* [[$inst getMaster] getName]]} {
-      lappend sinks "[plain [$inst getName]]/[[$iterm getMTerm] getName]"
-    }
-  }
-  return $sinks
-}
-
 remove_fillers
 if {$::env(ECO_CLOCKS)} {
   # take the repair buffers off the clock nets
@@ -147,47 +95,16 @@ if {$::env(ECO_CLOCKS)} {
   set late [mean_latency [get_pins {u_core.u_adc_capture.g_lane*.fall_bits[0]*/D}] func_slow]
   set adc_count [expr {max(0, int(round(($late - $early) / $::env(ADC_DELAY_STEP))))}]
 
-  # delay the earlier core groups to the latest one
-  # The tree stage balances the four group trees on estimated wires. On the routed and
-  # extracted layout of run eco-2300, groups 2 and 3 were clocked 0.4 to 0.5 ns before
-  # groups 0 and 1 at slow (2.87, 2.97, 2.48, 2.49 ns), which the functional paths between
-  # them paid in setup and, through hold repair, in delay cells.
-  set group_log {}
-  for {set group 0} {$group < 4} {incr group} {
-    set mux [find_plain "u_core.u_clock_reset.g_core\[$group\].u_mux.u_cell"]
-    set flops [lsearch -all -inline -glob [group_sinks [[$mux findITerm X] getNet]] */CLK]
-    set step [expr {max(1, [llength $flops] / $::env(GROUP_SAMPLE))}]
-    set pins {}
-    for {set index 0} {$index < [llength $flops]} {incr index $step} {
-      lappend pins [sta::find_pin [string map {/CLK /D} [lindex $flops $index]]]
-    }
-    set group_latency($group) [mean_latency $pins func_slow]
-    lappend group_log [format %.3f $group_latency($group)]
-  }
-  set latest [tcl::mathfunc::max {*}[lmap group {0 1 2 3} {set group_latency($group)}]]
-
-  # the delay cells go in front of the mux's functional input
-  proc delay_mux_input {mux cell count prefix} {
-    set inst [find_plain $mux]
-    for {set index 0} {$index < $count} {incr index} {
-      set net [[$inst findITerm A0] getNet]
-      insert_buffer -buffer_cell $cell -net [get_nets [plain [$net getName]]] \
-        -load_pins [get_pins [plain $mux]/A0] -buffer_name ${prefix}_$index
-    }
-  }
   unset_dont_use [get_lib_cells $::env(ADC_DELAY_CELL)]
   delay_mux_input u_core.u_clock_reset.u_adc_rise.u_cell $::env(ADC_DELAY_CELL) $adc_count adc_rise_delay
   set_dont_use $::env(DONT_USE_PLACE)
-  set group_counts {}
-  for {set group 0} {$group < 4} {incr group} {
-    set count [expr {min($::env(GROUP_BALANCE_LIMIT), int(round(($latest - $group_latency($group)) / $::env(GROUP_BALANCE_STEP))))}]
-    lappend group_counts $count
-    delay_mux_input "u_core.u_clock_reset.g_core\[$group\].u_mux.u_cell" $::env(GROUP_BALANCE_BUFFER) $count \
-      eco_group_delay_$group
-  }
   puts [format "ECO: ADC port registers at %.3f ns (rising) and %.3f ns (falling), %d delay cells" \
     $early $late $adc_count]
-  puts "ECO: core group latencies $group_log ns, delay buffers $group_counts"
+
+  # delay the earlier core groups to the latest one
+  # On the routed and extracted layout of run eco-2300, groups 2 and 3 were clocked 0.4 to
+  # 0.5 ns before groups 0 and 1 at slow (2.87, 2.97, 2.48, 2.49 ns).
+  puts "ECO: [balance_groups func_slow group_delay_eco]"
 }
 
 # keep repair off the clock trees

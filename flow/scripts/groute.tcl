@@ -68,6 +68,9 @@ report_scenes "at global route"
 # repair what the routed wires broke, and route the changed nets again
 if {$::env(GROUTE_REPAIR)} {
   global_route -start_incremental
+  # balance the core groups again on the routed wires' estimate, ahead of hold repair
+  puts "Global route: [balance_groups func_slow group_delay_groute]"
+  estimate_parasitics -global_routing
   protect_clock_nets 1
   repair_design
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100

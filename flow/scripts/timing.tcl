@@ -148,3 +148,95 @@ proc report_cells {} {
     $cell_count $cell_area $clock_cells $hold_cells [expr {100.0 * $hold_area / $cell_area}] \
     [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 }
+
+# an instance by its name without escapes
+proc find_plain {name} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[plain [$inst getName]] == $name} {
+      return $inst
+    }
+  }
+  fail "no instance $name"
+}
+
+# register clock pins behind a clock net, through buffers, inverters and clock gates
+proc group_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|inv|slgcp)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+          lappend sinks {*}[group_sinks [$output getNet]]
+        }
+      }
+    } elseif {[string match sg13g2_sdfrbpq* [[$inst getMaster] getName]]} {
+      lappend sinks "[plain [$inst getName]]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $sinks
+}
+
+# mean capture-side clock latency of some flops' D pins at one scene, on the parasitics loaded
+proc mean_latency {pins scene} {
+  set report $::directory/latency.rpt
+  report_checks -scenes $scene -path_delay max -to $pins -group_path_count [llength $pins] \
+    -endpoint_path_count 1 -digits 4 > $report
+  set file [open $report]
+  set paths [read $file]
+  close $file
+  set total 0.0
+  set count 0
+  # Each path names its data arrival twice, and the capture clock lies between the two.
+  foreach {launch chunk} [split [string map {"data arrival time" \x01} $paths] \x01] {
+    if {[regexp {([-0-9.]+)\s+[-0-9.]+\s+clock network delay \(propagated\)} $chunk -> value]} {
+      set total [expr {$total + $value}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    fail "no clock latency found at [llength $pins] pins"
+  }
+  return [expr {$total / $count}]
+}
+
+# put a chain of cells in front of a clock mux's functional input
+proc delay_mux_input {mux cell count prefix} {
+  set inst [find_plain $mux]
+  for {set index 0} {$index < $count} {incr index} {
+    set net [[$inst findITerm A0] getNet]
+    insert_buffer -buffer_cell $cell -net [get_nets [plain [$net getName]]] \
+      -load_pins [get_pins [plain $mux]/A0] -buffer_name ${prefix}_$index
+  }
+}
+
+# delay the earlier core groups to the latest one, on the parasitics loaded
+# Paths cross the groups in functional mode, so the four group trees must end together. The
+# tree stage balances them on placement estimates, which were 0.4 to 0.5 ns off for groups 2
+# and 3 once routed (run eco-2300), so the later stages measure and balance again.
+proc balance_groups {scene prefix} {
+  set latencies {}
+  for {set group 0} {$group < 4} {incr group} {
+    set mux [find_plain "u_core.u_clock_reset.g_core\[$group\].u_mux.u_cell"]
+    set flops [group_sinks [[$mux findITerm X] getNet]]
+    set step [expr {max(1, [llength $flops] / $::env(GROUP_SAMPLE))}]
+    set pins {}
+    for {set index 0} {$index < [llength $flops]} {incr index $step} {
+      lappend pins [sta::find_pin [string map {/CLK /D} [lindex $flops $index]]]
+    }
+    lappend latencies [mean_latency $pins $scene]
+  }
+  set latest [tcl::mathfunc::max {*}$latencies]
+  set counts {}
+  for {set group 0} {$group < 4} {incr group} {
+    set count [expr {min($::env(GROUP_BALANCE_LIMIT), \
+      int(round(($latest - [lindex $latencies $group]) / $::env(GROUP_BALANCE_STEP))))}]
+    lappend counts $count
+    delay_mux_input "u_core.u_clock_reset.g_core\[$group\].u_mux.u_cell" $::env(GROUP_BALANCE_BUFFER) $count \
+      ${prefix}_$group
+  }
+  return "core group latencies [lmap value $latencies {format %.3f $value}] ns at $scene, delay buffers $counts"
+}

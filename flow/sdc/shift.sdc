@@ -36,9 +36,18 @@ set_output_delay -clock test_clk -min 0.0 [get_ports {evt_data[*]}]
 set tester_inputs [get_ports {adc_data[8] adc_data[9] adc_data[10] adc_data[11] adc_data[12] adc_data[13] adc_data[14] adc_data[15] adc_frame ring_din ring_load veto ts_sync evt_ready}]
 set_input_delay -clock test_clk -max 30.0 $tester_inputs
 set_input_delay -clock test_clk -min 20.0 $tester_inputs
-set tester_outputs [get_ports {evt_valid evt_clk busy ring_dout}]
+set tester_outputs [get_ports {evt_valid busy ring_dout}]
 set_output_delay -clock test_clk -max 10.0 $tester_outputs
 set_output_delay -clock test_clk -min 0.0 $tester_outputs
+
+# forwarded event clock
+# In test mode the evt_clk port forwards the clock of the event port's stagger group, after
+# all three delay lines, as it forwards the divided clock in the functional mode. It is a
+# clock there too, generated on the port, and not data for the tester to strobe: timed as
+# strobed data, its falling edge had half a test clock period to cross the three delay lines
+# and the output pad into 10 pF, and missed the strobe by 0.589 ns at slow (run eco-2300).
+create_generated_clock -name evt_clk -source [get_pins u_core.u_clock_reset.u_evt.u_cell/X] \
+  -master_clock test_clk -divide_by 1 [get_ports evt_clk]
 
 # functional inputs of the flops
 # With scan_en high every scan flop takes SCD and ignores D, as the proof on the cell
