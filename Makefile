@@ -128,11 +128,11 @@ $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
 	$(call stamp,$< $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) $(SCRIPTS)/common.tcl $(SCRIPTS)/timing.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/corner_timing.tcl,$(ECO_SETTINGS))
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
-	$(call run,eco,ECO_CORNERS="slow fast" ECO_REPAIR="setup hold" ECO_ROUTE=1 ECO_CLOCKS=1 ECO_RC_FACTOR=1.12 \
+	$(call run,eco,ECO_CORNERS="slow fast" ECO_REPAIR="design setup hold" ECO_ROUTE=1 ECO_CLOCKS=1 ECO_RC_FACTOR=1.12 \
 	  ECO_DB_IN=$(BUILD)/route/$(DESIGN).odb ECO_DB_OUT=$(@D)/both.odb $(OPENROAD) $(SCRIPTS)/eco.tcl)
 	$(call run,eco_fast,ECO_CORNERS=fast ECO_REPAIR=hold ECO_ROUTE=0 ECO_CLOCKS=0 ECO_RC_FACTOR=0.88 \
 	  ECO_DB_IN=$(@D)/both.odb ECO_DB_OUT=$(@D)/fast.odb $(OPENROAD) $(SCRIPTS)/eco.tcl)
-	$(call run,eco_slow,ECO_CORNERS=slow ECO_REPAIR="setup hold" ECO_ROUTE=1 ECO_CLOCKS=0 ECO_RC_FACTOR=1.12 \
+	$(call run,eco_slow,ECO_CORNERS=slow ECO_REPAIR="design setup hold" ECO_ROUTE=1 ECO_CLOCKS=0 ECO_RC_FACTOR=1.12 \
 	  ECO_DB_IN=$(@D)/fast.odb ECO_DB_OUT=$@ $(OPENROAD) $(SCRIPTS)/eco.tcl)
 	$(call run,eco_report_slow,ECO_CORNERS=slow ECO_REPAIR=none ECO_ROUTE=0 ECO_CLOCKS=0 ECO_RC_FACTOR=1.12 \
 	  ECO_DB_IN=$@ ECO_DB_OUT=$@ $(OPENROAD) $(SCRIPTS)/eco.tcl)
@@ -159,12 +159,12 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/stream.sha
 $(BUILD)/final/$(DESIGN).png: $(BUILD)/final/$(DESIGN).gds $(SCRIPTS)/picture.py
 	$(call run,picture,$(PYTHON_EXE) $(SCRIPTS)/picture.py)
 
-# Sign-off and the project's own checks run side by side, each whatever the other gives, and
-# the target fails after both if either failed (an open sign-off exits 0). The two share a
-# recipe line with $(MAKE), so make -n would start the sign-off run: don't dry-run this target.
+# Sign-off and the project's own checks both run whatever the other gives, and the target
+# fails after them if either failed (an open sign-off exits 0). The sign-off run stands on a
+# line without $(MAKE), which make -n would run.
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT); echo $$? > $(BUILD)/final/signoff.status & \
-	  $(MAKE) --no-print-directory checks; echo $$? > $(BUILD)/final/checks.status; wait
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT); echo $$? > $(BUILD)/final/signoff.status
+	$(MAKE) --no-print-directory checks; echo $$? > $(BUILD)/final/checks.status
 	@verdict=$$(cat $(BUILD)/final/signoff.status); checks=$$(cat $(BUILD)/final/checks.status); \
 	  echo "Sign-off run exited with $$verdict, project checks with $$checks"; \
 	  test $$verdict -eq 0 -a $$checks -eq 0

@@ -12,3 +12,8 @@ cts-2300,2026-12-25,88f2987,2,cts,0.023,0.000,0.051,,,1229878,55.5,each corner a
 groute-2300,2026-12-25,88f2987,2,groute,0.001,0.000,-0.080,0,,1251101,56.0,setup -3.622 before repair at global route; hold -0.080 at the fast corner alone (+0.047 in the two-corner session)
 route-2300,2026-12-25,07bfd21,2,route,0.700,0.000,-0.435,0,0,1251237,56.0,extracted; each corner alone; hold misses at lane SRAM address pins; 2 antenna rounds (25 diodes)
 eco-2300,2026-12-26,5f5949e,2,eco,0.115,0.000,-0.162,0,0,1254015,56.0,extracted x1.12 slow alone after rerouting; fast alone hold -0.057 setup +2.375; hold cells 2.97%
+eco-trial,2026-12-26,b02f2c2,2,eco (scratch),-0.300,-4.447,0.036,,0,1254823,56.0,new ECO on the routed database of route-2300 at 4 threads; read afresh at slow (hold +0.071) and fast (setup +2.324); the full reroute of the last session moved setup from -0.062 to -0.300
+cts-pass2,2026-12-26,f059f5a,2,cts,-0.090,-0.929,-0.375,,,1252912,56.0,clean checkout; two-corner session (hold -0.375 in capture at fast); fast alone hold +0.050; group latencies 3.125 to 3.149 ns; 3420 hold cells (4.46%)
+groute-pass2,2026-12-26,f059f5a,2,groute,-0.001,-0.001,-0.056,0,,1273698,56.5,setup -3.503 before repair; group latencies 2.849 to 2.907 ns on global-route parasitics (one buffer added); fast alone hold -0.056 in capture
+route-pass2,2026-12-26,f059f5a,2,route,-1.00,,,0,0,1273823,56.5,setup read afresh from SPEF at slow x1.12 (the stage's own in-session reading was +1.079 and is not valid); 0 antenna violations
+eco-pass2,2026-12-26,f059f5a,2,eco,-0.016,-0.034,-0.060,0,0,1277760,56.6,read afresh: slow setup -0.016 hold -0.060; fast setup +2.334 hold +0.014; groups 2.785 to 2.866 ns before the ECO (2 buffers); 3632 hold cells (4.63%)

@@ -8,6 +8,25 @@ foreach lib $::env(SHIFT_IR_LIBS) {
 }
 read_db $::env(SHIFT_IR_DB)
 read_sdc $::env(SHIFT_IR_SDC)
+
+# A clock generated on an output port (evt_clk, which forwards a shift clock in test mode)
+# clocks no register. With it defined, OpenSTA's power analysis gave 15.7 W in shift where
+# the same layout gives 81.8 mW without it (run pass2), so such clocks are deleted here.
+foreach clock [all_clocks] {
+  if {![get_property $clock is_generated]} {
+    continue
+  }
+  set on_ports 1
+  foreach source [get_property $clock sources] {
+    if {[get_ports -quiet [get_full_name $source]] == ""} {
+      set on_ports 0
+    }
+  }
+  if {$on_ports} {
+    puts "SHIFT_IR deleted the clock [get_name $clock], generated on a port"
+    delete_generated_clock $clock
+  }
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -30,10 +30,20 @@ source $::env(RC_SETUP)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_PLACE)
 set parasitics $::env(CORNER_PARASITICS)
+# Extracted parasitics are scaled to the corner as sign-off scales them (capacitance times
+# 1.12 at slow and 0.88 at fast) and read back from SPEF. Used in the session as extracted,
+# run route-pass2 read +1.079 ns of setup at slow, unscaled, where a fresh session that
+# scaled the capacitance and read the SPEF back found -1.00 ns on the same database; the
+# scaling alone does not account for two nanoseconds.
 proc parasitics {} {
   if {$::parasitics == "extracted"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(PLATFORM)/IHP_rcx_patterns.rules
+    set factor [dict get {slow 1.12 fast 0.88} $::corner]
+    adjust_rc -cc_factor $factor -gndc_factor $factor
+    set spef [file dirname $::env(CORNER_DB_OUT)]/corner_$::corner.spef
+    write_spef $spef
+    read_spef $spef
   } else {
     estimate_parasitics -$::parasitics
   }
