@@ -132,7 +132,7 @@ $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
 	  ECO_DB_IN=$(BUILD)/route/$(DESIGN).odb ECO_DB_OUT=$(@D)/both.odb $(OPENROAD) $(SCRIPTS)/eco.tcl)
 	$(call run,eco_fast,ECO_CORNERS=fast ECO_REPAIR=hold ECO_ROUTE=0 ECO_CLOCKS=0 ECO_RC_FACTOR=0.88 \
 	  ECO_DB_IN=$(@D)/both.odb ECO_DB_OUT=$(@D)/fast.odb $(OPENROAD) $(SCRIPTS)/eco.tcl)
-	$(call run,eco_slow,ECO_CORNERS=slow ECO_REPAIR="design setup hold" ECO_ROUTE=1 ECO_CLOCKS=0 ECO_RC_FACTOR=1.12 \
+	$(call run,eco_slow,ECO_CORNERS=slow ECO_REPAIR="setup hold" ECO_ROUTE=1 ECO_CLOCKS=0 ECO_RC_FACTOR=1.12 \
 	  ECO_DB_IN=$(@D)/fast.odb ECO_DB_OUT=$@ $(OPENROAD) $(SCRIPTS)/eco.tcl)
 	$(call run,eco_report_slow,ECO_CORNERS=slow ECO_REPAIR=none ECO_ROUTE=0 ECO_CLOCKS=0 ECO_RC_FACTOR=1.12 \
 	  ECO_DB_IN=$@ ECO_DB_OUT=$@ $(OPENROAD) $(SCRIPTS)/eco.tcl)

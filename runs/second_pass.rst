@@ -171,3 +171,22 @@ deletes such clocks before it computes the power, and says so in its log
 pass was made before this change, and its ``make checks`` still runs the
 script without it.
 
+One more ECO round on the second pass (run ``eco-extra``)
+--------------------------------------------------------
+
+A further slow-corner round on the ECO output of ``eco-pass2``, with slew and
+load repair added (34 buffers for 15 slew, 20 fanout and 8 capacitance
+misses), then setup and hold, then the whole design routed again, at 4
+threads in a scratch folder, read afresh:
+
+.. code-block:: text
+
+   scene            setup_ns     tns_ns    hold_ns hold_tns_ns
+   func_slow          -0.865     -4.164     -0.157     -0.343     (before the round: -0.016, -0.034, -0.060, -0.060)
+
+Each routing of the whole design moves the worst paths by 0.2 to 0.8 ns, so a
+round that repairs on one routing and then routes everything again can end
+worse than it began. The flow keeps slew and load repair in the first ECO
+session only. A last round that routes only its own changes is what this
+needs, and the attempt above did not yet give one.
+

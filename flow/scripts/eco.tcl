@@ -117,8 +117,9 @@ foreach net [$block getNets] {
 # repair slew and load, the test mode nets too
 # Case analysis holds test_mode and scan_en in every mode and repair skips a constant net,
 # which left a 3.8 ns slew at the clock mux selects. Lift it in every mode for this repair.
-# The last routed session repairs them too: after the first session's routing, sign-off
-# found 3.4 ns of slew at slow and 99 fF on an SRAM output limited to 64 fF (run pass2).
+# Only the first session does: after its routing, sign-off found 3.4 ns of slew at slow and
+# 99 fF on an SRAM output limited to 64 fF (run pass2), but a round of this repair, setup and
+# hold at slow on that result, routed again, read -0.865 ns of setup (run eco-extra).
 if {"design" in $::env(ECO_REPAIR)} {
   foreach mode {shift capture func} {
     set_mode $mode
