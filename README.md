@@ -11,7 +11,7 @@ macros, 65 pads and scan in four staggered clock groups.
 
 ![Routed chip](doc/images/juazeiro_routed.png)
 
-The picture shows the routed chip with its fill hidden (run ``eco-2300``). The
+The picture shows the routed chip with its fill hidden (run ``pass2``). The
 raw delay-line SRAMs of the two shaper lanes form the north row in the west
 and their difference SRAMs the row near the south edge. The four position
 tables lie in the east, two in the north row and two facing them lower down,
@@ -20,51 +20,51 @@ and the event buffer sits in the south-east under the event pads.
 ## Status
 
 The design is **not signed off**. The RTL was frozen at commit 455ee88. The
-first full pass took it from synthesis through scan stitching, the clock
-trees, global and detailed routing, a timing ECO, fill and the seal ring to a
-GDS, and ran `signoff run signoff/juazeiro.toml` (every group, every mode and
-corner) and the project's own checks on it. Items that fail are listed in
-`signoff/pending` with their figures. The run record is
-`runs/clock_tree_route.rst`, and `runs/runs.csv` holds the run table.
+second full pass (run ``pass2``, commit f059f5a) ran `make signoff` from a
+clean checkout: synthesis, scan stitching, the clock trees, global and
+detailed routing, the timing ECO, fill and the seal ring to a GDS, then
+`signoff run signoff/juazeiro.toml` (every group, every mode and corner) and
+the project's own checks. Items that fail are listed in `signoff/pending`
+with their figures. The run records are `runs/second_pass.rst` and
+`runs/clock_tree_route.rst` (first pass), and `runs/runs.csv` holds the run
+table.
 
-Sign-off on the final layout of run `eco-2300` (one `signoff run` of every
-group, started by hand on the output of `make final`):
+Sign-off on the final layout of run ``pass2``:
 
 | Group | Result |
 |---|---|
 | lock, design, size, structure, bench, equiv, crossings, coverage, rtl, mutants, gatesim | pass |
-| placement, macros, grid, antenna, power, ir, corners, parasitics | pass |
-| lvs | pass (27 of 27) |
+| placement, macros, grid, antenna, power, ir, corners, parasitics, lvs (27 of 27) | pass |
 | sdc, constrained, exceptions | pass |
-| routing | fails: 19,396 minimum-area markers (patches dropped by extraction before the database was written), 5 Metal2 spacing markers, and the bond pad port pins counted above Metal5 |
-| slack | fails: func setup -0.204 ns at slow (5 endpoints, `event_order` arrival compare), func hold -0.172 ns at slow, -0.091 ns at typical, -0.003 ns at fast (6, 3 and 1 endpoints), shift output setup -0.589 ns at slow (evt_clk through the stagger lines); capture passes |
+| slack | 56 of 60: setup and hold pass in every mode at every corner; the one miss is the output hold of `evt_data[0]` at fast, -0.178 ns; the other three items ask for pending rows that now pass to be removed |
+| clocks | fails: port skew at the test clock in shift (6.29 ns at slow, the four staggered groups) and capture (2.00 ns at slow, the ring port registers); clock pin slew 170.8 ps against 150 ps at typical (5 pins) |
+| electrical | fails: slew 3.42 ns at slow (38 pins), an SRAM data input's slew at typical and fast, the test clock pad's load and slew, 435 fF on a fanout buffer and 99 fF on an event buffer SRAM output |
+| routing | 5 of 8: the router's markers are gone; top_layer counts the bond pad port pins (a `tool:` row); two items ask for removed rows |
+| drc, levels, goals, faults, record | had not reported when this status was written (see below) |
 
-| clocks | fails: port skew at the test clock in shift (4.35 ns at slow, the four staggered groups) and capture (1.61 ns at slow, ADC port registers); clock pin slew 158.9 ps against 150 ps at typical (5 pins); the functional ADC port skew now passes |
-| electrical | fails: slew 3.3 ns at slow on 17 pins (net of `_052488_`), 80 fF on the event buffer's data outputs against 64 fF |
-
-The groups drc, levels, goals, faults and record had not reported when this
-status was written, 80 minutes into the run (the DRC decks alone had
-run for 65 minutes), so the run has no verdict here.
+The kit's DRC decks ran from 06:29; at 07:28 two of them had run for an hour
+on one core each, and the remaining groups wait for them. This section is
+updated when the run ends.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Channel throughput (sustained workload) | at least 99.5 MS/s | 100.04 MS/s | bench `workload`, commit 00d93aa |
 | Sample drops in the workload | 0 | 0 | bench `workload`, commit 00d93aa |
-| Bench runs | all pass | 12 of 12 | `signoff --only lock,design,bench`, CI |
+| Bench runs | all pass | 18 of 18 items | sign-off bench group, run `pass2`; CI |
 | Line and branch coverage | 90% each | passed | `signoff --only coverage`, CI |
 | Mutants | 85% overall, 70% in control | 26 of 30 overall, control draw passed | `signoff --only mutants`, CI, `runs/mutants.rst` |
-| Setup and hold, every mode, slow and fast, extracted | clean | sign-off: see the summary above; flow's own reading after the ECO: func setup +0.115 ns and hold -0.162 ns at slow, hold -0.057 ns at fast | run `eco-2300`, `runs/clock_tree_route.rst` |
-| Global route overflow | 0 | 0 (17.85% usage) | run `groute-2300` |
-| Detailed route violations (router's count) | 0 | 0 after 6 iterations; antennas 0 after repair | runs `route-2300`, `eco-2300` |
-| Hold buffers | under 10% of cell area | 3.02% | `make checks` (hold_area), run `eco-2300` |
-| Static IR drop, shift | 2% per rail | VDD 0.30%, VSS 0.33% | `make checks` (shift_ir), run `eco-2300` |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | 0 places too close | `make checks` (tm2_spacing), run `eco-2300` |
-| Stagger, 2 ns a group at typical | groups in order | fails: 0.83/1.97/2.05 ns at typical (first line cut by repair) | `make checks` (stagger), `signoff/pending` |
-| Clock-pin slew | tree target 0.15 ns | fails: 1.314 ns at slow in test modes | `make checks` (clock_slew), `signoff/pending` |
-| Scan shift, MBIST, four-state reset on the final netlist | pass | 8 of 8 chains; MBIST result 0; 0 unknown outputs | `make checks`, run `eco-2300` |
-| Scan chain balance | within 10% | 0.5% (1,230 to 1,236 flops a chain) | `make ci-check`, run `eco-2300` |
+| Setup and hold, every mode, slow and fast, extracted | clean | sign-off: setup and hold pass in every mode and corner; output hold of `evt_data[0]` at fast -0.178 ns; flow's own fresh reading after the ECO: setup -0.016 ns and hold -0.060 ns at slow, hold +0.014 ns at fast | run `pass2`, `runs/second_pass.rst` |
+| Global route overflow | 0 | 0 | run `groute-pass2` |
+| Detailed route violations (router's count) | 0 | 0; antennas 0 after repair; sign-off's router check 0 markers | runs `route-pass2`, `eco-pass2`, `pass2` |
+| Hold buffers | under 10% of cell area | 4.71% | `make checks` (hold_area), run `pass2` |
+| Static IR drop, shift | 2% per rail | VDD 0.30%, VSS 0.33% (81.8 mW) with the script as committed; the run's own `make checks` read 15.7 W before the script left out the clock generated on the evt_clk port (see `signoff/pending`) | `make checks` (shift_ir), run `pass2` |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | 0 places too close | `make checks` (tm2_spacing), run `pass2` |
+| Stagger, 2 ns a group at typical | groups in order | 2.42/1.87/2.16 ns at typical, 3.84/2.97/3.40 ns at slow, 1.63/1.29/1.48 ns at fast | `make checks` (stagger), run `pass2` |
+| Clock-pin slew | tree target 0.15 ns | fails: 1.984 ns at slow in test modes (the test clock pad's net), 0.519 ns in func | `make checks` (clock_slew), `signoff/pending` |
+| Scan shift, MBIST, four-state reset on the final netlist | pass | 8 of 8 chains; MBIST result 0; 0 unknown outputs | `make checks`, run `pass2` |
+| Scan chain balance | within 10% | 0.5% (1,230 to 1,236 flops a chain) | `make checks` (floorplan_final), run `pass2` |
 | Core utilisation at RTL freeze | 52% | 51.3% on the stitched placement (cells 1.056 mm2, macros 1.120 mm2, core 4.237 mm2) | `make ci-check`, run `freeze` |
-| Cell count | about 32,000 (estimate) | 49,061 without tie cells at synthesis, 70,521 cells after the ECO | run `eco-2300` |
+| Cell count | about 32,000 (estimate) | 49,061 without tie cells at synthesis, 72,071 cells after the ECO | run `eco-pass2` |
 
 The die is 3441 x 2300 um. Its height follows from the measured area at RTL
 freeze (see the floorplan section of `doc/specification.rst`).
@@ -89,8 +89,10 @@ only when the content of its inputs changes. `build/` is never committed.
 The full chip is built and judged by `make signoff`. It runs every stage from
 a clean checkout to the GDS, then `signoff run signoff/juazeiro.toml` and
 `make checks`, and fails if either fails. On this machine (15 cores, the flow
-at 8 threads) the stages took about 2 hours in the first full pass, the
-sign-off run about 40 minutes and the checks 20 minutes.
+at 8 threads) the stages from the clock tree to the GDS took 2 hours 25
+minutes in run ``pass2`` (clock tree 17 minutes, global route 28, detailed
+route 26, ECO 64), the sign-off run over an hour (its DRC decks most of it) and the
+checks about 20 minutes.
 
 | Target | What it builds |
 |---|---|
@@ -98,7 +100,7 @@ sign-off run about 40 minutes and the checks 20 minutes.
 | `make cts` | clock trees, group balancing and timing repair; hold of the event clocks at the fast corner alone |
 | `make groute` | antenna diodes at the SRAM pins, global route, repair and antenna rounds |
 | `make route` | fill, detailed route, antenna rounds, extracted timing at each corner alone |
-| `make eco` | the scripted timing ECO on the routed database, routed again |
+| `make eco` | the scripted timing ECO on the routed database: group and ADC tree balance, setup and hold at both corners, the design routed again, hold at each corner alone, routed once more, and timing read afresh at each corner |
 | `make final` | final database and netlist, GDS with seal ring and fill, the layout picture |
 | `make checks` | the project's own checks on the final layout (`build/juazeiro/checks/summary.txt`) |
 | `make handoff` | the hand-off views, after a sign-off run (see `doc/integration.rst`) |
@@ -113,8 +115,10 @@ IHP SG13G2 kit under `$PDK_ROOT` and the OpenROAD flow platform files under
 
 One sign-off item is open with a reason that starts with `tool:`: the routing
 check counts the signal ports' bond pad pins, which lie on TopMetal2 in the
-kit's pad cells, as nets above Metal5. The project's floorplan and scan check
-stands in for it by counting signal wires above Metal5 on the final database.
+kit's pad cells, as nets above Metal5. It was tried again with signoff 1.6d
+on run ``pass2`` and counted the same 41 nets. The project's floorplan and
+scan check stands in for it by counting signal wires above Metal5 on the final
+database (0 on run ``pass2``).
 
 ## Contents
 
