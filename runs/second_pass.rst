@@ -190,3 +190,51 @@ worse than it began. The flow keeps slew and load repair in the first ECO
 session only. A last round that routes only its own changes is what this
 needs, and the attempt above did not yet give one.
 
+Sign-off run of the second pass (run ``pass2``)
+-----------------------------------------------
+
+``make signoff`` from a clean checkout of commit f059f5a (a git worktree with
+its own build folder), at 8 threads; the stages from the clock tree to the
+GDS took 2 hours 25 minutes. Stage figures are in ``runs/runs.csv``
+(``cts-pass2`` to ``eco-pass2``). The sign-off run reported:
+
+.. code-block:: text
+
+   PASS  bench        18 of 18 items passed, 70 s
+   PASS  antenna      1 of 1 items passed, 361 s
+   FAIL  electrical   10 of 28 items passed, 366 s
+   FAIL  slack        56 of 60 items passed, 372 s
+           fail output_hold/func/fast_1p32V_m40C: -0.17814 ns (at least 0), u_core.u_event_port.g_data_hold[0].u_hold.in$_DFF_PN0_/Q to evt_data[0]; 1 of 10 endpoints miss, by 0.1781 ns in all
+   FAIL  clocks       14 of 22 items passed, 702 s
+   PASS  power        5 of 5 items passed, 786 s
+   FAIL  routing      5 of 8 items passed, 907 s
+   PASS  ir           2 of 2 items passed, 1034 s
+   PASS  lvs          27 of 27 items passed, 2332 s
+
+The other three slack items and two routing items ask for the pending rows of
+the first pass's misses to be removed, since those items now pass (function
+setup at slow, function hold at every corner, the shift evt_clk output, the
+router's minimum-area and Metal2 spacing markers). The remaining misses are in
+``signoff/pending`` with their figures. The DRC decks ran flat on one core
+each; two of them (the main rule deck and the latch-up rules) had run for 2
+hours 15 minutes when this record was written, and the groups drc, levels,
+goals, faults and record had not reported.
+
+The project checks ran on the same layout from the worktree into a folder of
+their own while the sign-off run went on:
+
+.. code-block:: text
+
+   hold_area         4.71%                                                            PASS
+   floorplan_placed  utilisation 51.3%, chains 0.5% apart                             PASS
+   floorplan_final   utilisation 56.6% (not judged), chains 0.5% apart                PASS
+   tm2_spacing       0 places too close                                               PASS
+   clock_slew        worst 1.984 ns (capture slow) against 0.15 ns                    FAIL
+   stagger           slow 3.84/2.97/3.40, typ 2.42/1.87/2.16, fast 1.63/1.29/1.48 ns  PASS
+   shift_ir          VDD 76.08%, VSS 64.58%                                           FAIL
+   reset_x           0 unknown of 3000 samples                                        PASS
+   scan_shift        8 of 8 chains                                                    PASS
+   mbist             DONE=1 FAIL=0 RESULT=0x0000                                      PASS
+
+The shift IR reading is the artefact described above; with the script as now
+committed the same layout reads VDD 0.30% and VSS 0.33%.

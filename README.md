@@ -42,9 +42,12 @@ Sign-off on the final layout of run ``pass2``:
 | routing | 5 of 8: the router's markers are gone; top_layer counts the bond pad port pins (a `tool:` row); two items ask for removed rows |
 | drc, levels, goals, faults, record | had not reported when this status was written (see below) |
 
-The kit's DRC decks ran from 06:29; at 07:28 two of them had run for an hour
-on one core each, and the remaining groups wait for them. This section is
-updated when the run ends.
+The kit's DRC decks started 13 minutes into the run. When this status was
+written, 2 hours 15 minutes later, eight of the ten had ended and two were
+still running flat on one core each (the main rule deck and the latch-up
+rules), and the groups drc, levels, goals, faults and record wait for them.
+The run therefore has no verdict here. The record check will fail in any case
+until a run with `--record` has written `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -91,8 +94,8 @@ a clean checkout to the GDS, then `signoff run signoff/juazeiro.toml` and
 `make checks`, and fails if either fails. On this machine (15 cores, the flow
 at 8 threads) the stages from the clock tree to the GDS took 2 hours 25
 minutes in run ``pass2`` (clock tree 17 minutes, global route 28, detailed
-route 26, ECO 64), the sign-off run over an hour (its DRC decks most of it) and the
-checks about 20 minutes.
+route 26, ECO 64), the sign-off run over 2 hours 30 minutes without ending (its DRC decks most
+of it), and the checks about 20 minutes when run on their own.
 
 | Target | What it builds |
 |---|---|
