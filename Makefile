@@ -163,7 +163,7 @@ $(BUILD)/final/$(DESIGN).png: $(BUILD)/final/$(DESIGN).gds $(SCRIPTS)/picture.py
 # fails after them if either failed (an open sign-off exits 0). The sign-off run stands on a
 # line without $(MAKE), which make -n would run.
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT); echo $$? > $(BUILD)/final/signoff.status
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); echo $$? > $(BUILD)/final/signoff.status
 	$(MAKE) --no-print-directory checks; echo $$? > $(BUILD)/final/checks.status
 	@verdict=$$(cat $(BUILD)/final/signoff.status); checks=$$(cat $(BUILD)/final/checks.status); \
 	  echo "Sign-off run exited with $$verdict, project checks with $$checks"; \

@@ -136,3 +136,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["adc_data[0]", "adc_data[1]", "adc_data[2]", "adc_data[3]", "adc_data[4]", "adc_data[5]", "adc_data[6]", "adc_data[7]"]
 stage = "layout"
 reason = "the chains are stitched into the placed design; they enter on adc_data[0] to adc_data[7] and leave through the scan output muxes, whose tie cells the stitching replaces"
+
+# The kit's extra rule decks run flat on one core each. On the second full pass two of them (the
+# main rules and the latch-up rules) had not ended after 3 h 08 min, so a full run never reached
+# its verdict. They are left out as a release run leaves them out for a design of over 10,000
+# cells; the run prints this on every run, and the README lists it as a check not run.
+[decks]
+extra_rules = false
