@@ -24,6 +24,7 @@ foreach mode {shift capture func} {
 foreach mode {shift capture func} {
   define_scene ${mode}_$corner -mode $mode -liberty $libs
 }
+scene_port_loads [lmap mode {shift capture func} {set _ ${mode}_$corner}]
 set scenes [lmap mode {func shift capture} {set _ ${mode}_$corner}]
 
 source $::env(RC_SETUP)

@@ -94,6 +94,7 @@ set ::clock_tree_built 1
 read_sdc -mode func $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 event_clock_exceptions
+scene_port_loads $::defined_scenes
 estimate_parasitics -placement
 report_scenes "after the tree"
 

@@ -39,6 +39,13 @@ foreach mode {func shift capture} {
     lappend scenes ${mode}_$corner
   }
 }
+set defined {}
+foreach mode {shift capture func} {
+  foreach corner $corners {
+    lappend defined ${mode}_$corner
+  }
+}
+scene_port_loads $defined
 
 source $::env(RC_SETUP)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

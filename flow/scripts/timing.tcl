@@ -69,9 +69,37 @@ proc read_modes {tree_built} {
   if {$tree_built} {
     event_clock_exceptions
   }
+  set defined {}
   foreach mode {shift capture func} {
     define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIBS)
     define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIBS)
+    lappend defined ${mode}_slow ${mode}_fast
+  }
+  set ::defined_scenes $defined
+  scene_port_loads $defined
+}
+
+# give every scene its mode's port loads
+# OpenSTA keeps a port's load for the scene that is the command scene when set_load runs. An
+# SDC read before its scenes are defined, or read again after, leaves the board's 10 pF off
+# the other scenes' pads: the ECO's fast session read +0.014 ns of functional hold, timing
+# evt_data[0] with no load on its pad, where sign-off found -0.178 ns with the load (run
+# pass2). Each scene, in the order of definition, is made the command scene in turn and its
+# mode's set_load lines are run again, so the last scene defined stays the command scene.
+proc scene_port_loads {scenes} {
+  foreach scene $scenes {
+    set mode [lindex [split $scene _] 0]
+    sta::set_cmd_scene [sta::find_scene $scene]
+    set_mode $mode
+    set file [open $::env(SDC_[string toupper $mode])]
+    set lines [lsearch -all -inline -regexp [split [read $file] \n] {^\s*set_load\s}]
+    close $file
+    if {![llength $lines]} {
+      fail "no set_load in the $mode constraints"
+    }
+    foreach line $lines {
+      eval $line
+    }
   }
 }
 
