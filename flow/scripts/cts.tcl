@@ -80,6 +80,8 @@ foreach entry $macro_clocks {
 # The tree builder balances each tree alone, so the earlier groups are delayed by buffers
 # in front of their mux.
 set_propagated_clock [all_clocks]
+buffer_clock_nets $::env(CLOCK_NET_TARGET) $::env(CLOCK_NET_LENGTH) $::env(CTS_ROOT_BUFFER) clock_net_buffer
+detailed_placement
 estimate_parasitics -placement
 set balance_log [list [balance_groups func_slow group_delay_cts]]
 estimate_parasitics -placement

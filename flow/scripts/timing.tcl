@@ -268,3 +268,177 @@ proc balance_groups {scene prefix} {
   }
   return "core group latencies [lmap value $latencies {format %.3f $value}] ns at $scene, delay buffers $counts"
 }
+
+# buffer weak clock drivers and long clock wires
+# The tree builder buffers from the clock roots down, but clock muxes, clock gates and input
+# pads still drove clock wires of 0.4 to 3 mm after it: on run pass2 the test clock's pad
+# net held 754 fF (1.98 ns of slew at slow), group 0's mux drove two tree roots at 0.34 ns,
+# an SRAM clock gate its SRAM at 0.27 ns and the ADC clock pad two roots at 0.52 ns. Each
+# clock net whose slew on the placement estimate passes the target gets a buffer at its
+# driver where that is not a buffer, else a repeater max_length toward its far loads.
+proc clock_nets {} {
+  set nets {}
+  foreach mode {shift capture func} {
+    sta::set_cmd_scene [sta::find_scene ${mode}_slow]
+    set_mode $mode
+    set count 0
+    foreach pin [get_pins -hierarchical *] {
+      if {[sta::is_clock $pin]} {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net != "NULL"} {
+          dict set nets [$net getName] $net
+          incr count
+        }
+      }
+    }
+    puts "Clock pins in $mode: $count"
+  }
+  sta::set_cmd_scene [sta::find_scene func_fast]
+  set_mode func
+  return [dict values $nets]
+}
+
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+proc clamp_to_core {x y} {
+  set core [[ord::get_db_block] getCoreArea]
+  set margin 10000
+  set x [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - $margin)}]
+  set y [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - $margin)}]
+  return [list $x $y]
+}
+
+proc iterm_pin {iterm} {
+  return [sta::find_pin "[plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+}
+
+# the worst slew at a net's loads, in ns, on the parasitics loaded
+proc net_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set slew [get_property [iterm_pin $iterm] slew_max]
+      if {$slew != "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+proc buffer_clock_nets {target max_length buffer prefix} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set limit [expr {$max_length * $dbu}]
+  set nets [clock_nets]
+  set inserted 0
+  set log {}
+  # a held delay cell takes no buffer before its input; the cells stay as they are
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      lappend held $inst
+      $inst setDoNotTouch 0
+    }
+  }
+  for {set round 0} {$round < 6 && [llength $nets]} {incr round} {
+    estimate_parasitics -placement
+    set next {}
+    foreach net $nets {
+      if {[$net isSpecial] || [llength [$net getBTerms]]} {
+        continue
+      }
+      set driver NULL
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {$driver == "NULL" || ![llength $loads]} {
+        continue
+      }
+      set master [[$driver getInst] getMaster]
+      # the delay lines keep their own cells and wires
+      if {[string match sg13g2_dlygate* [$master getName]]} {
+        continue
+      }
+      set slew [net_load_slew $net]
+      if {$slew <= $target} {
+        continue
+      }
+      lassign [iterm_xy $driver] dx dy
+      set far {}
+      set sum_x 0
+      set sum_y 0
+      set reach 0
+      foreach load $loads {
+        lassign [iterm_xy $load] lx ly
+        set reach [expr {max($reach, abs($lx - $dx) + abs($ly - $dy))}]
+        if {abs($lx - $dx) + abs($ly - $dy) > $limit} {
+          lappend far $load
+          incr sum_x $lx
+          incr sum_y $ly
+        }
+      }
+      if {![string match sg13g2_buf_* [$master getName]] && $reach > 20 * $dbu} {
+        # a buffer at the driver takes every load
+        lassign [clamp_to_core $dx $dy] bx by
+        set pins $loads
+        set kind driver
+      } elseif {[llength $far]} {
+        # a repeater max_length from the driver toward the far loads' centre takes them
+        set cx [expr {$sum_x / [llength $far]}]
+        set cy [expr {$sum_y / [llength $far]}]
+        set step_x [expr {min(abs($cx - $dx), $limit)}]
+        set step_y [expr {min(abs($cy - $dy), $limit - $step_x)}]
+        lassign [clamp_to_core [expr {$dx + ($cx >= $dx ? $step_x : -$step_x)}] \
+          [expr {$dy + ($cy >= $dy ? $step_y : -$step_y)}]] bx by
+        set pins $far
+        set kind repeater
+      } else {
+        lappend log [format "%s: %.3f ns, short, left" [plain [$net getName]] $slew]
+        continue
+      }
+      set name ${prefix}_$inserted
+      insert_buffer -buffer_cell $buffer -net [get_nets [plain [$net getName]]] \
+        -load_pins [lmap iterm $pins {iterm_pin $iterm}] \
+        -location [list [expr {double($bx) / $dbu}] [expr {double($by) / $dbu}]] \
+        -buffer_name $name -net_name ${name}_net
+      incr inserted
+      # the new buffer drives the first load now
+      set output [[lindex $pins 0] getNet]
+      set inst NULL
+      foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set inst [$iterm getInst]
+        }
+      }
+      if {$inst == "NULL" || [$inst getMaster] != [[ord::get_db] findMaster $buffer]} {
+        fail "no $buffer drives [plain [$output getName]] after insert_buffer"
+      }
+      $output setSigType CLOCK
+      $net setSigType CLOCK
+      lappend log [format "%s: %.3f ns, %s %s for %d of %d loads" [plain [$net getName]] $slew $kind \
+        [plain [$inst getName]] [llength $pins] [llength $loads]]
+      lappend next $net $output
+    }
+    set nets $next
+  }
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+  puts "Clock net buffers: $inserted"
+  puts [join $log \n]
+  return $inserted
+}
