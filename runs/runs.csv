@@ -17,3 +17,6 @@ cts-pass2,2026-12-26,f059f5a,2,cts,-0.090,-0.929,-0.375,,,1252912,56.0,clean che
 groute-pass2,2026-12-26,f059f5a,2,groute,-0.001,-0.001,-0.056,0,,1273698,56.5,setup -3.503 before repair; group latencies 2.849 to 2.907 ns on global-route parasitics (one buffer added); fast alone hold -0.056 in capture
 route-pass2,2026-12-26,f059f5a,2,route,-1.00,,,0,0,1273823,56.5,setup read afresh from SPEF at slow x1.12 (the stage's own in-session reading was +1.079 and is not valid); 0 antenna violations
 eco-pass2,2026-12-26,f059f5a,2,eco,-0.016,-0.034,-0.060,0,0,1277760,56.6,read afresh: slow setup -0.016 hold -0.060; fast setup +2.334 hold +0.014; groups 2.785 to 2.866 ns before the ECO (2 buffers); 3632 hold cells (4.63%)
+cts-pass3a,2026-12-26,c19fca2,2,cts,-0.090,-0.929,-0.375,,,1253010,56.0,clean checkout at 8 threads; two-corner session (hold -0.375 in capture at fast); the slow corner alone read -3.162 on the divider's remainder registers after the fast corner's hold repair; 3426 hold cells (4.46%)
+groute-pass3a,2026-12-26,c19fca2,2,groute,-0.516,-1.822,0.006,0,,1273629,56.5,setup -3.503 before repair; the divider path stayed at -0.516 ns and the route stage stopped with FLOW FAIL (setup at global route -0.516 ns against the -0.1 ns gate); run ended here
+cts-clockbuf,2026-12-26,48699d5 (trial version),2,cts (scratch),-0.010,-0.015,0.050,,,1244230,55.8,trial of the clock net buffering at 4 threads; 210 buffers; the slow corner alone -0.010; 2305 hold cells (3.02%); group latencies 3.899 to 3.921 ns
