@@ -96,13 +96,20 @@ def fill(region, shapes, pitch_x, pitch_y, footprint=None, origin=(0, 0)):
                         db.Point(units(origin[0]), units(origin[1])),
                         None, db.Vector(), None, db.Box())
     placed = {}
+    last_placed.clear()
     for index, box in shapes:
-        placed[index] = db.Region(scratch.begin_shapes_rec(index))
-        top.shapes(index).insert(placed[index])
-        placed[index] = placed[index].count()
+        # a copy, since a region read from a cell follows it and the cell is cleared below
+        last_placed[index] = db.Region()
+        last_placed[index].insert(scratch.begin_shapes_rec(index))
+        top.shapes(index).insert(last_placed[index])
+        placed[index] = last_placed[index].count()
     scratch.clear()
     pattern.delete()
     return placed
+
+
+# the shapes of the last fill call, by layer
+last_placed = {}
 
 
 # Activ and GatPoly fill, never over a cell
@@ -112,6 +119,9 @@ def fill(region, shapes, pitch_x, pitch_y, footprint=None, origin=(0, 0)):
 cells = db.Region()
 for instance in top.each_inst():
     cells.insert(instance.bbox())
+# the core: the box round the standard cells
+core = db.Region(db.Region([instance.bbox() for instance in top.each_inst()
+                            if instance.cell_index not in macros]).bbox())
 device_area = inside - cells.sized(units(1.0))
 activ_fill = layer(1, 22)
 poly_fill = layer(5, 22)
@@ -154,7 +164,27 @@ for name, number in [("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 5
 
     left = area - db.Region(top.shapes(index)).sized(units(1.2))
     small = fill(left, [(index, (0.6, 0.6, 2.2, 2.2))], 3.2, 3.2)[index]
-    step(f"{name} fill: {large} squares of {side:.1f} um and {small} small ones, {100.0 * density(number):.1f}%")
+
+    # fine fill between the routed wires of the core
+    # Between the core's wires the squares above found little room: on run pass2 the 800 um
+    # windows over the logic held 13 to 24% of Metal2, 17 to 24% of Metal3 and Metal4 and 20 to
+    # 24% of Metal5 (MFil.h asks 25%), and Metal2 31% over the die (M2.j asks 35%). Strips and
+    # squares of the smallest fill width (1.0 um, MFil.a1) go into the gaps, 0.43 um from metal
+    # and from other fill (MFil.b and MFil.c are 0.42), the squares on four offset grids. Metal1
+    # is left out: it is over 55%.
+    fine = 0
+    if number != 8:
+        region = core & inside
+        near = region.sized(units(1.0))
+        gaps = region - ((blocked & near) + (db.Region(top.shapes(index)) & near)).sized(units(0.43))
+        for pattern, pitch_x, pitch_y, origin in [
+                ((0.0, 0.0, 4.0, 1.0), 4.43, 1.43, (0.0, 0.0)), ((0.0, 0.0, 1.0, 4.0), 1.43, 4.43, (0.0, 0.0)),
+                ((0.0, 0.0, 1.0, 1.0), 1.43, 1.43, (0.0, 0.0)), ((0.0, 0.0, 1.0, 1.0), 1.43, 1.43, (0.715, 0.0)),
+                ((0.0, 0.0, 1.0, 1.0), 1.43, 1.43, (0.0, 0.715)), ((0.0, 0.0, 1.0, 1.0), 1.43, 1.43, (0.715, 0.715))]:
+            fine += fill(gaps, [(index, pattern)], pitch_x, pitch_y, pattern, origin)[index]
+            gaps -= last_placed[index].sized(units(0.43))
+    step(f"{name} fill: {large} squares of {side:.1f} um, {small} small ones and {fine} fine shapes, "
+         f"{100.0 * density(number):.1f}%")
 
 # top metal fill, 5 x 10 um with 3.05 um between (TM1Fil.b and TM2Fil.b at 3.0 gave the kit's
 # own fill random markers)
