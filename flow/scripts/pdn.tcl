@@ -136,6 +136,53 @@ proc top_via {swire x1 y1 x2 y2} {
   odb::dbSBox_create $swire $via [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] STRIPE
 }
 
+# parts of a via box clear of the net's TopVia2 arrays already there
+# On run pass2 a pad strap's array over the ring overlapped the grid's own arrays where core
+# TopMetal2 stripes cross the ring, at both east supply pads: cuts merged to 0.9 x 1.8 um and
+# cuts 0.06 um apart (TV2.a, TV2.b). The box is cut along the strap's span round each such
+# array, 1.1 um clear of its outline (TV2.b asks 1.06 um between cuts, which lie inside both).
+proc clear_of_top_vias {net vertical x1 y1 x2 y2} {
+  set gap [dbu 1.1]
+  set low [expr {$vertical ? $x1 : $y1}]
+  set high [expr {$vertical ? $x2 : $y2}]
+  set blocked {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        continue
+      }
+      set via [$sbox getBlockVia]
+      if {$via == "NULL" || [[$via getBottomLayer] getName] != "TopMetal1"} {
+        continue
+      }
+      if {[$sbox xMin] < $x2 + $gap && [$sbox xMax] > $x1 - $gap && [$sbox yMin] < $y2 + $gap && [$sbox yMax] > $y1 - $gap} {
+        if {$vertical} {
+          lappend blocked [list [expr {[$sbox xMin] - $gap}] [expr {[$sbox xMax] + $gap}]]
+        } else {
+          lappend blocked [list [expr {[$sbox yMin] - $gap}] [expr {[$sbox yMax] + $gap}]]
+        }
+      }
+    }
+  }
+  set boxes {}
+  set start $low
+  foreach interval [concat [lsort -integer -index 0 $blocked] [list [list $high $high]]] {
+    lassign $interval a b
+    set end [expr {min($a, $high)}]
+    if {$end - $start >= [dbu 1.9]} {
+      lappend boxes [expr {$vertical ? [list $start $y1 $end $y2] : [list $x1 $start $x2 $end]}]
+    }
+    set start [expr {max($start, $b)}]
+  }
+  if {[llength $blocked]} {
+    puts "Pad strap via on [$net getName]: [llength $blocked] grid arrays in the way, [llength $boxes] arrays"
+  }
+  if {![llength $boxes]} {
+    fail "no room for a TopVia2 array on [$net getName] at ($x1 $y1 $x2 $y2)"
+  }
+  return $boxes
+}
+
 # pin shape of a pad on one layer, nearest the core
 proc pad_pin {inst pin_name layer_name} {
   global core
@@ -258,10 +305,14 @@ foreach {master net_name pin_name pin_layer} {
     }
     odb::dbSBox_create $swire [$tech findLayer $strap_layer] {*}$strap STRIPE
     if {$strap_layer != $ring_layer} {
-      top_via $swire {*}$ring_overlap
+      foreach box [clear_of_top_vias $net $vertical {*}$ring_overlap] {
+        top_via $swire {*}$box
+      }
     }
     if {$strap_layer != $pin_layer} {
-      top_via $swire {*}$pin_overlap
+      foreach box [clear_of_top_vias $net $vertical {*}$pin_overlap] {
+        top_via $swire {*}$box
+      }
     }
     puts [format "Pad %s joined to the %s %s ring on %s, %.1f um wide" \
       [$inst getName] $side $net_name $strap_layer [um [expr {$high - $low}]]]
