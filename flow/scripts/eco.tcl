@@ -147,6 +147,9 @@ if {"setup" in $::env(ECO_REPAIR)} {
 if {"hold" in $::env(ECO_REPAIR)} {
   unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
+  if {$corners == "fast"} {
+    pad_output_hold [get_ports {evt_data* evt_valid}] $::env(PAD_HOLD_CELL) func_fast $::env(HOLD_MARGIN) pad_hold_eco
+  }
   set_dont_use $::env(DONT_USE_PLACE)
 }
 detailed_placement

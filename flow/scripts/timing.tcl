@@ -391,6 +391,18 @@ proc buffer_clock_nets {target max_length buffer prefix} {
           incr sum_y $ly
         }
       }
+      # a driver whose loads are all this procedure's buffers has had its buffer: on run pass3
+      # the test clock pad, 0.15 ns on its own, got a second one beside the first
+      set own 1
+      foreach load $loads {
+        if {![string match ${prefix}_* [plain [[$load getInst] getName]]]} {
+          set own 0
+        }
+      }
+      if {$own} {
+        lappend log [format "%s: %.3f ns, its own buffer's input, left" [plain [$net getName]] $slew]
+        continue
+      }
       if {![string match sg13g2_buf_* [$master getName]] && $reach > 20 * $dbu} {
         # a buffer at the driver takes every load
         lassign [clamp_to_core $dx $dy] bx by
@@ -441,4 +453,46 @@ proc buffer_clock_nets {target max_length buffer prefix} {
   puts "Clock net buffers: $inserted"
   puts [join $log \n]
   return $inserted
+}
+
+# delay cells ahead of an output pad that hold repair leaves short, at the fast corner alone
+# On run pass3 repair_timing -hold left evt_valid at -1.27 ns at fast with the board's 10 pF
+# (RSZ-0064, "Unable to repair all hold checks within margin"): its register drives the pad
+# and the next scan flop, and repair put no buffer ahead of the pad. Each port whose hold slack
+# in the scene is under the margin gets delay cells, one at a time, ahead of its pad's input,
+# twelve at most.
+proc pad_output_hold {ports cell scene margin prefix} {
+  set block [ord::get_db_block]
+  set added 0
+  set log {}
+  foreach port [get_ports $ports] {
+    set name [get_full_name $port]
+    set bterm [$block findBTerm $name]
+    set pad NULL
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[[$iterm getInst] getMaster] != "NULL" && [[[$iterm getInst] getMaster] isPad]} {
+        set pad [$iterm getInst]
+      }
+    }
+    if {$pad == "NULL"} {
+      fail "no pad on port $name"
+    }
+    set input [$pad findITerm c2p]
+    set before [get_property [lindex [find_timing_paths -path_delay min -scenes $scene -to $port] 0] slack]
+    set slack $before
+    set count 0
+    while {$slack < $margin && $count < 12} {
+      insert_buffer -buffer_cell $cell -net [get_nets [plain [[$input getNet] getName]]] \
+        -load_pins [get_pins [plain [$pad getName]]/c2p] -buffer_name ${prefix}_$added
+      incr added
+      incr count
+      set slack [get_property [lindex [find_timing_paths -path_delay min -scenes $scene -to $port] 0] slack]
+    }
+    if {$count} {
+      lappend log [format "%s: hold %.3f ns, %d delay cells, %.3f ns" $name $before $count $slack]
+    }
+  }
+  puts "Delay cells ahead of output pads: $added"
+  puts [join $log \n]
+  return $added
 }
