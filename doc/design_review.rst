@@ -93,8 +93,8 @@ it lands.
        clocks in shift. MBIST starts only in core reset with an idle port.
      - Wrapper assertions in every run. Scan shift through all eight chains
        (``make check-scan-shift``) and MBIST over the ring
-       (``make check-mbist``), both on the final netlists of runs ``eco-2300``
-       and ``pass2``.
+       (``make check-mbist``), both on the final netlists of runs ``eco-2300``,
+       ``pass2`` and ``pass3``.
    * - DR-9
      - Stagger at the slow corner reaches 9 ns, so shift hold on functional
        paths between groups could not meet functional setup.
@@ -102,9 +102,9 @@ it lands.
      - The shift constraints cut paths to scan flops' D pins and clock gates'
        enable pins, with a proof on the cell models. Only pads cross groups.
      - Proof of the scan flop and clock gate functions. Sign-off timing in
-       shift on run ``pass2`` (setup and hold pass at every corner), and the
-       stagger script (``make check-stagger``), which passes there with steps
-       of 2.42, 1.87 and 2.16 ns at typical. On run ``eco-2300`` it had
+       shift on runs ``pass2`` and ``pass3`` (setup and hold pass at every
+       corner), and the stagger script (``make check-stagger``), which passes
+       on ``pass3`` with steps of 1.98, 1.88 and 2.01 ns at typical. On run ``eco-2300`` it had
        failed: timing repair had cut the first stagger line to two of its
        five cells; the flow now keeps repair off the delay-line cells.
    * - DR-10
@@ -120,11 +120,14 @@ it lands.
      - The output registers run on the divided clock and launch on its
        forwarded edge. A planned delay follows each output register.
      - Constraint check before routing (``signoff run --early``). Output
-       budgets at slow and fast in the sign-off runs on runs ``eco-2300`` and
-       ``pass2``, after hold repair of the event clock paths at each corner
-       alone (``runs/clock_tree_route.rst``, ``runs/second_pass.rst``). On
-       ``pass2`` the output setup passes and one output hold misses at fast
-       (``evt_data[0]``, -0.178 ns, in ``signoff/pending``).
+       budgets at slow and fast in the sign-off runs on runs ``eco-2300``,
+       ``pass2`` and ``pass3``, after hold repair of the event clock paths at
+       each corner alone (``runs/clock_tree_route.rst``,
+       ``runs/second_pass.rst``, ``runs/third_pass.rst``). The flow timed the
+       pads without the board's 10 pF until the third pass. On ``pass3`` the
+       output setup passes and the output hold of ``evt_valid`` misses at
+       every corner (-1.262 ns at fast), since repair put no delay ahead of
+       its pad; the flow now does (``signoff/pending``).
    * - DR-12
      - 0.65 mm2 of cells allows too few scan flops for the design's state.
      - medium

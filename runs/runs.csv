@@ -20,3 +20,8 @@ eco-pass2,2026-12-26,f059f5a,2,eco,-0.016,-0.034,-0.060,0,0,1277760,56.6,read af
 cts-pass3a,2026-12-26,c19fca2,2,cts,-0.090,-0.929,-0.375,,,1253010,56.0,clean checkout at 8 threads; two-corner session (hold -0.375 in capture at fast); the slow corner alone read -3.162 on the divider's remainder registers after the fast corner's hold repair; 3426 hold cells (4.46%)
 groute-pass3a,2026-12-26,c19fca2,2,groute,-0.516,-1.822,0.006,0,,1273629,56.5,setup -3.503 before repair; the divider path stayed at -0.516 ns and the route stage stopped with FLOW FAIL (setup at global route -0.516 ns against the -0.1 ns gate); run ended here
 cts-clockbuf,2026-12-26,48699d5 (trial version),2,cts (scratch),-0.010,-0.015,0.050,,,1244230,55.8,trial of the clock net buffering at 4 threads; 210 buffers; the slow corner alone -0.010; 2305 hold cells (3.02%); group latencies 3.899 to 3.921 ns
+cts-pass3,2026-12-26,48699d5,2,cts,-0.013,-0.023,-0.249,,,1239219,55.7,clean checkout at 6 threads; 167 clock net buffers; two-corner session (hold -0.249 in shift and capture at fast); the slow corner alone -0.013; group latencies 3.443 to 3.475 ns; 2118 hold cells (2.79%)
+groute-pass3,2026-12-26,48699d5,2,groute,-0.104,-0.893,0.015,0,,1258564,56.1,setup -0.105 after repair; the route gate of -0.1 ns stopped the run here; started again at 4f4ae62 (gate -0.3 ns) with the stages up to global route kept
+route-pass3,2026-12-26,4f4ae62,2,route,-0.349,,-1.268,0,0,1258722,56.1,each corner alone from SPEF: slow setup -0.349 hold -0.904 (evt_valid); fast hold -1.268 (evt_valid); router 0 violations
+eco-pass3,2026-12-26,4f4ae62,2,eco,0.069,0.000,-1.268,0,0,1261492,56.2,read afresh: slow setup +0.069 hold -0.899; fast setup +2.331 hold -1.268; both hold misses at evt_valid alone (repair left it: RSZ-0064); 2262 hold cells (2.93%)
+pass3,2026-12-26,a4225fa,2,signoff,0.196,0.000,-1.262,0,35,1261490,56.2,make signoff to its end (started at 48699d5; restarted at 4f4ae62 after the route gate; fill script of a4225fa); SIGNOFF FAIL with drc (TV2 35 markers) slack (evt_valid output hold) clocks (shift port skew) electrical (slew 15 pins and SRAM output load) failing and routing open; checks 9 of 10 (clock_slew 0.379 ns)

@@ -141,8 +141,12 @@ repair padded with nine delay cells; with the clock nets buffered that repair
 found 26 endpoints instead of 55. The latencies grew by 0.78 ns; the port
 budgets count from the mean clock arrival at the registers, so they follow.
 The third version went into run ``pass3`` unchanged except that a driver
-whose loads all lie within 20 um gets no buffer (the trial put a second
-buffer behind each input pad's first).
+whose loads all lie within 20 um gets no buffer. That rule did not stop a
+second buffer behind each clock input pad, since the first stands at the
+core's edge, away from the pad (``pass3``'s log: ``test_clk_core: 0.154 ns,
+driver clock_net_buffer_99...``). Commit 9ca9c38 leaves a net whose loads are
+all the procedure's own buffers; a trial of the tree stage with it at 4
+threads placed 147 buffers and ended with 1915 hold cells (2.53%).
 
 Route gate
 ----------
@@ -239,3 +243,89 @@ hold repair at the fast corner alone, each event output still under the hold
 margin gets delay cells ahead of its pad's input, one at a time, twelve at
 most. It is called in the fast sessions of the tree, global-route and ECO
 stages. Not in run ``pass3``.
+
+Sign-off run of the third pass (run ``pass3``)
+----------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in the worktree described at the top:
+started at commit 48699d5 at 10:53 (6 threads, empty build folder), stopped
+by the route gate after global route, started again at commit 4f4ae62 at
+11:42, the worktree moved to a4225fa (fill script only) during the ECO, and
+ended at 14:30 with
+``Sign-off run exited with 1, project checks with 2``. Stage times at 6
+threads: tree 14 minutes, global route 21, detailed route 26, ECO 72 (first
+session 36, fast 2, slow with its routing 32, two readings 2), fill 16. The
+sign-off run took about 36 minutes (its DRC and LVS groups 31 minutes each,
+side by side), the project checks about 20 minutes.
+Stage figures are in ``runs/runs.csv`` (``cts-pass3`` to ``eco-pass3``). The
+sign-off run reported (``build/signoff/juazeiro/report.json`` of the run):
+
+.. code-block:: text
+
+   PASS  bench        18 of 18 items passed, 71 s
+   FAIL  electrical   16 of 30 items passed, 420 s
+           fail slew/func/slow_1p08V_125C: 15 pins over; worst ANTENNA_209/A 3.183 ns (at most 2.507)
+           fail capacitance/func/slow_1p08V_125C: 5 pins over; worst u_core.u_event_port.u_buffer.u_memory.u_macro/A_DOUT[26] 85.35 fF (at most 64)
+   FAIL  slack        54 of 57 items passed, 485 s
+           fail output_hold/func/slow_1p08V_125C: -0.89215 ns (at least 0), u_core.u_event_port.u_valid_hold.in$_DFF_PN0_/Q to evt_valid
+           fail output_hold/func/typ_1p20V_25C: -1.15 ns (at least 0), ... to evt_valid
+           fail output_hold/func/fast_1p32V_m40C: -1.2619 ns (at least 0), ... to evt_valid
+   FAIL  clocks       18 of 23 items passed, 663 s
+           fail port_skew/shift/slow_1p08V_125C/test_clk: 5.153 ns (at most 1.5)
+   OPEN  routing      5 of 6 items passed, 772 s
+   PASS  ir           2 of 2 items passed, 1395 s
+   PASS  lvs          27 of 27 items passed, 1879 s
+   FAIL  drc          3 of 5 items passed, 1883 s
+           fail rule/TV2.a: 10 of '5.24. TV2.a : Min. and max. TopVia2 width: 0.9 µm'
+           fail rule/TV2.b: 25 of '5.24. TV2.b : Min. TopVia2 space: 1.06 µm'
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL juazeiro (not signed off): 24 passed; failed: drc, slack, clocks, electrical; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+
+Against ``pass2``: setup still passes everywhere; the output hold miss moved
+from ``evt_data[0]`` (-0.178 ns at fast, timed by the flow without the pads'
+load) to ``evt_valid`` (see above); clock pin slew at typical and port skew
+in capture now pass; the test clock pad's 754 fF and slew and the 435 fF
+fanout buffer are gone; metal density passes; the slew misses at slow fell
+from 38 pins to 15 and the SRAM output load from 99.2 to 85.4 fF. The
+clocks and electrical groups also ask for four pending rows of ``pass2`` that
+now pass to be removed; they are. The failures are in ``signoff/pending``.
+
+The run's ``make checks``:
+
+.. code-block:: text
+
+   hold_area         2.97%                                                            PASS
+   floorplan_placed  utilisation 51.3%, chains 0.5% apart                             PASS
+   floorplan_final   utilisation 56.2% (not judged), chains 0.5% apart                PASS
+   tm2_spacing       0 places too close                                               PASS
+   clock_slew        worst 0.379 ns (capture slow) against 0.15 ns                    FAIL
+   stagger           slow 3.15/3.00/3.17, typ 1.98/1.88/2.01, fast 1.34/1.30/1.38 ns  PASS
+   shift_ir          VDD 0.30%, VSS 0.33%                                             PASS
+   reset_x           0 unknown of 3000 samples                                        PASS
+   scan_shift        8 of 8 chains                                                    PASS
+   mbist             DONE=1 FAIL=0 RESULT=0x0000                                      PASS
+
+The clock_slew check found 35 pins over 0.15 ns at slow (321 on ``pass2``):
+the test clock's branch to the ring clock mux (0.379 ns), the core clock
+pad's output (0.277 ns) and tree leaves of core group 3 (0.15 to 0.19 ns).
+The buffering judges the placement estimate with repeaters 400 um apart; the
+routed wires come out slower.
+
+What is open after this pass, and what the head of the repository changes
+for the next one:
+
+- ``evt_valid`` output hold: delay cells ahead of its pad (commit 9ca9c38),
+  +0.082 ns at fast in a trial session; not through a full pass.
+- TopVia2 at the east supply pad straps: the power grid fix (commit
+  e068bb8); not yet through the DRC decks.
+- Slew and SRAM output load at slow after the ECO's last routing: the ECO
+  repairs them before that routing only; no change yet.
+- Clock pin slew against the tree's own target of 0.15 ns at slow: repeaters
+  closer than 400 um, or a target below 0.14 ns on the estimate; no change
+  yet.
+- Shift port skew at the test clock: the stagger of the architecture (see
+  ``signoff/pending``).
+- The route gate was moved once, with its reason, after it had stopped the
+  run.
