@@ -2,8 +2,8 @@ Third full pass
 ===============
 
 The second pass's sign-off run never reached a verdict: two of the kit's
-extra rule decks were still running after 3 hours 8 minutes when the session
-that started them ended. The third pass changed the sign-off configuration
+extra rule decks were still running after 3 hours 8 minutes when the run was
+stopped. The third pass changed the sign-off configuration
 for that, fixed a timing difference between the flow and sign-off at the
 output pads, and added buffering of weak clock drivers and long clock wires to
 the clock tree stage. Two ``make signoff`` runs went side by side, each from a
@@ -175,7 +175,7 @@ since their inputs' content was unchanged.
 Metal fill
 ----------
 
-The main DRC decks of run ``pass2`` had ended before its session did. Apart
+The main DRC decks of run ``pass2`` had ended before the run was stopped. Apart
 from the bond pad markers that sign-off does not count, they held:
 
 .. code-block:: text
