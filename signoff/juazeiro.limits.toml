@@ -95,3 +95,9 @@ against = "pin"
 [[goal]]
 figure = "bench_channel_msps"
 min = 99.5
+
+# die outline from RTL freeze: the south pad row sets the 3441 um width, and 52% core
+# utilisation of the frozen design sets the 2300 um height (7,914,300 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 7914500
