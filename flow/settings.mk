@@ -104,9 +104,16 @@ CTS_CLUSTER_SIZE := 8
 CTS_CLUSTER_DIAMETER := 60
 CTS_BUFFER_DISTANCE := 100
 CLOCK_SLEW_LIMIT := 0.15
+# The tree is built to a lower slew than the limit: on run pass3 the routed clock nets read
+# from 0.65 to 2.2 times their placement estimate at slow, and 35 pins ended over 0.15 ns.
+CTS_SLEW_TARGET := 0.12
 # clock nets over this slew on the placement estimate get a buffer or repeaters (ns, um)
-CLOCK_NET_TARGET := 0.14
-CLOCK_NET_LENGTH := 400
+# A buf_16 driving 400 um of clock wire at slow gives about 0.13 ns on its own, so repeaters
+# stand 250 um apart.
+CLOCK_NET_TARGET := 0.12
+CLOCK_NET_LENGTH := 250
+# An input pad's core-side output is weak, so its first buffer is a small one.
+PAD_CLOCK_BUFFER := sg13g2_buf_4
 GROUP_BALANCE_BUFFER := sg13g2_buf_2
 GROUP_BALANCE_STEP := 0.1
 GROUP_BALANCE_LIMIT := 10
@@ -116,10 +123,15 @@ HOLD_MARGIN := 0.05
 HOLD_CELLS := sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 # delay cell put ahead of an event output pad that hold repair leaves short
 PAD_HOLD_CELL := sg13g2_dlygate4sd3_1
+# Every event output gets the same delay chain ahead of its pad, to hold past the forwarded
+# clock at fast with room for routing, while setup at slow keeps a floor (ns).
+EVENT_DELAY_CELL := sg13g2_dlygate4sd3_1
+EVENT_HOLD_TARGET := 0.3
+EVENT_SETUP_FLOOR := 1.0
 HOLD_BUFFER_PERCENT := 10
 CTS_SETTINGS := $(PLACE_SETTINGS) FAST_LIBS CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
-                CTS_BUFFER_DISTANCE CLOCK_SLEW_LIMIT CLOCK_NET_TARGET CLOCK_NET_LENGTH GROUP_BALANCE_BUFFER GROUP_BALANCE_STEP GROUP_BALANCE_LIMIT GROUP_SAMPLE SETUP_MARGIN \
-                HOLD_MARGIN HOLD_CELLS PAD_HOLD_CELL HOLD_BUFFER_PERCENT
+                CTS_BUFFER_DISTANCE CLOCK_SLEW_LIMIT CTS_SLEW_TARGET CLOCK_NET_TARGET CLOCK_NET_LENGTH PAD_CLOCK_BUFFER GROUP_BALANCE_BUFFER GROUP_BALANCE_STEP GROUP_BALANCE_LIMIT GROUP_SAMPLE SETUP_MARGIN \
+                HOLD_MARGIN HOLD_CELLS PAD_HOLD_CELL EVENT_DELAY_CELL EVENT_HOLD_TARGET EVENT_SETUP_FLOOR HOLD_BUFFER_PERCENT
 
 # global route
 LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15

@@ -73,6 +73,30 @@ load_ff = 10000
 name = ["g_evt_data*.u_pad/pad", "u_pad_evt_valid/pad", "u_pad_evt_clk/pad", "u_pad_busy/pad", "u_pad_ring_dout/pad"]
 reason = "10 pF board load on the output pads, inside the range of their delay tables"
 
+# Stagger groups 1 to 3 are clocked about 2, 4 and 6 ns after group 0 in shift mode, on purpose,
+# and the tester drives and strobes the scan pins around the falling edge of test_clk to allow for
+# it. Their chain ends (scan chains report) and the event port register behind all three delay
+# lines are not held to the mean arrival. Group 0 with the ADC and ring port registers is still
+# judged. The names follow the stitched chains, and a name that matches no register fails.
+[[timing.offset]]
+name = ["u_core.g_lane[0].u_lane.g_channel[2].time_held[7]$_DFF_PN0_", "u_core.g_lane[0].u_lane.g_channel[3].time_held[7]$_DFF_PN0_",
+        "u_core.u_event_order.entry[73]$_DFF_PN0_", "u_core.u_mbist.raw_word[40]$_DFF_PN0_"]
+reason = "scan chain ends of stagger group 1, clocked about 2 ns after group 0 in shift mode"
+
+[[timing.offset]]
+name = ["u_core.u_regs.sample_drop[7]$_DFFE_PN0P_", "u_core.u_regs.sample_drop[8]$_DFFE_PN0P_",
+        "u_core.u_event_port.store[87]$_DFFE_PN0P_", "u_core.u_mbist.raw_word[63]$_DFF_PN0_"]
+reason = "scan chain ends of stagger group 2, clocked about 4 ns after group 0 in shift mode"
+
+[[timing.offset]]
+name = ["u_core.u_event_port.u_ready_sync.first$_DFF_PN0_", "u_core.u_coincidence.last_time[1][84]$_DFFE_PP_",
+        "u_core.u_coincidence.last_time[1][152]$_DFFE_PP_", "u_core.u_mbist.table_word[120]$_DFF_PN0_", "busy_core$_DFF_PN1_"]
+reason = "scan chain ends and the busy output register of stagger group 3, clocked about 6 ns after group 0 in shift mode"
+
+[[timing.offset]]
+name = ["u_core.u_event_port.u_valid_hold.in$_DFF_PN0_"]
+reason = "event valid register on the event clock, which passes all three delay lines in shift mode and so comes with group 3"
+
 # asynchronous inputs, each into a two-flop synchroniser of the core domain
 [[crossing]]
 scheme = "synchroniser"

@@ -47,9 +47,9 @@ puts "SRAM clock pins held off the tree: [llength $macro_clocks]"
 
 # build the trees
 # IHP cells allow a fanout of 8, which binds the clock nets too, so the leaf clusters
-# hold 8 sinks at most. The slew limit on the clock paths guides the tree builder and the
-# clock net repair, to meet the clock pin slew at the slow corner.
-set_max_transition $::env(CLOCK_SLEW_LIMIT) -clock_path [all_clocks]
+# hold 8 sinks at most. A slew target under the limit on the clock paths guides the tree
+# builder and the clock net repair, to meet the clock pin slew at the slow corner once routed.
+set_max_transition $::env(CTS_SLEW_TARGET) -clock_path [all_clocks]
 
 # Give the tree builder a clock at the ADC clock inverter for this build only. It stops at
 # an inverter, which left the 281 falling-edge flops behind the fall mux on one unbuffered
@@ -80,7 +80,8 @@ foreach entry $macro_clocks {
 # The tree builder balances each tree alone, so the earlier groups are delayed by buffers
 # in front of their mux.
 set_propagated_clock [all_clocks]
-buffer_clock_nets $::env(CLOCK_NET_TARGET) $::env(CLOCK_NET_LENGTH) $::env(CTS_ROOT_BUFFER) clock_net_buffer
+buffer_clock_nets $::env(CLOCK_NET_TARGET) $::env(CLOCK_NET_LENGTH) $::env(CTS_ROOT_BUFFER) $::env(PAD_CLOCK_BUFFER) \
+  clock_net_buffer
 detailed_placement
 estimate_parasitics -placement
 set balance_log [list [balance_groups func_slow group_delay_cts]]
@@ -106,6 +107,14 @@ foreach scene {shift_slow shift_fast} {
     -group_path_count 8 -endpoint_path_count 1 > $directory/scan_input_hold_$scene.rpt
   report_clock_latency -scenes $scene -digits 3 >> $directory/scan_input_hold_$scene.rpt
 }
+
+# delay every event output to the forwarded clock
+unset_dont_use [get_lib_cells $::env(EVENT_DELAY_CELL)]
+event_output_delay {evt_data* evt_valid} $::env(EVENT_DELAY_CELL) func_fast func_slow \
+  $::env(EVENT_HOLD_TARGET) $::env(EVENT_SETUP_FLOOR) event_delay
+set_dont_use $::env(DONT_USE_PLACE)
+detailed_placement
+estimate_parasitics -placement
 
 # repair setup, then hold at both corners in every mode
 protect_clock_nets 1

@@ -310,7 +310,7 @@ proc iterm_xy {iterm} {
 
 proc clamp_to_core {x y} {
   set core [[ord::get_db_block] getCoreArea]
-  set margin 10000
+  set margin 5000
   set x [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - $margin)}]
   set y [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - $margin)}]
   return [list $x $y]
@@ -334,7 +334,7 @@ proc net_load_slew {net} {
   return $worst
 }
 
-proc buffer_clock_nets {target max_length buffer prefix} {
+proc buffer_clock_nets {target max_length buffer pad_buffer prefix} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set limit [expr {$max_length * $dbu}]
@@ -349,7 +349,7 @@ proc buffer_clock_nets {target max_length buffer prefix} {
       $inst setDoNotTouch 0
     }
   }
-  for {set round 0} {$round < 6 && [llength $nets]} {incr round} {
+  for {set round 0} {$round < 12 && [llength $nets]} {incr round} {
     estimate_parasitics -placement
     set next {}
     foreach net $nets {
@@ -410,10 +410,15 @@ proc buffer_clock_nets {target max_length buffer prefix} {
         set kind driver
       } elseif {[llength $far]} {
         # a repeater max_length from the driver toward the far loads' centre takes them
+        # a driver smaller than the repeaters takes half the step
+        set step $limit
+        if {[$master getName] != $buffer} {
+          set step [expr {$limit / 2}]
+        }
         set cx [expr {$sum_x / [llength $far]}]
         set cy [expr {$sum_y / [llength $far]}]
-        set step_x [expr {min(abs($cx - $dx), $limit)}]
-        set step_y [expr {min(abs($cy - $dy), $limit - $step_x)}]
+        set step_x [expr {min(abs($cx - $dx), $step)}]
+        set step_y [expr {min(abs($cy - $dy), $step - $step_x)}]
         lassign [clamp_to_core [expr {$dx + ($cx >= $dx ? $step_x : -$step_x)}] \
           [expr {$dy + ($cy >= $dy ? $step_y : -$step_y)}]] bx by
         set pins $far
@@ -422,8 +427,12 @@ proc buffer_clock_nets {target max_length buffer prefix} {
         lappend log [format "%s: %.3f ns, short, left" [plain [$net getName]] $slew]
         continue
       }
+      set cell $buffer
+      if {[$master isPad]} {
+        set cell $pad_buffer
+      }
       set name ${prefix}_$inserted
-      insert_buffer -buffer_cell $buffer -net [get_nets [plain [$net getName]]] \
+      insert_buffer -buffer_cell $cell -net [get_nets [plain [$net getName]]] \
         -load_pins [lmap iterm $pins {iterm_pin $iterm}] \
         -location [list [expr {double($bx) / $dbu}] [expr {double($by) / $dbu}]] \
         -buffer_name $name -net_name ${name}_net
@@ -436,8 +445,8 @@ proc buffer_clock_nets {target max_length buffer prefix} {
           set inst [$iterm getInst]
         }
       }
-      if {$inst == "NULL" || [$inst getMaster] != [[ord::get_db] findMaster $buffer]} {
-        fail "no $buffer drives [plain [$output getName]] after insert_buffer"
+      if {$inst == "NULL" || [$inst getMaster] != [[ord::get_db] findMaster $cell]} {
+        fail "no $cell drives [plain [$output getName]] after insert_buffer"
       }
       $output setSigType CLOCK
       $net setSigType CLOCK
@@ -455,6 +464,66 @@ proc buffer_clock_nets {target max_length buffer prefix} {
   return $inserted
 }
 
+# the pad cell behind an output port
+proc output_pad {port} {
+  set name [get_full_name $port]
+  set bterm [[ord::get_db_block] findBTerm $name]
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[$iterm getInst] getMaster] != "NULL" && [[[$iterm getInst] getMaster] isPad]} {
+      return [$iterm getInst]
+    }
+  }
+  fail "no pad on port $name"
+}
+
+# add one delay cell ahead of an output pad's input
+proc delay_pad_input {pad cell name} {
+  set input [$pad findITerm c2p]
+  insert_buffer -buffer_cell $cell -net [get_nets [plain [[$input getNet] getName]]] \
+    -load_pins [get_pins [plain [$pad getName]]/c2p] -buffer_name $name
+}
+
+proc worst_port_slack {ports scene kind} {
+  set worst 1e9
+  foreach port [get_ports $ports] {
+    set path [lindex [find_timing_paths -path_delay $kind -scenes $scene -to $port] 0]
+    if {$path != ""} {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+# the same chain of delay cells ahead of every pad of a source-synchronous output port
+# The receiver takes all the event outputs on the forwarded evt_clk, so they get equal delay
+# rather than whatever hold repair leaves on each. A cell is added to every chain while hold
+# at the fast corner is under the target and setup at the slow corner keeps its floor.
+proc event_output_delay {ports cell fast slow target floor prefix} {
+  set pads [lmap port [get_ports $ports] {output_pad $port}]
+  set count 0
+  set hold [worst_port_slack $ports $fast min]
+  set setup [worst_port_slack $ports $slow max]
+  set log [list [format "start: hold %.3f ns at fast, setup %.3f ns at slow" $hold $setup]]
+  while {$hold < $target && $count < 12} {
+    set index 0
+    foreach pad $pads {
+      delay_pad_input $pad $cell ${prefix}_${index}_$count
+      incr index
+    }
+    incr count
+    set hold [worst_port_slack $ports $fast min]
+    set setup [worst_port_slack $ports $slow max]
+    lappend log [format "%d cells a port: hold %.3f ns at fast, setup %.3f ns at slow" $count $hold $setup]
+    if {$setup < $floor} {
+      lappend log "setup under its floor of $floor ns, stopped"
+      break
+    }
+  }
+  puts "Event output delay chains: $count cells a port"
+  puts [join $log \n]
+  return $count
+}
+
 # delay cells ahead of an output pad that hold repair leaves short, at the fast corner alone
 # On run pass3 repair_timing -hold left evt_valid at -1.27 ns at fast with the board's 10 pF
 # (RSZ-0064, "Unable to repair all hold checks within margin"): its register drives the pad
@@ -462,28 +531,16 @@ proc buffer_clock_nets {target max_length buffer prefix} {
 # in the scene is under the margin gets delay cells, one at a time, ahead of its pad's input,
 # twelve at most.
 proc pad_output_hold {ports cell scene margin prefix} {
-  set block [ord::get_db_block]
   set added 0
   set log {}
   foreach port [get_ports $ports] {
     set name [get_full_name $port]
-    set bterm [$block findBTerm $name]
-    set pad NULL
-    foreach iterm [[$bterm getNet] getITerms] {
-      if {[[$iterm getInst] getMaster] != "NULL" && [[[$iterm getInst] getMaster] isPad]} {
-        set pad [$iterm getInst]
-      }
-    }
-    if {$pad == "NULL"} {
-      fail "no pad on port $name"
-    }
-    set input [$pad findITerm c2p]
+    set pad [output_pad $port]
     set before [get_property [lindex [find_timing_paths -path_delay min -scenes $scene -to $port] 0] slack]
     set slack $before
     set count 0
     while {$slack < $margin && $count < 12} {
-      insert_buffer -buffer_cell $cell -net [get_nets [plain [[$input getNet] getName]]] \
-        -load_pins [get_pins [plain [$pad getName]]/c2p] -buffer_name ${prefix}_$added
+      delay_pad_input $pad $cell ${prefix}_$added
       incr added
       incr count
       set slack [get_property [lindex [find_timing_paths -path_delay min -scenes $scene -to $port] 0] slack]

@@ -23,7 +23,7 @@ set_load 10.0 [all_outputs]
 set_input_transition 1.0 [all_inputs]
 set_max_fanout 8 [current_design]
 
-# scan pins, 10 ns after the test clock edge at the pins
+# scan pins: inputs change 20 to 30 ns after the test clock edge, outputs are strobed 10 ns before the next
 set scan_inputs [get_ports {adc_data[0] adc_data[1] adc_data[2] adc_data[3] adc_data[4] adc_data[5] adc_data[6] adc_data[7]}]
 set_input_delay -clock test_clk -max 30.0 $scan_inputs
 set_input_delay -clock test_clk -min 20.0 $scan_inputs
