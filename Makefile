@@ -113,30 +113,21 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 	$(call run,route_slow,CORNER=slow CORNER_REPAIR=none CORNER_PARASITICS=extracted \
 	  CORNER_DB_IN=$@ CORNER_DB_OUT=$@ $(OPENROAD) $(SCRIPTS)/corner_timing.tcl)
 
-# timing ECO on the routed database: setup and hold at both corners with the event clocks
-# held out, the whole design routed again, then hold at the fast corner alone, then setup and
-# hold at the slow corner alone and the whole design routed once more; each corner's timing
-# is then read in a fresh session
-# Each session extracts the routed wires, and a net that an unrouted earlier session split
-# keeps its old wire there: with the first session unrouted, the fast and slow sessions timed
-# those nets on wires that no longer matched them and found no hold misses, and sign-off then
-# found -0.172 ns at slow (run eco-2300).
+# timing ECO on the routed database: clock fixes, slew, load, setup and hold at both corners,
+# the whole design routed again, then a final round on those wires that routes only the nets
+# it touches; each corner's timing is then read in a fresh session
 .PHONY: eco
 eco: $(BUILD)/eco/$(DESIGN).odb
 
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
-	$(call stamp,$< $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) $(SCRIPTS)/common.tcl $(SCRIPTS)/timing.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/corner_timing.tcl,$(ECO_SETTINGS))
+	$(call stamp,$< $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) $(SCRIPTS)/common.tcl $(SCRIPTS)/timing.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/corner_timing.tcl,$(ECO_SETTINGS))
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
-	$(call run,eco,ECO_CORNERS="slow fast" ECO_REPAIR="design setup hold" ECO_ROUTE=1 ECO_CLOCKS=1 ECO_RC_FACTOR=1.12 \
-	  ECO_DB_IN=$(BUILD)/route/$(DESIGN).odb ECO_DB_OUT=$(@D)/both.odb $(OPENROAD) $(SCRIPTS)/eco.tcl)
-	$(call run,eco_fast,ECO_CORNERS=fast ECO_REPAIR=hold ECO_ROUTE=0 ECO_CLOCKS=0 ECO_RC_FACTOR=0.88 \
-	  ECO_DB_IN=$(@D)/both.odb ECO_DB_OUT=$(@D)/fast.odb $(OPENROAD) $(SCRIPTS)/eco.tcl)
-	$(call run,eco_slow,ECO_CORNERS=slow ECO_REPAIR="setup hold" ECO_ROUTE=1 ECO_CLOCKS=0 ECO_RC_FACTOR=1.12 \
-	  ECO_DB_IN=$(@D)/fast.odb ECO_DB_OUT=$@ $(OPENROAD) $(SCRIPTS)/eco.tcl)
-	$(call run,eco_report_slow,ECO_CORNERS=slow ECO_REPAIR=none ECO_ROUTE=0 ECO_CLOCKS=0 ECO_RC_FACTOR=1.12 \
+	$(call run,eco,ECO_CORNERS="slow fast" ECO_REPAIR="design setup hold" ECO_CLOCKS=1 \
+	  ECO_DB_IN=$(BUILD)/route/$(DESIGN).odb ECO_DB_OUT=$@ $(OPENROAD) $(SCRIPTS)/eco.tcl)
+	$(call run,eco_report_slow,ECO_CORNERS=slow ECO_REPAIR=none ECO_CLOCKS=0 \
 	  ECO_DB_IN=$@ ECO_DB_OUT=$@ $(OPENROAD) $(SCRIPTS)/eco.tcl)
-	$(call run,eco_report_fast,ECO_CORNERS=fast ECO_REPAIR=none ECO_ROUTE=0 ECO_CLOCKS=0 ECO_RC_FACTOR=0.88 \
+	$(call run,eco_report_fast,ECO_CORNERS=fast ECO_REPAIR=none ECO_CLOCKS=0 \
 	  ECO_DB_IN=$@ ECO_DB_OUT=$@ $(OPENROAD) $(SCRIPTS)/eco.tcl)
 
 # final database, layout with seal ring and fill, and its picture

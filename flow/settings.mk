@@ -124,14 +124,15 @@ HOLD_CELLS := sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 # delay cell put ahead of an event output pad that hold repair leaves short
 PAD_HOLD_CELL := sg13g2_dlygate4sd3_1
 # Every event output gets the same delay chain ahead of its pad, to hold past the forwarded
-# clock at fast with room for routing, while setup at slow keeps a floor (ns).
+# clock at fast with room for routing (ns), a few cells at most: each costs about 0.5 ns of
+# the 4.4 ns of setup that the outputs had at slow on run pass3.
 EVENT_DELAY_CELL := sg13g2_dlygate4sd3_1
 EVENT_HOLD_TARGET := 0.3
-EVENT_SETUP_FLOOR := 1.0
+EVENT_DELAY_LIMIT := 4
 HOLD_BUFFER_PERCENT := 10
 CTS_SETTINGS := $(PLACE_SETTINGS) FAST_LIBS CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
                 CTS_BUFFER_DISTANCE CLOCK_SLEW_LIMIT CTS_SLEW_TARGET CLOCK_NET_TARGET CLOCK_NET_LENGTH PAD_CLOCK_BUFFER GROUP_BALANCE_BUFFER GROUP_BALANCE_STEP GROUP_BALANCE_LIMIT GROUP_SAMPLE SETUP_MARGIN \
-                HOLD_MARGIN HOLD_CELLS PAD_HOLD_CELL EVENT_DELAY_CELL EVENT_HOLD_TARGET EVENT_SETUP_FLOOR HOLD_BUFFER_PERCENT
+                HOLD_MARGIN HOLD_CELLS PAD_HOLD_CELL EVENT_DELAY_CELL EVENT_HOLD_TARGET EVENT_DELAY_LIMIT HOLD_BUFFER_PERCENT
 
 # global route
 LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
@@ -158,7 +159,16 @@ ADC_DELAY_CELL := sg13g2_dlygate4sd3_1
 ADC_DELAY_STEP := 0.62
 # The ECO's setup repair times the nets of its new buffers without wires until they are routed.
 ECO_SETUP_MARGIN := 0.1
-ECO_SETTINGS := $(ROUTE_SETTINGS) ADC_DELAY_CELL ADC_DELAY_STEP ECO_SETUP_MARGIN
+# slew and load repair keeps this much room (%) for the wires of the rounds after it
+ECO_SLEW_MARGIN := 20
+ECO_CAP_MARGIN := 20
+# rounds on the final routed and extracted wires, each routing only the nets that it touches
+ECO_FINAL_ROUNDS := 1
+# sign-off's capacitance scaling of the extraction rules at each corner
+SLOW_RC_FACTOR := 1.12
+FAST_RC_FACTOR := 0.88
+ECO_SETTINGS := $(ROUTE_SETTINGS) ADC_DELAY_CELL ADC_DELAY_STEP ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN \
+                ECO_FINAL_ROUNDS SLOW_RC_FACTOR FAST_RC_FACTOR
 
 # finishing
 TYP_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \

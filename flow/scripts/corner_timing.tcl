@@ -72,6 +72,11 @@ if {$::env(CORNER_REPAIR) == "hold"} {
     global_route -start_incremental
   }
   unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+  if {$corner == "fast"} {
+    unset_dont_use [get_lib_cells $::env(EVENT_DELAY_CELL)]
+    event_output_delay {evt_data* evt_valid} $::env(EVENT_DELAY_CELL) func_fast $::env(EVENT_HOLD_TARGET) \
+      $::env(EVENT_DELAY_LIMIT) event_delay_[file tail $directory]
+  }
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
   if {$corner == "fast"} {
     pad_output_hold [get_ports {evt_data* evt_valid}] $::env(PAD_HOLD_CELL) func_fast $::env(HOLD_MARGIN) pad_hold_[file tail $directory]

@@ -108,14 +108,6 @@ foreach scene {shift_slow shift_fast} {
   report_clock_latency -scenes $scene -digits 3 >> $directory/scan_input_hold_$scene.rpt
 }
 
-# delay every event output to the forwarded clock
-unset_dont_use [get_lib_cells $::env(EVENT_DELAY_CELL)]
-event_output_delay {evt_data* evt_valid} $::env(EVENT_DELAY_CELL) func_fast func_slow \
-  $::env(EVENT_HOLD_TARGET) $::env(EVENT_SETUP_FLOOR) event_delay
-set_dont_use $::env(DONT_USE_PLACE)
-detailed_placement
-estimate_parasitics -placement
-
 # repair setup, then hold at both corners in every mode
 protect_clock_nets 1
 repair_design

@@ -50,30 +50,115 @@ scene_port_loads $defined
 source $::env(RC_SETUP)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_PLACE)
-# extract, with the capacitance scaled to the corner as sign-off does
+# extract, with the capacitance scaled to each corner as sign-off does
 # Sign-off reads the rules' capacitance times 1.12 at the slow corner and 0.88 at the fast
 # one. Read unscaled, the routed database showed +0.70 ns of setup where sign-off found
-# -0.73 ns; scaled and read back from SPEF, -0.90 ns.
-define_process_corner -ext_model_index 0 X
-proc extract {} {
-  extract_parasitics -ext_model_file $::env(PLATFORM)/IHP_rcx_patterns.rules
-  set factor $::env(ECO_RC_FACTOR)
-  adjust_rc -cc_factor $factor -gndc_factor $factor
-  write_spef $::directory/eco.spef
-  read_spef $::directory/eco.spef
+# -0.73 ns; scaled and read back from SPEF, -0.90 ns. Each corner's scenes read their own
+# SPEF. A separate session extracts: extracted in the session that routed, run eco-2300 read
+# +0.115 ns of setup at slow where a fresh session and sign-off read -0.34 and -0.20 ns.
+set script_directory [file dirname [info script]]
+proc extract {database} {
+  set prefix $::directory/eco
+  exec env EXTRACT_DB=$database EXTRACT_CORNERS=$::corners EXTRACT_PREFIX=$prefix \
+    openroad -no_init -no_splash -exit $::script_directory/extract.tcl \
+    > $::directory/extract.log 2>@1
+  foreach corner $::corners {
+    foreach mode {shift capture func} {
+      read_spef -corner ${mode}_$corner ${prefix}_$corner.spef
+    }
+  }
 }
-extract
+extract $::env(ECO_DB_IN)
 report_scenes [expr {$::env(ECO_REPAIR) == "none" ? "of the ECO's database, extracted afresh" : "before the ECO"}]
 if {$::env(ECO_REPAIR) == "none"} {
   exit
 }
 
-# note every cell's master and place, to find what the repair touches
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+# every cell's master and place, to find what a round touches
+proc note_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $cells
+}
+
+proc changed_cells {before} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] != [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# one round of repair, clock trees left as they are
+proc repair_round {final} {
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if {[$net getSigType] == "CLOCK"} {
+      $net setDoNotTouch 1
+    }
+  }
+
+  # repair slew and load, the test mode nets too
+  # Case analysis holds test_mode and scan_en in every mode and repair skips a constant net,
+  # which left a 3.8 ns slew at the clock mux selects. Lift it in every mode for this repair.
+  # The margins keep the routed wires inside the limits: after one round without them, sign-off
+  # found 3.18 ns of slew against 2.51 ns at slow and 85 fF on an SRAM output limited to 64 fF
+  # (run pass3).
+  if {"design" in $::env(ECO_REPAIR)} {
+    foreach mode {shift capture func} {
+      set_mode $mode
+      unset_case_analysis [get_ports {test_mode scan_en}]
+    }
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+    foreach {mode test enable} {shift 1 1 capture 1 0 func 0 0} {
+      set_mode $mode
+      set_case_analysis $test [get_ports test_mode]
+      set_case_analysis $enable [get_ports scan_en]
+    }
+  }
+
+  # repair on the extracted wires
+  # Buffer removal crashed with incremental routing open (signal 11 in
+  # Resizer::estimateSlewsAfterBufferRemoval), so the final rounds skip it.
+  if {"setup" in $::env(ECO_REPAIR)} {
+    set options {}
+    if {$final} {
+      lappend options -skip_buffer_removal
+    }
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 {*}$options -verbose
+  }
+  if {"hold" in $::env(ECO_REPAIR)} {
+    unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
+    set_dont_use $::env(DONT_USE_PLACE)
+  }
+  detailed_placement
+
+  foreach net [$block getNets] {
+    if {[$net getSigType] == "CLOCK"} {
+      $net setDoNotTouch 0
+    }
+  }
+}
+
+# repair antennas, each round routed again
+proc route_antennas {} {
+  for {set round 0} {$round < $::env(ANTENNA_ITERATIONS)} {incr round} {
+    if {[check_antennas -report_file $::directory/antennas.rpt] == 0} {
+      break
+    }
+    repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+    detailed_route -output_drc $::directory/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  }
 }
 
 remove_fillers
+set before [note_cells]
 if {$::env(ECO_CLOCKS)} {
   # take the repair buffers off the clock nets
   # Setup repair after the tree put buffers on the clock roots, for the evt_clk port path
@@ -114,69 +199,13 @@ if {$::env(ECO_CLOCKS)} {
   puts "ECO: [balance_groups func_slow group_delay_eco]"
 }
 
-# keep repair off the clock trees
-foreach net [$block getNets] {
-  if {[$net getSigType] == "CLOCK"} {
-    $net setDoNotTouch 1
-  }
-}
-
-# repair slew and load, the test mode nets too
-# Case analysis holds test_mode and scan_en in every mode and repair skips a constant net,
-# which left a 3.8 ns slew at the clock mux selects. Lift it in every mode for this repair.
-# Only the first session does: after its routing, sign-off found 3.4 ns of slew at slow and
-# 99 fF on an SRAM output limited to 64 fF (run pass2), but a round of this repair, setup and
-# hold at slow on that result, routed again, read -0.865 ns of setup (run eco-extra).
-if {"design" in $::env(ECO_REPAIR)} {
-  foreach mode {shift capture func} {
-    set_mode $mode
-    unset_case_analysis [get_ports {test_mode scan_en}]
-  }
-  repair_design
-  foreach {mode test enable} {shift 1 1 capture 1 0 func 0 0} {
-    set_mode $mode
-    set_case_analysis $test [get_ports test_mode]
-    set_case_analysis $enable [get_ports scan_en]
-  }
-}
-
-# repair on the extracted wires
-if {"setup" in $::env(ECO_REPAIR)} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-}
-if {"hold" in $::env(ECO_REPAIR)} {
-  unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
-  if {$corners == "fast"} {
-    pad_output_hold [get_ports {evt_data* evt_valid}] $::env(PAD_HOLD_CELL) func_fast $::env(HOLD_MARGIN) pad_hold_eco
-  }
-  set_dont_use $::env(DONT_USE_PLACE)
-}
-detailed_placement
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![info exists before($name)] || $before($name) != [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    incr changed
-  }
-}
-puts "ECO: $changed cells new, resized or moved"
-
-foreach net [$block getNets] {
-  if {[$net getSigType] == "CLOCK"} {
-    $net setDoNotTouch 0
-  }
-}
-
-# a round without routing leaves the rows unfilled for the next round
-if {!$::env(ECO_ROUTE)} {
-  write_db $::env(ECO_DB_OUT)
-  exit
-}
+repair_round 0
+puts "ECO: [llength [changed_cells $before]] cells new, resized or moved"
 
 # route every signal net afresh
-# Incremental routing on the restored guides gave diagonal segments at the SRAM pins, which
-# the detailed router refuses (DRT-1010), so the round routes the whole design again.
+# Incremental routing on the guides restored from a stored database gave diagonal segments at
+# the SRAM and pad pins, which the detailed router refused (DRT-1010), so the first round
+# routes the whole design again.
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
@@ -194,24 +223,45 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
 }
 global_route -congestion_iterations 100 -verbose
 detailed_route -output_drc $directory/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+route_antennas
 
-# repair antennas, each round routed again
-for {set round 0} {$round < $::env(ANTENNA_ITERATIONS)} {incr round} {
-  if {[check_antennas -report_file $directory/antennas.rpt] == 0} {
-    break
+# final rounds on the routed and extracted wires, routing only the nets that they touch
+# These stay in the session that routed, so that the router never reads back stored wires.
+for {set round 1} {$round <= $::env(ECO_FINAL_ROUNDS)} {incr round} {
+  write_db $directory/round_$round.odb
+  extract $directory/round_$round.odb
+  report_scenes "routed, before final round $round"
+  set before [note_cells]
+  global_route -start_incremental
+  repair_round $round
+
+  # take the wires off every net of a new, resized or moved cell
+  set touched {}
+  foreach inst [changed_cells $before] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] $net
+      }
+    }
   }
-  repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO final round $round: [llength [changed_cells $before]] cells new, resized or moved, [dict size $touched] nets routed again"
+  global_route -end_incremental -congestion_iterations 100 -verbose
   detailed_route -output_drc $directory/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  route_antennas
+  file delete $directory/round_$round.odb
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
-
-# write the database before any extraction, which drops the router's patches
 write_db $::env(ECO_DB_OUT)
 
-# Timing after the ECO is read in a fresh session (ECO_REPAIR=none): extracted in this
-# session after the new routing, run eco-2300 read +0.115 ns of setup at slow where a fresh
-# session on the same database, and sign-off, read -0.34 and -0.20 ns.
+# Timing after the ECO is read in a fresh session (ECO_REPAIR=none).
 report_cells
 set violations 0
 if {[file exists $directory/drc.rpt]} {

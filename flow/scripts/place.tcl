@@ -59,6 +59,15 @@ foreach inst [$block getInsts] {
 set density [expr {min(0.95, $movable_area / $row_area + $::env(PLACE_DENSITY_MARGIN))}]
 puts [format "Cells fill %.1f%% of the free rows, placement density %.2f" [expr {100.0 * $movable_area / $row_area}] $density]
 
+# keep placement's repairs off the delay lines
+# Timing-driven placement and repair took out the 27 delay cells behind the event output
+# registers on run pass3, and evt_valid then missed its hold at the pad by up to 1.26 ns.
+foreach inst [$block getInsts] {
+  if {[regexp {\.u_cell$} [string map {\\ ""} [$inst getName]]] && [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # global placement
 set gpl_options [list -density $density]
 if {$::env(TIMING_DRIVEN)} {

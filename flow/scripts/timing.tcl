@@ -495,29 +495,26 @@ proc worst_port_slack {ports scene kind} {
 }
 
 # the same chain of delay cells ahead of every pad of a source-synchronous output port
-# The receiver takes all the event outputs on the forwarded evt_clk, so they get equal delay
-# rather than whatever hold repair leaves on each. A cell is added to every chain while hold
-# at the fast corner is under the target and setup at the slow corner keeps its floor.
-proc event_output_delay {ports cell fast slow target floor prefix} {
+# The receiver takes all the event outputs on the forwarded evt_clk, so each gets the same
+# chain rather than whatever hold repair leaves on it. The chains grow together, a cell at a
+# time, while hold at the fast corner is under the target; setup at slow is read after them.
+proc event_output_delay {ports cell scene target limit prefix} {
   set pads [lmap port [get_ports $ports] {output_pad $port}]
   set count 0
-  set hold [worst_port_slack $ports $fast min]
-  set setup [worst_port_slack $ports $slow max]
-  set log [list [format "start: hold %.3f ns at fast, setup %.3f ns at slow" $hold $setup]]
-  while {$hold < $target && $count < 12} {
+  set hold [worst_port_slack $ports $scene min]
+  if {$hold > 1e6} {
+    fail "no hold path to $ports in $scene"
+  }
+  set log [list [format "start: hold %.3f ns" $hold]]
+  while {$hold < $target && $count < $limit} {
     set index 0
     foreach pad $pads {
       delay_pad_input $pad $cell ${prefix}_${index}_$count
       incr index
     }
     incr count
-    set hold [worst_port_slack $ports $fast min]
-    set setup [worst_port_slack $ports $slow max]
-    lappend log [format "%d cells a port: hold %.3f ns at fast, setup %.3f ns at slow" $count $hold $setup]
-    if {$setup < $floor} {
-      lappend log "setup under its floor of $floor ns, stopped"
-      break
-    }
+    set hold [worst_port_slack $ports $scene min]
+    lappend log [format "%d cells a port: hold %.3f ns" $count $hold]
   }
   puts "Event output delay chains: $count cells a port"
   puts [join $log \n]
