@@ -293,6 +293,15 @@ The core coordinates run from its south-west corner.
 Macros lie on the manufacturing grid, flush with the core edge where they
 touch it, with 20 um halos. Signals route on Metal1 to Metal5.
 
+.. figure:: images/juazeiro_placed.png
+
+   Placement stage of run ``pass3`` on the 3441 x 2300 um die: standard
+   cells in grey, SRAMs in green, pad ring and bond pads in pink.
+
+The picture is drawn from the placement stage's DEF. You can draw it again
+with ``$PYTHON_EXE flow/scripts/placement_picture.py
+build/juazeiro/place/juazeiro.def doc/images/juazeiro_placed.png``.
+
 Power grid
 ----------
 
