@@ -76,6 +76,8 @@ second buffer behind a clock input pad. Each is described with its trial in
 | Detailed route violations (router's count) | 0 | 0; antennas 0 after repair; sign-off's router check 0 markers | runs `route-pass3`, `eco-pass3`, `pass3` |
 | Metal density (DRC) | the kit's rules | pass: Metal2 37.5% over the die, every 800 um window over 25% (44 windows under on `pass2`) | sign-off drc, run `pass3` |
 | Hold buffers | under 10% of cell area | 2.97% | `make checks` (hold_area), run `pass3` |
+| Power, sustained workload | none (sets the IR case) | 96.1 mW at typical in func, from the activity of bench `workload` (zero delay, so glitch power is left out) | sign-off power, run `pass3` |
+| Static IR drop, functional | 1.6% per rail at the workload's power | VDD 1.31% (15.7 mV), VSS 1.36% (16.4 mV) at 96.1 mW | sign-off ir, run `pass3` |
 | Static IR drop, shift | 2% per rail | VDD 0.30%, VSS 0.33% (81.1 mW) | `make checks` (shift_ir), run `pass3` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | 0 places too close | `make checks` (tm2_spacing), run `pass3` |
 | Stagger, 2 ns a group at typical | groups in order | 1.98/1.88/2.01 ns at typical, 3.15/3.00/3.17 ns at slow, 1.34/1.30/1.38 ns at fast | `make checks` (stagger), run `pass3` |
@@ -84,6 +86,10 @@ second buffer behind a clock input pad. Each is described with its trial in
 | Scan chain balance | within 10% | 0.5% (1,230 to 1,236 flops a chain) | `make checks` (floorplan_final), run `pass3` |
 | Core utilisation at RTL freeze | 52% | 51.3% on the stitched placement (cells 1.056 mm2, macros 1.120 mm2, core 4.237 mm2) | `make ci-check`, run `freeze` |
 | Cell count | about 32,000 (estimate) | 49,061 without tie cells at synthesis, 70,694 cells after the ECO | run `eco-pass3` |
+
+The functional IR limit of 1.6% at the workload's power stands for the
+specification's 2% at 1.25 times that power (120 mW), because static drop
+scales with current.
 
 The die is 3441 x 2300 um. Its height follows from the measured area at RTL
 freeze (see the floorplan section of `doc/specification.rst`).
