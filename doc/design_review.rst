@@ -8,8 +8,12 @@ more cases (R2-1 to R2-4). Each row gives the failing case, its severity, the
 fix that the design carries, and the test or run that covers it. Bench runs
 are named by their ``+test=`` argument (see the testbench in ``tb/``).
 
-A covering item marked *planned* does not exist yet. The table is updated when
-it lands.
+Every bench run named below passes in two groups of the sign-off runs of
+``pass2`` and ``pass3``. The bench group runs it on the RTL (18 of 18 items
+on ``pass3``). The gatesim group runs it on the synthesised and on the final
+netlist, each from three random start states and from all ones (24 of 24
+items on both runs). Where a row's test or run is still missing, the row says
+so.
 
 .. list-table::
    :header-rows: 1
@@ -31,8 +35,8 @@ it lands.
        cycle.
      - Bench run ``all_tubes`` at two lanes, the chosen value. Latency
        assertions in ``coincidence`` and ``position_pipe`` on every event.
-       The chip bench has not run at four lanes, only the lane's own unit
-       simulation.
+       Missing: the chip bench has never run at four lanes. Only the lane's
+       own unit simulation has.
    * - DR-2
      - A second same-end peak inside the window after a paired event. Flagging
        the earlier event would hold it about 99 cycles, over the bound.
@@ -74,8 +78,10 @@ it lands.
      - Warm-up: until ``K`` and ``L`` samples are written the lane uses the
        current sample for the delayed one and 0 for the delayed difference,
        with baseline and detection off.
-     - Bench run ``resets`` (core reset in mid-pulse). Gate-level runs from
-       random and all-ones starts are planned with the first netlist sign-off.
+     - Bench run ``resets`` (core reset in mid-pulse), which starts the RTL
+       from random register values. Its gate-level runs from three random
+       starts and from all ones passed on the synthesised and final netlists
+       of runs ``pass2`` and ``pass3``.
    * - DR-7
      - ``ts_sync`` clears the timestamp between the two ends of a pair, and
        events in flight come out of order.
@@ -91,10 +97,13 @@ it lands.
      - In test mode each domain's reset comes from the ``rst_n`` pad. The
        wrappers hold the memory enables low in test modes and stop the macro
        clocks in shift. MBIST starts only in core reset with an idle port.
-     - Wrapper assertions in every run. Scan shift through all eight chains
-       (``make check-scan-shift``) and MBIST over the ring
-       (``make check-mbist``), both on the final netlists of runs ``eco-2300``,
-       ``pass2`` and ``pass3``.
+     - Wrapper assertions in every bench run. Scan shift through all eight
+       chains (``make check-scan-shift``), which reads a reset fired by a
+       shifted value as wrong bits, and MBIST over the ring
+       (``make check-mbist``), both on the final netlists of runs
+       ``eco-2300``, ``pass2`` and ``pass3``. Missing: no run checks the memory
+       enables in shift. The wrapper assertions run only in bench runs, and no
+       bench run toggles ``test_clk``.
    * - DR-9
      - Stagger at the slow corner reaches 9 ns, so shift hold on functional
        paths between groups could not meet functional setup.
@@ -104,15 +113,20 @@ it lands.
      - Proof of the scan flop and clock gate functions. Sign-off timing in
        shift on runs ``pass2`` and ``pass3`` (setup and hold pass at every
        corner), and the stagger script (``make check-stagger``), which passes
-       on ``pass3`` with steps of 1.98, 1.88 and 2.01 ns at typical. On run ``eco-2300`` it had
-       failed: timing repair had cut the first stagger line to two of its
-       five cells; the flow now keeps repair off the delay-line cells.
+       on ``pass3`` with steps of 1.98, 1.88 and 2.01 ns at typical. On run
+       ``eco-2300`` it had failed because timing repair had cut the first
+       stagger line to two of its five cells. The flow now keeps repair off
+       the delay-line cells. The stagger also sets the skew of the port
+       registers at the test clock in shift, which fails in sign-off on
+       ``pass3`` (5.15 ns at slow) and stands in ``signoff/pending``.
    * - DR-10
      - 35 pads need 3440 um with the seal ring and bond pads, more than the
        planned 3.3 mm.
      - high
-     - The die is 3440 um wide.
-     - Floorplan stage and the floorplan and scan check in CI.
+     - The die is 3441 um wide, 3440 um for the pads and 1 um of I/O filler.
+     - Floorplan stage and the floorplan and scan check in CI. Sign-off reads
+       a die of 3441 x 2300 um on run ``pass3``. Missing: sign-off's die area
+       goal joined the limits after ``pass3`` and has not run yet.
    * - DR-11
      - Event outputs launched on ``core_clk`` leave 0.6 ns of setup while hold
        needs 1.5 ns of delay.
@@ -127,14 +141,19 @@ it lands.
        pads without the board's 10 pF until the third pass. On ``pass3`` the
        output setup passes and the output hold of ``evt_valid`` misses at
        every corner (-1.262 ns at fast), since repair put no delay ahead of
-       its pad; the flow now does (``signoff/pending``).
+       its pad. The flow now does (``signoff/pending``), but no full pass has
+       run with it. On ``pass3`` the placement stage removed the 27 cells of
+       the delay lines behind the output registers, which are in the
+       floorplan's database and not in the placed one, so only hold repair
+       could add delay there.
    * - DR-12
      - 0.65 mm2 of cells allows too few scan flops for the design's state.
      - medium
      - The first estimate is 0.8 mm2 of cells. The outline is fixed from the
        measured area at RTL freeze.
      - Trial synthesis counts. Utilisation on the stitched placement at RTL
-       freeze, 51.3% (run ``freeze``), which set the die height.
+       freeze, 51.3% (run ``freeze``), which set the die height, and 51.3%
+       again on the stitched placement of ``pass3`` (``make checks``).
    * - R2-1
      - The receiver lowers ``evt_ready`` inside an event. Bytes that the port
        still sends are lost to a receiver using a valid-ready rule.
