@@ -135,21 +135,36 @@ Pad timing
      - rising edge of ``test_clk``
      - valid at the pad 10 ns before the next edge, held until the edge, test
        mode
+   * - ``evt_clk``
+     - ``test_clk`` at its pad
+     - in shift, the clock of the event port's stagger group, not strobed; in
+       capture, timed like the scan outputs
    * - ``scan_en``
      - rising edge of ``test_clk``
      - changes only between shift and capture, 20 to 30 ns after an edge,
        test mode
+   * - ``rst_n``
+     - rising edge of ``test_clk``
+     - changes only while ``test_clk`` is stopped, at least 20 ns before its
+       next rising edge, test mode
 
-In test mode every other input is timed like the scan inputs, every other
-output like the scan outputs, and the tester changes ``rst_n`` only while
-``test_clk`` is stopped. The tester drives inputs around the falling edge of
-``test_clk`` because the shift clock of the last group comes up to about 9 ns
-after the edge at the slow corner, and an input that changed sooner would
-need that much hold delay on the chain heads.
+In test mode the other inputs (``adc_data[15:8]``, ``adc_frame``,
+``ring_din``, ``ring_load``, ``veto``, ``ts_sync`` and ``evt_ready``) are
+timed like the scan inputs, and ``evt_valid``, ``busy`` and ``ring_dout``
+like the scan outputs. ``core_clk``, ``adc_clk`` and ``ring_clk`` are not
+used. The tester drives inputs around the falling edge of ``test_clk`` because
+the shift clock of the last group reaches its flops up to 13.2 ns after the
+edge at the slow corner (stagger check on run ``pass3``), and an input that
+changed sooner would need that much hold delay on the chain heads.
 
-``veto``, ``ts_sync`` and ``evt_ready`` pass through two-flop synchronisers
-and have no timing relation to any clock. Each must stay at a level for at
-least 20 ns to be seen.
+The shift and capture constraints hold ``test_mode`` and ``scan_en``
+constant, so static timing does not check the change of ``scan_en``. The
+``rst_n`` rule follows from the 20 ns that the constraints allow from the pad
+to every flop in test mode.
+
+``veto``, ``ts_sync`` and ``evt_ready`` pass through two-flop synchronisers.
+In functional mode they have no timing relation to any clock, and each must
+stay at a level for at least 20 ns to be seen.
 
 ADC input
 ---------
