@@ -88,8 +88,8 @@ second buffer behind a clock input pad. Each is described with its trial in
 | Cell count | about 32,000 (estimate) | 49,061 without tie cells at synthesis, 70,694 cells after the ECO | run `eco-pass3` |
 
 The functional IR limit of 1.6% at the workload's power stands for the
-specification's 2% at 1.25 times that power (120 mW), because static drop
-scales with current.
+specification's 2% at 1.25 times that power (120 mW on run `pass3`),
+because static drop scales with current.
 
 The die is 3441 x 2300 um. Its height follows from the measured area at RTL
 freeze (see the floorplan section of `doc/specification.rst`).
