@@ -9,6 +9,9 @@ import sys
 BUILD = os.environ.get("CHECK_BUILD", "build/scripts/stagger")
 GROUPS = 4
 MIN_STEP_FAST_NS = 1.0
+# Sign-off's port skew bar with macros, 3% of the 50 ns test clock period, held to each group's
+# own mean, since sign-off's mean of all the shift registers lies between the groups.
+GROUP_BAR_NS = 1.5
 MACROS = ("RM_IHPSG13_2P_512x16_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist",
           "RM_IHPSG13_1P_256x64_c2_bm_bist")
 
@@ -49,6 +52,7 @@ def main():
 
     steps = {}
     problems = []
+    widest = 0.0
     for corner, (cell_suffix, pad_suffix, sram_suffix) in CORNERS.items():
         libs = [f"{kit}/sg13g2_stdcell/lib/sg13g2_stdcell_{cell_suffix}.lib",
                 f"{kit}/sg13g2_io/lib/sg13g2_io_{pad_suffix}.lib"]
@@ -98,6 +102,10 @@ def main():
                 continue
             step(f"{corner}: group {group}: {count} registers, mean {mean:.3f} ns, "
                  f"spread {high - low:.3f} ns ({low:.3f} to {high:.3f})")
+            off = max(mean - low, high - mean)
+            widest = max(widest, off)
+            if off > GROUP_BAR_NS:
+                problems.append(f"{corner}: a register of group {group} is {off:.3f} ns from its group's mean")
         if unclocked:
             problems.append(f"{corner}: {unclocked} registers get no test clock in shift")
 
@@ -111,11 +119,12 @@ def main():
 
     figure = ", ".join(f"{corner} " + "/".join(f"{value:.2f}" for value in values)
                        for corner, values in steps.items())
+    figure += f" ns, widest {widest:.2f} ns from a group mean (at most {GROUP_BAR_NS})"
     if problems:
         for problem in problems:
             step(problem)
-        fail(f"steps {figure} ns")
-    print(f"PASS stagger: steps {figure} ns, at least {MIN_STEP_FAST_NS} ns at fast", flush=True)
+        fail(f"steps {figure}")
+    print(f"PASS stagger: steps {figure}, steps at least {MIN_STEP_FAST_NS} ns at fast", flush=True)
 
 
 if __name__ == "__main__":

@@ -73,11 +73,20 @@ load_ff = 10000
 name = ["g_evt_data*.u_pad/pad", "u_pad_evt_valid/pad", "u_pad_evt_clk/pad", "u_pad_busy/pad", "u_pad_ring_dout/pad"]
 reason = "10 pF board load on the output pads, inside the range of their delay tables"
 
-# Stagger groups 1 to 3 are clocked about 2, 4 and 6 ns after group 0 in shift mode, on purpose,
-# and the tester drives and strobes the scan pins around the falling edge of test_clk to allow for
-# it. Their chain ends (scan chains report) and the event port register behind all three delay
-# lines are not held to the mean arrival. Group 0 with the ADC and ring port registers is still
-# judged. The names follow the stitched chains, and a name that matches no register fails.
+# In shift mode the four stagger groups are clocked about 2 ns apart at typical, on purpose, and
+# the tester drives and strobes the scan pins around the falling edge of test_clk to allow for
+# it. Sign-off holds a port register to the mean arrival of all the clock's registers, which lies
+# between groups 1 and 2, so every group's chain ends are listed, with the ADC and ring port
+# registers that run on the undelayed test clock beside group 0. The names follow the stitched
+# chains (scan chains report), and a name that matches no register fails. The listed registers
+# are not held to the mean in the functional mode either, where the ADC, ring and event port
+# registers among them lie within 0.4 ns of their clocks' means on run pass3.
+[[timing.offset]]
+name = ["u_core.u_adc_capture.g_lane[0].fall_bits[0]$_DFF_PN0_", "ring_dout_core$_DFFE_PN0P_",
+        "u_core.g_lane[0].u_lane.g_second_sum[5].value[28]$_DFF_PN0_", "u_core.g_lane[0].u_lane.g_second_sum[7].value[28]$_DFF_PN0_",
+        "u_core.u_mbist.raw_word[25]$_DFF_PN0_"]
+reason = "scan chain ends of stagger group 0 and the ADC and ring port registers, on the undelayed test clock in shift mode"
+
 [[timing.offset]]
 name = ["u_core.g_lane[0].u_lane.g_channel[2].time_held[7]$_DFF_PN0_", "u_core.g_lane[0].u_lane.g_channel[3].time_held[7]$_DFF_PN0_",
         "u_core.u_event_order.entry[73]$_DFF_PN0_", "u_core.u_mbist.raw_word[40]$_DFF_PN0_"]
