@@ -18,7 +18,7 @@ LIMITS = {
     "floorplan_final": "chains within 10%, pads, macros",
     "tm2_spacing": "5 um beside a line over 5 um wide",
     "clock_slew": "CLOCK_SLEW_LIMIT, every corner and mode",
-    "stagger": "groups in order, 1 ns steps at fast",
+    "stagger": "groups in order, 1 ns steps at fast, 1.5 ns about each group mean",
     "shift_ir": "2% a rail",
     "reset_x": "no unknown output after reset",
     "scan_shift": "8 chains shift their length",
