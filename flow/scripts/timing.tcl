@@ -382,9 +382,15 @@ proc buffer_clock_nets {target max_length buffer pad_buffer prefix} {
       set sum_x 0
       set sum_y 0
       set reach 0
+      # A repeater of an earlier round is never far: on the first trial of twelve rounds, one
+      # that stood just past the limit got another in front of it each round, and chains of up
+      # to eleven grew in place at the leaves (0.1 ns each at slow).
       foreach load $loads {
         lassign [iterm_xy $load] lx ly
         set reach [expr {max($reach, abs($lx - $dx) + abs($ly - $dy))}]
+        if {[string match ${prefix}_* [plain [[$load getInst] getName]]]} {
+          continue
+        }
         if {abs($lx - $dx) + abs($ly - $dy) > $limit} {
           lappend far $load
           incr sum_x $lx
