@@ -169,27 +169,68 @@ signoff: final
 	  echo "Sign-off run exited with $$verdict, project checks with $$checks"; \
 	  test $$verdict -eq 0 -a $$checks -eq 0
 
-# hand-off views of the signed-off layout
+# hand-off views and reports
+# The hand-off builds nothing of the layout. It takes the final database, GDS and netlist that
+# the last make signoff judged, refuses them unless sign-off read these files and passed or
+# left only open items.
 SIGNOFF_REPORT := $(SIGNOFF_OUT)/report.json
+HANDOFF_GATE := $(HANDOFF)/release.txt
+HANDOFF_SDCS := $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc $(HANDOFF)/capture.sdc
+HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef)
+HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).lef $(HANDOFF_SDCS) $(HANDOFF_SPEFS) \
+                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
 
-handoff: $(BUILD)/final/$(DESIGN).gds
-	@if [ ! $(SIGNOFF_REPORT) -nt $< ]; then \
-	  echo "HANDOFF FAIL: no sign-off report newer than $<, run make signoff first"; exit 1; fi
-	@verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(SIGNOFF_REPORT)); \
-	  echo "Sign-off verdict $$verdict"; \
-	  if [ "$$verdict" != PASS -a "$$verdict" != OPEN ]; then echo "HANDOFF FAIL: sign-off verdict $$verdict"; exit 1; fi
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $< $(BUILD)/final/$(DESIGN).v $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) $(SIGNOFF_REPORT) $(HANDOFF)/
-	@abstract=1; for corner in $(HANDOFF_CORNERS); do \
-	  spef=$$(find $(SIGNOFF_OUT) -name '*.spef' -path "*$$corner*" | sort | head -1); \
-	  if [ -z "$$spef" ]; then echo "HANDOFF FAIL: no $$corner parasitics under $(SIGNOFF_OUT)"; exit 1; fi; \
-	  cp $$spef $(HANDOFF)/$(DESIGN)_$$corner.spef; \
-	  echo "Writing the $$corner views"; \
-	  CORNER=$$corner SPEF=$$spef ABSTRACT=$$abstract $(OPENROAD) $(SCRIPTS)/handoff.tcl \
-	    > $(BUILD)/final/handoff_$$corner.log 2>&1 || { tail -20 $(BUILD)/final/handoff_$$corner.log; exit 1; }; \
-	  abstract=0; \
-	done
-	@ls -l $(HANDOFF)
+# run a hand-off step into its log, showing its progress lines and its time
+define handoff_step
+	@echo "Handoff: $(1)"
+	@start=$$(date +%s); $(2) 2>&1 | tee $(HANDOFF)/logs/$(1).log | \
+	  { grep --line-buffered -E '^(Handoff|Readback|FLOW FAIL|HANDOFF FAIL|Error)' || true; }; status=$$?; \
+	  echo "Handoff: $(1) took $$(( $$(date +%s) - start )) s"; exit $$status
+endef
+
+# copy a file of the sign-off run or the checks and compare the copy
+define handoff_copy
+	@test -s $(1) || { echo "HANDOFF FAIL: $(1) is missing or empty"; exit 1; }
+	@cp $(1) $@ && cmp $(1) $@ && echo "Handoff: copied $(1)"
+endef
+
+handoff: $(HANDOFF)/manifest.txt
+	@echo "Handoff: $(HANDOFF)"
+	@cd $(HANDOFF) && find . -type f | sort | xargs ls -l
+	@if grep -q "NOT A RELEASE" $(HANDOFF_GATE); then \
+	  echo "******************************************************************************"; \
+	  echo "* HANDOFF_IGNORE_VERDICT=1: these views are of a layout that is not signed off"; \
+	  echo "******************************************************************************"; fi
+
+$(HANDOFF_GATE): FORCE
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs $(HANDOFF)/reports
+	python3 $(SCRIPTS)/handoff_gate.py --gds $(BUILD)/final/$(DESIGN).gds --database $(BUILD)/final/$(DESIGN).odb \
+	  --report $(SIGNOFF_REPORT) --netlist $(SIGNOFF_OUT)/layout/final.v --simulated $(CHECKS_NETLIST) \
+	  --checks $(CHECKS_DIR) --ignore-verdict $(HANDOFF_IGNORE_VERDICT) --out $@
+
+# copy the layout, the netlist as sign-off exported it, the parasitics and the constraints
+$(HANDOFF)/$(DESIGN).gds: $(HANDOFF_GATE)
+	$(call handoff_copy,$(BUILD)/final/$(DESIGN).gds)
+
+$(HANDOFF)/$(DESIGN).v: $(HANDOFF_GATE)
+	$(call handoff_copy,$(SIGNOFF_OUT)/layout/final.v)
+
+$(HANDOFF)/$(DESIGN)_%.spef: $(HANDOFF_GATE)
+	$(call handoff_copy,$(SIGNOFF_OUT)/parasitics/$*.spef)
+
+$(HANDOFF)/%.sdc: $(HANDOFF_GATE)
+	$(call handoff_copy,flow/sdc/$*.sdc)
+
+# write the abstract and timing views
+$(HANDOFF)/$(DESIGN).lef: $(HANDOFF_GATE)
+	$(call handoff_step,lef,$(OPENROAD) $(SCRIPTS)/handoff_lef.tcl)
+
+$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF)/func.sdc
+	$(call handoff_step,liberty_$*,CORNER=$* HANDOFF_SPEF=$< $(OPENROAD) $(SCRIPTS)/handoff_liberty.tcl)
+
+# list every file with its size and checksum, and read the list back
+$(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS)
+	python3 $(SCRIPTS)/handoff_manifest.py $(HANDOFF)
 
 # continuous integration
 SIGNOFF_CONFIG := signoff/juazeiro.toml

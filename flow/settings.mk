@@ -169,5 +169,18 @@ SIGNOFF_OUT := build/signoff/$(DESIGN)
 SIGNOFF_CORES := $(THREADS)
 # make signoff SIGNOFF_FLAGS=--record renews runs/signoff.csv, which the record check compares with
 SIGNOFF_FLAGS ?=
+
+# hand-off
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_TIMING := func_slow_1p08V_125C func_fast_1p32V_m40C shift_slow_1p08V_125C shift_fast_1p32V_m40C
+# Sign-off times the standard cells with the flow platform's Liberty files, an earlier
+# revision of the kit's with other tables and pin capacitances, so the views and reports use
+# them too.
+# On run pass3 the functional setup slack at slow reads +0.196 ns with them, as sign-off
+# reports, and +0.069 ns with the kit's. Pads and SRAMs keep the kit's files, as in sign-off.
+HANDOFF_SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(filter-out $(KIT)/sg13g2_stdcell/%,$(SLOW_LIBS))
+HANDOFF_TYP_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(filter-out $(KIT)/sg13g2_stdcell/%,$(TYP_LIBS))
+HANDOFF_FAST_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(filter-out $(KIT)/sg13g2_stdcell/%,$(FAST_LIBS))
+# 1 builds the views of a layout whose sign-off failed, for trials; never for a release
+HANDOFF_IGNORE_VERDICT ?= 0
