@@ -179,6 +179,11 @@ HANDOFF_SDCS := $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc $(HANDOFF)/capture.sdc
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef)
 HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).lef $(HANDOFF_SDCS) $(HANDOFF_SPEFS) \
                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
+HANDOFF_REPORTS := $(foreach run,$(HANDOFF_TIMING),$(HANDOFF)/reports/timing_$(run).rpt)
+
+# mode and corner of a timing run such as func_slow_1p08V_125C
+run_mode = $(firstword $(subst _, ,$(1)))
+run_corner = $(patsubst $(call run_mode,$(1))_%,%,$(1))
 
 # run a hand-off step into its log, showing its progress lines and its time
 define handoff_step
@@ -228,8 +233,13 @@ $(HANDOFF)/$(DESIGN).lef: $(HANDOFF_GATE)
 $(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF)/func.sdc
 	$(call handoff_step,liberty_$*,CORNER=$* HANDOFF_SPEF=$< $(OPENROAD) $(SCRIPTS)/handoff_liberty.tcl)
 
+# report timing of each mode and corner
+$(HANDOFF)/reports/timing_%.rpt: $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
+	$(call handoff_step,timing_$*,MODE=$(call run_mode,$*) CORNER=$(call run_corner,$*) \
+	  HANDOFF_SPEF=$(HANDOFF)/$(DESIGN)_$(call run_corner,$*).spef $(OPENROAD) $(SCRIPTS)/handoff_timing.tcl)
+
 # list every file with its size and checksum, and read the list back
-$(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS)
+$(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
 	python3 $(SCRIPTS)/handoff_manifest.py $(HANDOFF)
 
 # continuous integration
