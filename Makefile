@@ -179,7 +179,10 @@ HANDOFF_SDCS := $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc $(HANDOFF)/capture.sdc
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef)
 HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).lef $(HANDOFF_SDCS) $(HANDOFF_SPEFS) \
                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
-HANDOFF_REPORTS := $(foreach run,$(HANDOFF_TIMING),$(HANDOFF)/reports/timing_$(run).rpt)
+HANDOFF_REPORTS := $(foreach run,$(HANDOFF_TIMING),$(HANDOFF)/reports/timing_$(run).rpt) \
+                   $(HANDOFF)/reports/ir_func.rpt $(HANDOFF)/reports/ir_shift.rpt \
+                   $(HANDOFF)/reports/scan_shift.log $(HANDOFF)/reports/mbist.log \
+                   $(HANDOFF)/reports/signoff.json $(HANDOFF)/reports/checks.txt
 
 # mode and corner of a timing run such as func_slow_1p08V_125C
 run_mode = $(firstword $(subst _, ,$(1)))
@@ -233,10 +236,23 @@ $(HANDOFF)/$(DESIGN).lef: $(HANDOFF_GATE)
 $(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF)/func.sdc
 	$(call handoff_step,liberty_$*,CORNER=$* HANDOFF_SPEF=$< $(OPENROAD) $(SCRIPTS)/handoff_liberty.tcl)
 
-# report timing of each mode and corner
+# report timing and IR, and copy the shift and BIST simulations and sign-off's report
 $(HANDOFF)/reports/timing_%.rpt: $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
 	$(call handoff_step,timing_$*,MODE=$(call run_mode,$*) CORNER=$(call run_corner,$*) \
 	  HANDOFF_SPEF=$(HANDOFF)/$(DESIGN)_$(call run_corner,$*).spef $(OPENROAD) $(SCRIPTS)/handoff_timing.tcl)
+
+$(HANDOFF)/reports/ir_func.rpt $(HANDOFF)/reports/ir_shift.rpt &: $(HANDOFF_GATE)
+	$(call handoff_step,ir,python3 $(SCRIPTS)/handoff_ir.py --signoff $(SIGNOFF_OUT) --checks $(CHECKS_DIR) \
+	  --out $(HANDOFF)/reports)
+
+$(HANDOFF)/reports/%.log: $(HANDOFF_GATE)
+	$(call handoff_copy,$(CHECKS_DIR)/$*.log)
+
+$(HANDOFF)/reports/signoff.json: $(HANDOFF_GATE)
+	$(call handoff_copy,$(SIGNOFF_REPORT))
+
+$(HANDOFF)/reports/checks.txt: $(HANDOFF_GATE)
+	$(call handoff_copy,$(CHECKS_DIR)/summary.txt)
 
 # list every file with its size and checksum, and read the list back
 $(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
