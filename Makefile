@@ -172,7 +172,7 @@ signoff: final
 # hand-off views and reports
 # The hand-off builds nothing of the layout. It takes the final database, GDS and netlist that
 # the last make signoff judged, refuses them unless sign-off read these files and passed or
-# left only open items.
+# left only open items, and reads every view back before it writes the manifest.
 SIGNOFF_REPORT := $(SIGNOFF_OUT)/report.json
 HANDOFF_GATE := $(HANDOFF)/release.txt
 HANDOFF_SDCS := $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc $(HANDOFF)/capture.sdc
@@ -183,6 +183,9 @@ HANDOFF_REPORTS := $(foreach run,$(HANDOFF_TIMING),$(HANDOFF)/reports/timing_$(r
                    $(HANDOFF)/reports/ir_func.rpt $(HANDOFF)/reports/ir_shift.rpt \
                    $(HANDOFF)/reports/scan_shift.log $(HANDOFF)/reports/mbist.log \
                    $(HANDOFF)/reports/signoff.json $(HANDOFF)/reports/checks.txt
+HANDOFF_READBACK := $(HANDOFF)/logs/readback_layout.log \
+                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/logs/readback_views_$(corner).log \
+                      $(HANDOFF)/logs/readback_netlist_$(corner).log)
 
 # mode and corner of a timing run such as func_slow_1p08V_125C
 run_mode = $(firstword $(subst _, ,$(1)))
@@ -254,8 +257,19 @@ $(HANDOFF)/reports/signoff.json: $(HANDOFF_GATE)
 $(HANDOFF)/reports/checks.txt: $(HANDOFF_GATE)
 	$(call handoff_copy,$(CHECKS_DIR)/summary.txt)
 
+# read every view back: the layout in KLayout, the abstract with each timing view, and the
+# netlist timed with each corner's parasitics
+$(HANDOFF)/logs/readback_layout.log: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef
+	$(call handoff_step,readback_layout,$(PYTHON_EXE) $(SCRIPTS)/handoff_layout.py)
+
+$(HANDOFF)/logs/readback_views_%.log: $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN)_%.lib
+	$(call handoff_step,readback_views_$*,READBACK=views CORNER=$* $(OPENROAD) $(SCRIPTS)/handoff_readback.tcl)
+
+$(HANDOFF)/logs/readback_netlist_%.log: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF)/func.sdc
+	$(call handoff_step,readback_netlist_$*,READBACK=netlist CORNER=$* $(OPENROAD) $(SCRIPTS)/handoff_readback.tcl)
+
 # list every file with its size and checksum, and read the list back
-$(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
+$(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS) $(HANDOFF_READBACK)
 	python3 $(SCRIPTS)/handoff_manifest.py $(HANDOFF)
 
 # continuous integration
