@@ -85,7 +85,7 @@ second buffer behind a clock input pad. Each is described with its trial in
 | Scan shift, MBIST, four-state reset on the final netlist | pass | 8 of 8 chains; MBIST result 0; 0 unknown outputs | `make checks`, run `pass3` |
 | Scan chain balance | within 10% | 0.5% (1,230 to 1,236 flops a chain) | `make checks` (floorplan_final), run `pass3` |
 | Core utilisation at RTL freeze | 52% | 51.3% on the stitched placement (cells 1.056 mm2, macros 1.120 mm2, core 4.237 mm2) | `make ci-check`, run `freeze` |
-| Cell count | about 32,000 (estimate) | 49,061 without tie cells at synthesis, 70,694 cells after the ECO | run `eco-pass3` |
+| Cell count | 64,000 planned in the limits (twice the first estimate of 32,000), at most 96,000 | 49,019 cells of logic, buffers and ties aside (sign-off size group); 70,694 cells after the ECO | run `pass3` |
 
 The functional IR limit of 1.6% at the workload's power stands for the
 specification's 2% at 1.25 times that power (120 mW on run `pass3`),
@@ -124,13 +124,24 @@ about 36 minutes (its DRC and LVS groups 31 each) and the checks about 20.
 | Target | What it builds |
 |---|---|
 | `make synth` ... `make scan` | synthesis, floorplan, power grid, placement, region groups, scan stitching |
-| `make cts` | clock trees, buffers at weak clock drivers and repeaters on long clock wires, group balancing and timing repair; hold of the event clocks at the fast corner alone |
+| `make cts` | clock trees, buffers at weak clock drivers and repeaters on long clock wires, group balancing and timing repair; at the fast corner alone, equal delay chains ahead of the event output pads and hold of the event clocks |
 | `make groute` | antenna diodes at the SRAM pins, global route, repair and antenna rounds |
 | `make route` | fill, detailed route, antenna rounds, extracted timing at each corner alone |
-| `make eco` | the scripted timing ECO on the routed database: group and ADC tree balance, setup and hold at both corners, the design routed again, hold at each corner alone, routed once more, and timing read afresh at each corner |
+| `make eco` | the scripted timing ECO on the routed database: group and ADC tree balance, slew and load with margins, setup and hold at both corners, the design routed again, then a final round of repair on those wires (extracted by a separate session, one SPEF a corner) that routes only the nets it touches, and timing read afresh at each corner |
 | `make final` | final database and netlist, GDS with seal ring and fill (fine fill between the core's wires), the layout picture |
 | `make checks` | the project's own checks on the final layout (`build/juazeiro/checks/summary.txt`) |
-| `make handoff` | the hand-off views, after a sign-off run (see `doc/integration.rst`) |
+| `make handoff` | the hand-off views and reports, after a sign-off run (see `doc/integration.rst`) |
+
+After `make signoff`, `make handoff` collects the hand-off in
+`build/juazeiro/handoff/`: the GDS with seal ring and fill, sign-off's
+netlist and SPEF at each corner, the SDC of each mode, the chip LEF, Liberty
+views at slow, typical and fast, timing and IR reports of the functional and
+shift modes, the scan shift and MBIST logs, and a manifest. It refuses a
+layout that sign-off did not judge or did not pass, and reads every view back
+before it writes the manifest. `HANDOFF_IGNORE_VERDICT=1` builds the views of
+a failed sign-off for trials only and marks them NOT A RELEASE; on run
+``pass3`` that took 8 minutes at 3 threads. See `doc/integration.rst` and
+`doc/release.rst`.
 
 ## Tools
 
