@@ -415,7 +415,28 @@ proc buffer_clock_nets {target max_length buffer pad_buffer prefix} {
         set pins $loads
         set kind driver
       } elseif {[llength $far]} {
-        # a repeater max_length from the driver toward the far loads' centre takes them
+        # a repeater max_length from the driver toward the farthest load takes the far loads
+        # around that one
+        # Far loads on both sides of the driver once drew the repeater to their centre, where
+        # both stayed far, and each round put another repeater there: chains of eleven on a
+        # gated clock whose flops lay 900 um apart.
+        set farthest [lindex [lsort -real -decreasing -index 0 [lmap load $far {
+          lassign [iterm_xy $load] lx ly
+          list [expr {abs($lx - $dx) + abs($ly - $dy)}] $lx $ly
+        }]] 0]
+        lassign $farthest - fx fy
+        set cluster {}
+        set sum_x 0
+        set sum_y 0
+        foreach load $far {
+          lassign [iterm_xy $load] lx ly
+          if {abs($lx - $fx) + abs($ly - $fy) <= $limit} {
+            lappend cluster $load
+            incr sum_x $lx
+            incr sum_y $ly
+          }
+        }
+        set far $cluster
         # a driver smaller than the repeaters takes half the step
         set step $limit
         if {[$master getName] != $buffer} {
