@@ -120,7 +120,7 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 eco: $(BUILD)/eco/$(DESIGN).odb
 
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
-	$(call stamp,$< $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) $(SCRIPTS)/common.tcl $(SCRIPTS)/timing.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/corner_timing.tcl,$(ECO_SETTINGS))
+	$(call stamp,$< $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) $(SCRIPTS)/common.tcl $(SCRIPTS)/timing.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/event_hold.tcl $(SCRIPTS)/corner_timing.tcl,$(ECO_SETTINGS))
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
 	$(call run,eco,ECO_CORNERS="slow fast" ECO_REPAIR="design setup hold" ECO_CLOCKS=1 \

@@ -164,11 +164,13 @@ ECO_SLEW_MARGIN := 20
 ECO_CAP_MARGIN := 20
 # rounds on the final routed and extracted wires, each routing only the nets that it touches
 ECO_FINAL_ROUNDS := 1
+# delay of one PAD_HOLD_CELL at each corner, for event clock hold fixed by the ECO (ns)
+EVENT_HOLD_STEP := fast 0.24 slow 0.45
 # sign-off's capacitance scaling of the extraction rules at each corner
 SLOW_RC_FACTOR := 1.12
 FAST_RC_FACTOR := 0.88
 ECO_SETTINGS := $(ROUTE_SETTINGS) ADC_DELAY_CELL ADC_DELAY_STEP ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN \
-                ECO_FINAL_ROUNDS SLOW_RC_FACTOR FAST_RC_FACTOR
+                ECO_FINAL_ROUNDS EVENT_HOLD_STEP SLOW_RC_FACTOR FAST_RC_FACTOR
 
 # finishing
 TYP_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \

@@ -62,11 +62,60 @@ proc extract {database} {
   exec env EXTRACT_DB=$database EXTRACT_CORNERS=$::corners EXTRACT_PREFIX=$prefix \
     openroad -no_init -no_splash -exit $::script_directory/extract.tcl \
     > $::directory/extract.log 2>@1
+  # Nets that repair makes or changes are estimated from the placement, the rest keep the
+  # SPEF. Without an estimate the resizer timed its new nets on wire load models, and on the
+  # ECO trial of pass3's routed database its buffers came out of routing 580 um from their
+  # loads (3.36 ns of slew at slow where the limit is 2.51 ns, 0.89 ns at SRAM inputs limited
+  # to 0.60 ns).
+  estimate_parasitics -placement
   foreach corner $::corners {
     foreach mode {shift capture func} {
       read_spef -corner ${mode}_$corner ${prefix}_$corner.spef
     }
   }
+}
+
+# hold at the event clocks, read by a session of each corner alone
+# The two-corner session leaves the event clock paths out of hold (event_clock_exceptions).
+# Each corner's session lists the endpoints under the hold margin, and each gets delay cells
+# right ahead of it, enough for the corner that needs more.
+proc event_hold {database} {
+  set needed {}
+  foreach corner {fast slow} {
+    set log $::directory/event_hold_$corner.log
+    exec env EVENT_DB=$database EVENT_CORNER=$corner EVENT_SPEF=$::directory/eco_$corner.spef \
+      openroad -no_init -no_splash -exit $::script_directory/event_hold.tcl > $log 2>@1
+    set file [open $log]
+    set text [read $file]
+    close $file
+    if {![regexp {EVENT_HOLD_COUNT (\d+)} $text -> count]} {
+      fail "no event hold list in $log"
+    }
+    set step [dict get $::env(EVENT_HOLD_STEP) $corner]
+    foreach {- endpoint slack} [regexp -all -inline -line {^EVENT_HOLD (\S+) (\S+)$} $text] {
+      set cells [expr {int(ceil(($::env(HOLD_MARGIN) - $slack) / $step))}]
+      if {![dict exists $needed $endpoint] || [dict get $needed $endpoint] < $cells} {
+        dict set needed $endpoint $cells
+      }
+    }
+  }
+  set added 0
+  dict for {endpoint cells} $needed {
+    set port [get_ports -quiet $endpoint]
+    for {set cell 0} {$cell < $cells} {incr cell} {
+      set name event_hold_${added}
+      if {$port != ""} {
+        delay_pad_input [output_pad $port] $::env(PAD_HOLD_CELL) $name
+      } else {
+        set pin [get_pins $endpoint]
+        insert_buffer -buffer_cell $::env(PAD_HOLD_CELL) -net [get_nets -of_objects $pin] -load_pins $pin \
+          -buffer_name $name
+      }
+      incr added
+    }
+    puts "ECO: $endpoint gets $cells delay cells for event clock hold"
+  }
+  return $added
 }
 extract $::env(ECO_DB_IN)
 report_scenes [expr {$::env(ECO_REPAIR) == "none" ? "of the ECO's database, extracted afresh" : "before the ECO"}]
@@ -135,6 +184,10 @@ proc repair_round {final} {
   if {"hold" in $::env(ECO_REPAIR)} {
     unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
+    if {$final} {
+      unset_dont_use [get_lib_cells $::env(PAD_HOLD_CELL)]
+      event_hold $::directory/round_$final.odb
+    }
     set_dont_use $::env(DONT_USE_PLACE)
   }
   detailed_placement
