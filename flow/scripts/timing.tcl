@@ -23,9 +23,14 @@ proc read_corners {} {
 # too, which showed hold misses of 3.7 to 6.9 ns at the event outputs where one corner
 # alone shows 1.2 ns. These paths are repaired and reported in single-corner sessions
 # (corner_timing.tcl), as sign-off times them. Call this in the functional mode.
+# The forwarded clock's latency mixes the corners for setup too: on run pass4's global route
+# the two-corner session read evt_data[5] at -0.667 ns against the forwarded clock, setup
+# repair took out the delay chains ahead of the event pads, and each corner alone read the
+# port with room. Setup to the forwarded clock is therefore read in single-corner sessions.
 proc event_clock_exceptions {} {
   set_false_path -hold -to [get_clocks {evt_divided evt_clk}]
   set_false_path -hold -from [get_clocks evt_divided]
+  set_false_path -setup -to [get_clocks evt_clk]
 }
 
 # keep repair off the delay lines' cells
@@ -503,11 +508,16 @@ proc output_pad {port} {
   fail "no pad on port $name"
 }
 
-# add one delay cell ahead of an output pad's input
+# add one delay cell ahead of an output pad's input, at the core's edge next to the pad
+# The cell is held, since setup repair in a later two-corner session took such cells out.
 proc delay_pad_input {pad cell name} {
   set input [$pad findITerm c2p]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [clamp_to_core {*}[iterm_xy $input]] x y
   insert_buffer -buffer_cell $cell -net [get_nets [plain [[$input getNet] getName]]] \
-    -load_pins [get_pins [plain [$pad getName]]/c2p] -buffer_name $name
+    -load_pins [get_pins [plain [$pad getName]]/c2p] -buffer_name $name \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  [[ord::get_db_block] findInst $name] setDoNotTouch 1
 }
 
 proc worst_port_slack {ports scene kind} {
