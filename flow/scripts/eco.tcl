@@ -110,7 +110,7 @@ proc event_hold {database} {
         set pin [get_pins $endpoint]
         insert_buffer -buffer_cell $::env(PAD_HOLD_CELL) -net [get_nets -of_objects $pin] -load_pins $pin \
           -buffer_name $name
-        [[ord::get_db_block] findInst $name] setDoNotTouch 1
+        [net_driver [[sta::sta_to_db_pin $pin] getNet]] setDoNotTouch 1
       }
       incr added
     }

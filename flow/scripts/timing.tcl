@@ -517,7 +517,18 @@ proc delay_pad_input {pad cell name} {
   insert_buffer -buffer_cell $cell -net [get_nets [plain [[$input getNet] getName]]] \
     -load_pins [get_pins [plain [$pad getName]]/c2p] -buffer_name $name \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  [[ord::get_db_block] findInst $name] setDoNotTouch 1
+  [net_driver [$input getNet]] setDoNotTouch 1
+}
+
+# the instance that drives a net
+# insert_buffer appends a number to the name that it is given, so new cells are found so.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  fail "no driver on [$net getName]"
 }
 
 proc worst_port_slack {ports scene kind} {

@@ -1,0 +1,160 @@
+Fourth full pass
+================
+
+Run ``pass3`` ended with sign-off failing on the output hold of
+``evt_valid``, port skew at the test clock in shift, slew and SRAM output load
+at slow, TopVia2 at two supply pad straps, and the project's clock pin slew
+check. This pass took each class to its cause. The trials ran on copies of
+``pass3``'s databases; the pass itself (run ``pass4``) is one ``make signoff
+SIGNOFF_FLAGS=--record`` in a git worktree with an empty build folder, at 6
+threads. Figures come from the stage logs and reports named in each section.
+
+Event output hold
+-----------------
+
+The event port's RTL puts three ``sg13g2_dlygate4sd3_1`` cells behind each
+event output register (``g_data_hold[*].u_hold`` and ``u_valid_hold``) to
+hold the outputs past the forwarded clock. ``pass3``'s floorplan database
+holds all 27; its placed database holds none. Timing-driven placement and
+its repair removed them (``place.log``: 6,449 buffers removed), since only
+the clock tree stage and later held the delay lines' cells. With the lines
+gone, ``evt_valid`` missed its hold at the pad by 0.892, 1.150 and 1.262 ns
+at slow, typical and fast, and hold repair could not reach the pad branch
+alone (RSZ-0064).
+
+The placement stage now holds every delay line cell before global placement.
+On top of the three RTL stages the fast-corner session of the clock tree
+stage grows one equal chain ahead of every event pad, one cell a port at a
+time, until hold at fast reaches 0.3 ns, four cells at most. The receiver
+takes all nine outputs on the forwarded ``evt_clk``, so equal chains keep the
+bits' delays together rather than leaving each bit what repair gives it. Run
+``pass4``'s tree stage:
+
+.. code-block:: text
+
+   start: hold -0.535 ns
+   1 cells a port: hold -0.249 ns
+   2 cells a port: hold -0.012 ns
+   3 cells a port: hold 0.225 ns
+   4 cells a port: hold 0.461 ns
+
+At slow the event outputs then kept 3.19 ns of hold and 3.31 ns of setup
+(``cts_slow.log``).
+
+Two further faults showed up on the way. At global route the two-corner
+session read ``evt_data[5]`` at -0.667 ns of setup against the forwarded
+clock, where each corner alone read -0.119 ns as the worst path of the
+design: the forwarded clock's latency mixes the corners for setup as it does
+for hold. Setup repair in that session took the chains out again to mend the
+false reading. Setup to ``evt_clk`` is now left to the single-corner sessions
+(``event_clock_exceptions``), as hold already was, and the chain cells are
+held.
+
+Shift port skew
+---------------
+
+Sign-off holds every port register to the mean arrival of all the registers
+of its clock. In shift mode that mean lies between stagger groups 1 and 2, so
+no group's chain ends can be within the 1.5 ns bar: ``pass3`` read 5.153 ns at
+slow. The four groups are clocked about 2 ns apart at typical on purpose, and
+the tester times the scan pins around the falling edge of ``test_clk`` to
+allow for it, so the 19 shift port registers (each group's chain ends, and
+the ADC, ring, busy and event port registers) are listed under
+``[[timing.offset]]`` with that reason. On ``pass3``'s layout the clocks group
+then passed all 18 of its items. A listed register is no longer held to the
+mean in any mode, which drops one of 50 ADC, one of 51 ring and one of 9
+event port registers from the functional check, where they lay within 0.4 ns
+of their means.
+
+Sign-off has no per-group mean, so the stagger check now holds every
+register of each group to its own group's mean at the same 1.5 ns. On
+``pass3``'s layout the widest was 1.23 ns (group 0 at slow); with a 0.5 ns bar
+the check failed as it should.
+
+Clock net buffering
+-------------------
+
+The tree stage builds the trees to 0.12 ns, under the 0.15 ns limit, since on
+``pass3`` the routed clock nets read 0.65 to 2.2 times their placement
+estimate at slow. Repeaters stand 250 um apart (a ``buf_16`` driving 400 um of
+clock wire gives about 0.13 ns at slow on its own), over up to twelve rounds,
+and an input pad's first buffer is a ``buf_4``. ``pass3``'s core clock path
+had eight buffers behind its pad, six of them stacked at the pad by six rounds
+of the same rule; that was fixed after ``pass3`` (a driver whose loads are the
+procedure's own buffers is left alone).
+
+The first tree trials with these settings read -0.522 ns (run ``pass4a``)
+and -0.721 ns after the tree stage's repair, against -0.013 ns on ``pass3``.
+Their worst paths ran through chains of eleven repeaters at 0.1 ns each, all
+within 30 um of each other:
+
+.. code-block:: text
+
+   clock_net_buffer_28222219 1893600 1047060 -> ...time_held[2] (2168597 916905)
+     -> ...time_held[14] (2190197 874815) -> ...amplitude_held[6] (129...)
+
+The far loads of a gated clock lay on both sides of its driver, 900 um
+apart. The repeater went to their centre, from where both stayed far, and
+every round put another there. A repeater now heads for the farthest load
+and takes only the far loads around it; the other side gets its own in a
+later round. The first fix, which kept a previous round's repeater from
+counting as far, did not cure it. With the second, the tree stage ended at
++0.011 ns at slow with 213 clock net buffers (167 on ``pass3``) and core group
+latencies of 3.25 to 3.31 ns at slow on the placement estimate (3.44 to 3.48
+on ``pass3``).
+
+Run ``pass4a`` was also spoiled as a record: its ``make`` was not a process
+group leader, so stopping it left it running, and a second ``make`` in the
+same build folder ran beside it for 20 minutes. It was stopped, and the pass
+started again in an empty folder (``runE``); ``make`` now runs under
+``setsid``.
+
+ECO on the final wires
+----------------------
+
+``pass3``'s ECO repaired on one routing and then routed the whole design
+again, so sign-off read wires that no repair had seen. The ECO now routes the
+whole design once, in the same session runs a final round on those wires,
+and routes only the nets that round touches. The session never reads back
+stored wires, which is where the DRT-1010 at SRAM and pad pins came from on
+the first pass. The routed database is extracted by a separate session, one
+SPEF a corner (extracted in the session that routed, the first pass read
+0.46 ns too much setup), and each corner's scenes read their own SPEF.
+
+A trial on ``pass3``'s routed database (``ecotest2``, 5 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - first round, both corners
+     - 74 buffers for slew and load, 39 hold cells, 353 cells changed
+   * - whole design routed
+     - 0 router violations
+   * - final round on the routed wires
+     - setup -0.490 ns at slow before it; 165 cells changed, 263 nets routed
+       again; router 1,515, 164, 114, 0 violations over four iterations
+   * - stage
+     - 4,722 s
+   * - read afresh
+     - setup +0.064 ns at slow
+
+Sign-off's slack and electrical groups on that database (the trial kept
+``pass3``'s tree, so ``evt_valid`` still failed) found two faults in the
+trial itself:
+
+- 13 pins still over the slew limit, up to 3.36 ns, and SRAM BIST inputs at
+  0.89 ns against 0.60 ns. The resizer had timed its new nets on wire load
+  models (EST-0027), so its buffers came out of routing up to 580 um from
+  their loads. The ECO now estimates the placement before it reads the SPEF:
+  changed nets are estimated, the rest keep their extracted wires.
+- Hold at -0.589 ns at slow from the event buffer's store to the event port's
+  hold registers. The two-corner session leaves the event clocks out of hold,
+  and the single-corner hold sessions of the old ECO were gone. A session of
+  each corner alone now lists the event clock endpoints under the hold margin
+  (``event_hold.tcl``), and the final round puts delay cells right ahead of
+  each: on the trial, two and one cells ahead of three hold registers.
+
+Repair with 20% slew and capacitance margins keeps room for the wires of the
+rounds after it.
