@@ -25,3 +25,9 @@ groute-pass3,2026-12-26,48699d5,2,groute,-0.104,-0.893,0.015,0,,1258564,56.1,set
 route-pass3,2026-12-26,4f4ae62,2,route,-0.349,,-1.268,0,0,1258722,56.1,each corner alone from SPEF: slow setup -0.349 hold -0.904 (evt_valid); fast hold -1.268 (evt_valid); router 0 violations
 eco-pass3,2026-12-26,4f4ae62,2,eco,0.069,0.000,-1.268,0,0,1261492,56.2,read afresh: slow setup +0.069 hold -0.899; fast setup +2.331 hold -1.268; both hold misses at evt_valid alone (repair left it: RSZ-0064); 2262 hold cells (2.93%)
 pass3,2026-12-26,a4225fa,2,signoff,0.196,0.000,-1.262,0,35,1261490,56.2,make signoff to its end (started at 48699d5; restarted at 4f4ae62 after the route gate; fill script of a4225fa); SIGNOFF FAIL with drc (TV2 35 markers) slack (evt_valid output hold) clocks (shift port skew) electrical (slew 15 pins and SRAM output load) failing and routing open; checks 9 of 10 (clock_slew 0.379 ns)
+cts-pass4a,2026-12-26,8f82846,2,cts,-0.522,-39.445,0.065,,,,,tree built to 0.12 ns with repeaters 250 um apart over twelve rounds; chains of up to eleven repeaters in place at leaves; two makes ran in one build folder (the first was not stopped); not kept
+cts-pass4b,2026-12-26,ce69a6d,2,cts,-0.721,-22.200,0.071,,,,,clean build folder; chains of eleven repeaters still (far loads on both sides of a driver drew repeaters to their centre); stopped in global route
+groute-pass4c,2026-12-26,4751320,2,groute,-0.667,-2.790,0.065,0,,,,tree stage +0.011 with 213 clock net buffers; the two-corner reading of evt_data[5] at -0.667 (corner mixing; -0.119 each corner alone) stopped the route gate; setup repair had taken out the event pad delay chains
+cts-pass4d,2026-12-26,1b5b144,2,cts,0.018,0.000,0.058,,,,,the fast-corner session stopped looking up a new delay cell by name (insert_buffer appends a number)
+eco-trial4,2026-12-26,04edb7f,2,eco,0.064,0.000,-0.916,0,0,,,ECO with a final round routed incrementally in the session that routed, on pass3's routed database at 5 threads (4722 s); router 1515 to 0 in four iterations; sign-off slack and electrical on it: 13 slew pins (3.36 ns; new nets timed on wire load models) and store-to-hold-register hold -0.589 at slow (no single-corner hold session)
+groute-pass4,2026-12-26,74d1c22,2,groute,-0.120,-0.182,0.065,0,,,,run pass4; tree stage +0.018 at slow (each corner alone +0.009); four delay cells a port ahead of the event pads (hold at fast +0.463 on the estimate)
