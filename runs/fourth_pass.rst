@@ -158,3 +158,49 @@ trial itself:
 
 Repair with 20% slew and capacitance margins keeps room for the wires of the
 rounds after it.
+
+Core clock insertion delay
+--------------------------
+
+The core clock's insertion delay at slow was 3.15 ns to a group 1 register on
+``pass3`` (sign-off's hold report of ``evt_valid``) and 3.27 ns to a group 2
+register on ``pass4``'s routed and extracted database (``route`` stage, its
+own SPEF at slow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ``pass3`` (ns)
+     - ``pass4`` (ns)
+   * - input pad
+     - 0.170
+     - 0.185
+   * - buffers from the pad to the clock muxes
+     - 0.907 (eight, six of them stacked at the pad)
+     - 0.655 (a first buffer and four repeaters)
+   * - tree root of the four muxes (``clkbuf_0`` and four wire buffers)
+     - 0.570
+     - 0.567
+   * - group balance buffers and the group's mux
+     - 0.304
+     - 0.400
+   * - buffers after the mux
+     - 0.139
+     - 0.229
+   * - group tree to the register, leaf included
+     - 1.062 (eight levels)
+     - 1.238 (ten levels)
+   * - total
+     - 3.153
+     - 3.274
+
+The stacked pad buffers are gone. The tree built to 0.12 ns is two levels
+deeper, which takes back what they saved. The tree root of the four muxes is
+not needed as it stands: its four wire buffers run from (1882, 1047) east to
+(2270, 1157) and back to the group balance buffers at (1938, 1054), about
+800 um of detour to balance the mux inputs, which the group balance buffers
+after it then balance again. The pad's first buffer also stands 287 um inside
+the die edge, since the SRAM row along the north edge keeps cells away from
+the pad. Both are left for the next pass: the tree builder would then leave
+the four mux inputs to the clock net buffering.
