@@ -58,21 +58,32 @@ set_dont_use $::env(DONT_USE_PLACE)
 # +0.115 ns of setup at slow where a fresh session and sign-off read -0.34 and -0.20 ns.
 set script_directory [file dirname [info script]]
 proc extract {database} {
-  set prefix $::directory/eco
-  exec env EXTRACT_DB=$database EXTRACT_CORNERS=$::corners EXTRACT_PREFIX=$prefix \
+  exec env EXTRACT_DB=$database EXTRACT_CORNERS=$::corners EXTRACT_PREFIX=$::directory/eco \
     openroad -no_init -no_splash -exit $::script_directory/extract.tcl \
     > $::directory/extract.log 2>@1
-  # Nets that repair makes or changes are estimated from the placement, the rest keep the
-  # SPEF. Without an estimate the resizer timed its new nets on wire load models, and on the
-  # ECO trial of pass3's routed database its buffers came out of routing 580 um from their
-  # loads (3.36 ns of slew at slow where the limit is 2.51 ns, 0.89 ns at SRAM inputs limited
-  # to 0.60 ns).
-  estimate_parasitics -placement
+}
+
+# Nets that repair makes or changes are estimated from the placement, the rest keep the
+# SPEF. Without an estimate the resizer timed its new nets on wire load models, and on the
+# ECO trial of pass3's routed database its buffers came out of routing 580 um from their
+# loads (3.36 ns of slew at slow where the limit is 2.51 ns, 0.89 ns at SRAM inputs limited
+# to 0.60 ns). The clock edits come before the estimate: a delay cell put on a clock net
+# with both loaded stopped the session (EST-0104, inconsistent parasitics state).
+proc read_parasitics {estimate} {
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
   foreach corner $::corners {
     foreach mode {shift capture func} {
-      read_spef -corner ${mode}_$corner ${prefix}_$corner.spef
+      read_spef -corner ${mode}_$corner $::directory/eco_$corner.spef
     }
   }
+}
+extract $::env(ECO_DB_IN)
+read_parasitics 0
+report_scenes [expr {$::env(ECO_REPAIR) == "none" ? "of the ECO's database, extracted afresh" : "before the ECO"}]
+if {$::env(ECO_REPAIR) == "none"} {
+  exit
 }
 
 # hold at the event clocks, read by a session of each corner alone
@@ -117,11 +128,6 @@ proc event_hold {database} {
     puts "ECO: $endpoint gets $cells delay cells for event clock hold"
   }
   return $added
-}
-extract $::env(ECO_DB_IN)
-report_scenes [expr {$::env(ECO_REPAIR) == "none" ? "of the ECO's database, extracted afresh" : "before the ECO"}]
-if {$::env(ECO_REPAIR) == "none"} {
-  exit
 }
 
 # every cell's master and place, to find what a round touches
@@ -253,6 +259,7 @@ if {$::env(ECO_CLOCKS)} {
   puts "ECO: [balance_groups func_slow group_delay_eco]"
 }
 
+read_parasitics 1
 repair_round 0
 puts "ECO: [llength [changed_cells $before]] cells new, resized or moved"
 
@@ -284,6 +291,7 @@ route_antennas
 for {set round 1} {$round <= $::env(ECO_FINAL_ROUNDS)} {incr round} {
   write_db $directory/round_$round.odb
   extract $directory/round_$round.odb
+  read_parasitics 1
   report_scenes "routed, before final round $round"
   set before [note_cells]
   global_route -start_incremental
