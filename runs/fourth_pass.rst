@@ -159,6 +159,18 @@ trial itself:
 Repair with 20% slew and capacitance margins keeps room for the wires of the
 rounds after it.
 
+On run ``pass4`` the first ECO session stopped three minutes in, when the
+ADC tree's delay cells went onto a clock net with the placement estimate and
+the SPEF both loaded:
+
+.. code-block:: text
+
+   [ERROR EST-0104] inconsistent parasitics state
+
+The clock edits now come before the estimate, which is made once they are
+done; the trial had run without them. The ECO was started again on the same
+routed database.
+
 Core clock insertion delay
 --------------------------
 
