@@ -162,7 +162,8 @@ same final database:
 
 The flow's synthesis of ``pass3`` gave 49,061 cells without ties, and
 sign-off's own synthesis 49,019. Placement removed 27 of the flow's cells,
-the delay cells of the event output hold lines, which leaves 49,034.
+the delay cells of the event output hold lines, which leaves 49,034. From run
+``pass4`` on, placement keeps them.
 
 Latency and ordering
 ~~~~~~~~~~~~~~~~~~~~
@@ -253,8 +254,12 @@ in test mode.
 
 The event port's output registers are clocked by the divided clock and launch
 on its forwarded edge. The receiver captures on the next edge, which leaves
-about 9 ns for setup. Hold needs about 1 ns of added delay at the fast corner,
-which a short delay line after each output register provides.
+about 9 ns for setup. Hold needs about 1.6 ns of added delay at the fast
+corner with the board's 10 pF on every output. A delay line of three cells
+after each output register provides part of it, and the layout adds the same
+chain of delay cells ahead of every event pad for the rest (four cells a pad
+on run ``pass4``), so the nine outputs keep equal delays to the forwarded
+clock.
 
 ``test_mode`` high replaces every functional clock by ``test_clk``. The flops
 fall into four groups, one a floorplan region with a quarter of the flops, and
