@@ -57,12 +57,17 @@ two of them (the main rules and the latch-up rules, flat on one core each)
 had not ended after 3 hours 8 minutes on run ``pass2``. Sign-off prints this
 on every run.
 
-The flow at the head of the repository has three changes made after run
-``pass3`` that no full pass has run yet: delay cells ahead of an event output
-pad that hold repair leaves short (for `evt_valid`), the power grid's pad
-straps clear of the grid's own TopVia2 arrays (for the DRC markers), and no
-second buffer behind a clock input pad. Each is described with its trial in
-`runs/third_pass.rst`.
+The fourth full pass (run ``pass4``, `runs/fourth_pass.rst`) takes each
+failing class to its cause: placement now keeps the delay lines behind the
+event output registers, which it had removed on ``pass3``, and equal delay
+chains go ahead of the event pads; the shift port registers of the staggered
+groups are listed as clocked apart for pin timing; the clock trees are built
+to 0.12 ns; and the ECO makes its last repairs on the final routed wires and
+routes only the nets that they touch. Its ECO ended with setup +0.110 ns and
+hold +0.014 ns at slow, setup +2.451 ns and hold +0.041 ns at fast, each
+corner read alone on freshly extracted wires (run ``eco-pass4``). Its
+sign-off run had not ended when this was written; the figures below are
+``pass3``'s.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
