@@ -8,7 +8,19 @@ set directory $build/final
 file mkdir $directory
 
 # tie every supply pin, fill and antenna cells included
+# global_connect passes over held cells, which left the event pads' delay chains without
+# supply nets on run pass4, so the hold is lifted around it.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend held $inst
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 set loose {}
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
