@@ -216,3 +216,47 @@ after it then balance again. The pad's first buffer also stands 287 um inside
 the die edge, since the SRAM row along the north edge keeps cells away from
 the pad. Both are left for the next pass: the tree builder would then leave
 the four mux inputs to the clock net buffering.
+
+Run ``pass4``
+-------------
+
+Run ``pass4`` ran ``make signoff SIGNOFF_FLAGS=--record`` in a git worktree
+with an empty build folder at 6 threads. Its stages up to detailed routing
+ran from commit 74d1c22, which their inputs have kept since. The ECO stopped
+once (EST-0104, above) and ran again from commit 098aa3e on the same routed
+database. The final stage then stopped on its own check:
+
+.. code-block:: text
+
+   FLOW FAIL: 74 supply pins on no net, first event_delay_cts_3_123714/VDD ...
+
+``global_connect`` passes over held cells, so the 37 delay cells ahead of
+the event pads and at an event hold register had no supply nets in the
+database (their rails abut the rows' power, so the layout was whole). The
+final stage now lifts the hold around ``global_connect``, and the run went on
+from commit 9f6dfed, whose change touches only that stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at slow (ns)
+     - Hold at slow / fast (ns)
+     - Notes
+   * - clock trees
+     - +0.009
+     - +0.058 / +0.050
+     - each corner alone, placement estimate; 213 clock net buffers, 14 minutes
+   * - global route
+     - -0.120
+     - +0.065 / +0.053
+     - overflow 0, 32 minutes
+   * - detailed route
+     - -0.960
+     - -1.012 / -0.463
+     - each corner alone from its SPEF; hold at the event port's hold
+       registers; router 0 violations, 27 minutes
+   * - ECO
+     - +0.110
+     - +0.014 / +0.041
+     - read afresh each corner alone; 69 minutes
