@@ -11,7 +11,7 @@ macros, 65 pads and scan in four staggered clock groups.
 
 ![Routed chip](doc/images/juazeiro_routed.png)
 
-The picture shows the routed chip with its fill hidden (run ``pass3``). The
+The picture shows the routed chip with its fill hidden (run ``pass4``). The
 raw delay-line SRAMs of the two shaper lanes form the north row in the west
 and their difference SRAMs the row near the south edge. The four position
 tables lie in the east, two in the north row and two facing them lower down,
