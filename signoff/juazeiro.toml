@@ -76,35 +76,36 @@ reason = "10 pF board load on the output pads, inside the range of their delay t
 # In shift mode the four stagger groups are clocked about 2 ns apart at typical, on purpose, and
 # the tester drives and strobes the scan pins around the falling edge of test_clk to allow for
 # it. Sign-off holds a port register to the mean arrival of all the clock's registers, which lies
-# between groups 1 and 2, so every group's chain ends are listed, with the ADC and ring port
-# registers that run on the undelayed test clock beside group 0. The names follow the stitched
-# chains (scan chains report), and a name that matches no register fails. The listed registers
-# are not held to the mean in the functional mode either, where the ADC, ring and event port
-# registers among them lie within 0.4 ns of their clocks' means on run pass3.
+# between groups 1 and 2, so every group's chain ends are listed, with the busy, ring and event
+# output registers. The block below is written by scripts/offset_registers.py from the scan
+# chains report of the build (run pass4), since the chain ends follow the stitched placement. The
+# listed registers are not held to the mean in the functional mode either, where the ring and
+# event port registers among them lie within 0.4 ns of their clocks' means on run pass3.
+# begin shift port registers (scripts/offset_registers.py)
 [[timing.offset]]
-name = ["u_core.u_adc_capture.g_lane[0].fall_bits[0]$_DFF_PN0_", "ring_dout_core$_DFFE_PN0P_",
-        "u_core.g_lane[0].u_lane.g_second_sum[5].value[28]$_DFF_PN0_", "u_core.g_lane[0].u_lane.g_second_sum[7].value[28]$_DFF_PN0_",
-        "u_core.u_mbist.raw_word[25]$_DFF_PN0_"]
-reason = "scan chain ends of stagger group 0 and the ADC and ring port registers, on the undelayed test clock in shift mode"
+name = ["u_core.u_position_pipe.stage_time[262]$_DFF_P_", "u_core.g_lane[0].u_lane.g_second_sum[6].value[21]$_DFF_PN0_", "u_core.g_lane[0].u_lane.g_second_sum[3].value[21]$_DFF_PN0_", "u_core.u_mbist.raw_word[25]$_DFF_PN0_"]
+reason = "scan chain ends of stagger group 0, on the undelayed test clock in shift mode"
 
 [[timing.offset]]
-name = ["u_core.g_lane[0].u_lane.g_channel[2].time_held[7]$_DFF_PN0_", "u_core.g_lane[0].u_lane.g_channel[3].time_held[7]$_DFF_PN0_",
-        "u_core.u_event_order.entry[73]$_DFF_PN0_", "u_core.u_mbist.raw_word[40]$_DFF_PN0_"]
+name = ["u_core.u_event_order.entry[69]$_DFF_PN0_", "u_core.g_lane[0].u_lane.g_channel[6].amplitude_held[8]$_DFF_PN0_", "u_core.g_lane[0].u_lane.g_channel[3].amplitude_held[8]$_DFF_PN0_", "u_core.u_mbist.raw_word[41]$_DFF_PN0_"]
 reason = "scan chain ends of stagger group 1, clocked about 2 ns after group 0 in shift mode"
 
 [[timing.offset]]
-name = ["u_core.u_regs.sample_drop[7]$_DFFE_PN0P_", "u_core.u_regs.sample_drop[8]$_DFFE_PN0P_",
-        "u_core.u_event_port.store[87]$_DFFE_PN0P_", "u_core.u_mbist.raw_word[63]$_DFF_PN0_"]
+name = ["u_core.u_event_port.store[93]$_DFFE_PN0P_", "u_core.u_regs.veto_count[13]$_DFF_PN0_", "u_core.u_coincidence.decide_side[1]$_DFF_P_", "u_core.u_mbist.raw_word[63]$_DFF_PN0_"]
 reason = "scan chain ends of stagger group 2, clocked about 4 ns after group 0 in shift mode"
 
 [[timing.offset]]
-name = ["u_core.u_event_port.u_ready_sync.first$_DFF_PN0_", "u_core.u_coincidence.last_time[1][84]$_DFFE_PP_",
-        "u_core.u_coincidence.last_time[1][152]$_DFFE_PP_", "u_core.u_mbist.table_word[120]$_DFF_PN0_", "busy_core$_DFF_PN1_"]
-reason = "scan chain ends and the busy output register of stagger group 3, clocked about 6 ns after group 0 in shift mode"
+name = ["u_core.u_event_port.u_ready_sync.first$_DFF_PN0_", "u_core.u_coincidence.decide_time[16]$_DFF_P_", "u_core.u_coincidence.decide_time[12]$_DFF_P_", "u_core.u_mbist.table_word[121]$_DFF_PN0_"]
+reason = "scan chain ends of stagger group 3, clocked about 6 ns after group 0 in shift mode"
+
+[[timing.offset]]
+name = ["busy_core$_DFF_PN1_", "ring_dout_core$_DFFE_PN0P_"]
+reason = "busy and ring output registers, which the tester strobes like the scan outputs in shift mode"
 
 [[timing.offset]]
 name = ["u_core.u_event_port.u_valid_hold.in$_DFF_PN0_"]
-reason = "event valid register on the event clock, which passes all three delay lines in shift mode and so comes with group 3"
+reason = "event valid register on the event clock, which passes all three delay lines in shift mode"
+# end shift port registers
 
 # asynchronous inputs, each into a two-flop synchroniser of the core domain
 [[crossing]]
