@@ -32,3 +32,4 @@ cts-pass4d,2026-12-26,1b5b144,2,cts,0.018,0.000,0.058,,,,,the fast-corner sessio
 eco-trial4,2026-12-26,04edb7f,2,eco,0.064,0.000,-0.916,0,0,,,ECO with a final round routed incrementally in the session that routed, on pass3's routed database at 5 threads (4722 s); router 1515 to 0 in four iterations; sign-off slack and electrical on it: 13 slew pins (3.36 ns; new nets timed on wire load models) and store-to-hold-register hold -0.589 at slow (no single-corner hold session)
 groute-pass4,2026-12-26,74d1c22,2,groute,-0.120,-0.182,0.065,0,,,,run pass4; tree stage +0.018 at slow (each corner alone +0.009); four delay cells a port ahead of the event pads (hold at fast +0.463 on the estimate)
 eco-pass4,2026-12-26,098aa3e,2,eco,0.110,0.000,0.014,0,0,1258072,56.1,read afresh each corner alone: slow setup +0.110 hold +0.014; fast setup +2.451 hold +0.041; 444 cells in the first round; whole design routed (router 0) and three antenna rounds; final round on those wires 145 cells and 276 nets routed again (router 1137 to 0); one event hold delay cell; 1789 hold cells (2.32%); 4112 s at 6 threads
+pass4,2026-12-26,9f6dfed,2,signoff,0.294,0.000,0.046,0,0,1258072,56.1,make signoff to its end (stages to detailed route from 74d1c22; ECO from 098aa3e; final stage on from 9f6dfed); SIGNOFF FAIL with 23 groups passing: slack and drc fail only on stale pending rows (evt_valid output hold and TopVia2 now pass); clocks fail on shift port skew of 13 unlisted chain ends (passes with the list written from this run) and capture 1.504 ns; electrical open (slew 6 pins 2.968 ns; SRAM outputs 71.3 fF); routing open (tool row)

@@ -1,15 +1,15 @@
 name,figure,value
 juazeiro,bench_channel_msps,100.04
-juazeiro,cell_area_um2,1.26149e+06
+juazeiro,cell_area_um2,1.25807e+06
 juazeiro,core_area_um2,4.23702e+06
 juazeiro,die_area_um2,7.9143e+06
-juazeiro,excepted_endpoints,56692
+juazeiro,excepted_endpoints,56682
 juazeiro,exceptions,33
-juazeiro,hold_slack_ns,-1.2619
+juazeiro,hold_slack_ns,0.046146
 juazeiro,max_delays_ns,28.333
 juazeiro,period_ns,8.333
-juazeiro,power_mw,96.0945
-juazeiro,setup_slack_ns,0.196437
+juazeiro,power_mw,96.5372
+juazeiro,setup_slack_ns,0.293719
 juazeiro,synth_cells,63469
-juazeiro,timed_endpoints,70602
-juazeiro,wire_length_um,4.43916e+06
+juazeiro,timed_endpoints,70600
+juazeiro,wire_length_um,4.50335e+06

@@ -20,34 +20,34 @@ and the event buffer sits in the south-east under the event pads.
 ## Status
 
 The design is **not signed off**. The RTL was frozen at commit 455ee88. The
-third full pass (run ``pass3``) ran `make signoff` from a clean checkout of
-commit 48699d5 at 6 threads, in a git worktree with a build folder of its own:
-synthesis, scan stitching, the clock trees, global and detailed routing, the
-timing ECO, fill and the seal ring to a GDS, then `signoff run
-signoff/juazeiro.toml --record` (every group, every mode and corner) and the
-project's own checks. The route stage's gate stopped it once at -0.104 ns of
-setup at global route; it was started again in the same worktree at commit
-4f4ae62, which sets the gate to -0.3 ns (the stages up to global route kept
-their results, since their inputs' content was unchanged), and the worktree
-moved to commit a4225fa, which changes only the fill script, before the
-fill ran. Items that fail are listed in `signoff/pending` with their figures.
-The run records are `runs/third_pass.rst`, `runs/second_pass.rst` and
-`runs/clock_tree_route.rst` (first pass); `runs/runs.csv` holds the run table
-and `runs/signoff.csv` the figures that the record check compares.
+fourth full pass (run ``pass4``) ran `make signoff SIGNOFF_FLAGS=--record` at
+6 threads in a git worktree with an empty build folder: synthesis, scan
+stitching, the clock trees, global and detailed routing, the timing ECO, fill
+and the seal ring to a GDS, then `signoff run signoff/juazeiro.toml --record`
+(every group, every mode and corner) and the project's own checks. Its stages
+up to detailed routing ran from commit 74d1c22; the ECO stopped once (EST-0104)
+and ran again from commit 098aa3e on the same routed database, and the final
+stage stopped on its own supply check and ran again from commit 9f6dfed
+(`runs/fourth_pass.rst`). Items that fail are listed in `signoff/pending`
+with their figures. The run records are `runs/fourth_pass.rst`,
+`runs/third_pass.rst`, `runs/second_pass.rst` and `runs/clock_tree_route.rst`
+(first pass); `runs/runs.csv` holds the run table and `runs/signoff.csv` the
+figures that the record check compares.
 
-Sign-off on the final layout of run ``pass3`` (SIGNOFF FAIL: 24 groups pass;
-drc, slack, clocks and electrical fail; routing is open):
+Sign-off on the final layout of run ``pass4`` (SIGNOFF FAIL: 23 groups pass;
+slack, drc and clocks fail, routing and electrical are open):
 
 | Group | Result |
 |---|---|
-| lock, design, size, structure, bench (18 of 18), equiv, crossings, coverage, rtl, mutants, gatesim, goals | pass |
-| placement, macros, grid, antenna, power, ir, corners, parasitics, lvs (27 of 27) | pass |
+| design, size, structure, bench (18 of 18), equiv, crossings, coverage, rtl, mutants, gatesim, goals | pass |
+| placement, macros, grid, antenna, power, ir, corners, parasitics, lvs | pass |
 | sdc, constrained, exceptions | pass |
-| slack | 54 of 57: setup passes in every mode and corner (worst +0.196 ns); hold passes but for the output hold of `evt_valid`, -0.892 ns at slow, -1.150 ns typical, -1.262 ns fast |
-| clocks | fails on port skew at the test clock in shift (5.15 ns at slow, the four staggered groups) and asked for two pending rows of `pass2` that now pass to be removed (capture port skew, clock pin slew at typical); they are |
-| electrical | fails: slew 3.18 ns against 2.51 ns at slow (15 pins on 8 nets), and the event buffer SRAM's outputs loaded with up to 85.4 fF against 64 fF; it asked for two rows that now pass to be removed, and they are |
+| slack | every item passes in every mode and corner (setup +0.294 ns and hold +0.046 ns at worst, both at slow in func); it fails only on the pending row of `evt_valid`'s output hold, which now passes and has been removed |
+| drc | every main rule passes (0 markers; TopVia2 at the supply pad straps is fixed); it fails only on the two TopVia2 pending rows, removed |
+| clocks | fails on port skew at the test clock in shift (4.98 ns at slow): the run's chains end on other registers than `pass3`'s, which the listed registers did not follow. With the list written from this run's chains, the clocks group passes in shift on this layout (`signoff run --only clocks`); capture at slow reads 1.504 ns against 1.5 ns (pending) |
+| electrical | open: slew 2.968 ns against 2.507 ns at slow on 6 pins, and the event buffer SRAM's outputs loaded with up to 71.3 fF against 64 fF at slow (3 pins), both pending |
 | routing | open: top_layer counts the bond pad port pins (a `tool:` row); the router's checks pass |
-| drc | fails: TopVia2 at two supply pad straps (TV2.a 10, TV2.b 25 markers); metal density and every other main rule pass |
+| lock | not applicable in the worktree, which has no locked copy beside it; CI compares it |
 | levels, faults, frozen, rebuilt | not applicable (no hardened block, no listed fault, nothing frozen or rebuilt) |
 | record | written to `runs/signoff.csv` by this run (`--record`), not compared |
 
@@ -57,32 +57,20 @@ two of them (the main rules and the latch-up rules, flat on one core each)
 had not ended after 3 hours 8 minutes on run ``pass2``. Sign-off prints this
 on every run.
 
-The fourth full pass (run ``pass4``, `runs/fourth_pass.rst`) takes each
-failing class to its cause: placement now keeps the delay lines behind the
-event output registers, which it had removed on ``pass3``, and equal delay
-chains go ahead of the event pads; the shift port registers of the staggered
-groups are listed as clocked apart for pin timing; the clock trees are built
-to 0.12 ns; and the ECO makes its last repairs on the final routed wires and
-routes only the nets that they touch. Its ECO ended with setup +0.110 ns and
-hold +0.014 ns at slow, setup +2.451 ns and hold +0.041 ns at fast, each
-corner read alone on freshly extracted wires (run ``eco-pass4``). Its
-sign-off run had not ended when this was written; the figures below are
-``pass3``'s.
-
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Channel throughput (sustained workload) | at least 99.5 MS/s | 100.04 MS/s | bench `workload`, commit 00d93aa |
 | Sample drops in the workload | 0 | 0 | bench `workload`, commit 00d93aa |
-| Bench runs | all pass | 18 of 18 items | sign-off bench group, run `pass3`; CI |
-| Line and branch coverage | 90% each | passed | `signoff --only coverage`, CI |
-| Mutants | 85% overall, 70% in control | 26 of 30 overall, control draw passed | `signoff --only mutants`, CI, `runs/mutants.rst` |
-| Setup and hold, every mode, slow and fast, extracted | clean | sign-off: setup passes in every mode and corner (+0.196 ns at worst); hold passes but for the output hold of `evt_valid`: -0.892 ns at slow, -1.150 ns typical, -1.262 ns fast; the flow's own fresh reading after the ECO: setup +0.069 ns and hold -0.899 ns at slow, hold -1.268 ns at fast, both at `evt_valid` | run `pass3`, `runs/third_pass.rst` |
-| Global route overflow | 0 | 0 | run `groute-pass3` |
-| Detailed route violations (router's count) | 0 | 0; antennas 0 after repair; sign-off's router check 0 markers | runs `route-pass3`, `eco-pass3`, `pass3` |
-| Metal density (DRC) | the kit's rules | pass: Metal2 37.5% over the die, every 800 um window over 25% (44 windows under on `pass2`) | sign-off drc, run `pass3` |
+| Bench runs | all pass | 18 of 18 items | sign-off bench group, run `pass4`; CI |
+| Line and branch coverage | 90% each | lines 99.6%, branches 98.0% | sign-off coverage group, run `pass4`; CI |
+| Mutants | 85% overall, 70% in control | 90% overall, 75% in control | sign-off mutants group, run `pass4`; CI, `runs/mutants.rst` |
+| Setup and hold, every mode, slow and fast, extracted | clean | sign-off: clean in every mode at slow, typical and fast; worst setup +0.294 ns and hold +0.046 ns (func, slow); the event outputs hold at every corner; the flow's own fresh reading after the ECO: setup +0.110 ns and hold +0.014 ns at slow, hold +0.041 ns at fast | run `pass4`, `runs/fourth_pass.rst` |
+| Global route overflow | 0 | 0 | run `groute-pass4` |
+| Detailed route violations (router's count) | 0 | 0 after the whole design's routing and after the ECO's final round; antennas 0 after repair; sign-off's router check 0 markers | runs `eco-pass4`, `pass4` |
+| DRC, main rules | the kit's rules, no waiver | 0 markers, metal density included; the kit's extra rule decks not run (see below) | sign-off drc, run `pass4` |
 | Hold buffers | under 10% of cell area | 2.97% | `make checks` (hold_area), run `pass3` |
-| Power, sustained workload | none (sets the IR case) | 96.1 mW at typical in func, from the activity of bench `workload` (zero delay, so glitch power is left out) | sign-off power, run `pass3` |
-| Static IR drop, functional | 1.6% per rail at the workload's power | VDD 1.31% (15.7 mV), VSS 1.36% (16.4 mV) at 96.1 mW | sign-off ir, run `pass3` |
+| Power, sustained workload | none (sets the IR case) | 96.5 mW at typical in func, from the activity of bench `workload` (zero delay, so glitch power is left out) | sign-off power, run `pass4` |
+| Static IR drop, functional | 1.6% per rail at the workload's power | 1.39% (16.6 mV) on the worse rail at 96.5 mW | sign-off ir, run `pass4` |
 | Static IR drop, shift | 2% per rail | VDD 0.30%, VSS 0.33% (81.1 mW) | `make checks` (shift_ir), run `pass3` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | 0 places too close | `make checks` (tm2_spacing), run `pass3` |
 | Stagger, 2 ns a group at typical | groups in order | 1.98/1.88/2.01 ns at typical, 3.15/3.00/3.17 ns at slow, 1.34/1.30/1.38 ns at fast | `make checks` (stagger), run `pass3` |
@@ -90,10 +78,10 @@ sign-off run had not ended when this was written; the figures below are
 | Scan shift, MBIST, four-state reset on the final netlist | pass | 8 of 8 chains; MBIST result 0; 0 unknown outputs | `make checks`, run `pass3` |
 | Scan chain balance | within 10% | 0.5% (1,230 to 1,236 flops a chain) | `make checks` (floorplan_final), run `pass3` |
 | Core utilisation at RTL freeze | 52% | 51.3% on the stitched placement (cells 1.056 mm2, macros 1.120 mm2, core 4.237 mm2) | `make ci-check`, run `freeze` |
-| Cell count | 64,000 planned in the limits (twice the first estimate of 32,000), at most 96,000 | 49,019 cells of logic, buffers and ties aside (sign-off size group); 70,694 cells after the ECO | run `pass3` |
+| Cell count | 64,000 planned in the limits (twice the first estimate of 32,000), at most 96,000 | 49,019 cells of logic, buffers and ties aside (sign-off size group); 70,363 cells placed after the ECO | run `pass4` |
 
 The functional IR limit of 1.6% at the workload's power stands for the
-specification's 2% at 1.25 times that power (120 mW on run `pass3`),
+specification's 2% at 1.25 times that power (121 mW on run `pass4`),
 because static drop scales with current.
 
 The die is 3441 x 2300 um. Its height follows from the measured area at RTL
