@@ -117,8 +117,13 @@ so.
        ``eco-2300`` it had failed because timing repair had cut the first
        stagger line to two of its five cells. The flow now keeps repair off
        the delay-line cells. The stagger also sets the skew of the port
-       registers at the test clock in shift, which fails in sign-off on
-       ``pass3`` (5.15 ns at slow) and stands in ``signoff/pending``.
+       registers at the test clock in shift: their chain ends are listed in
+       the sign-off configuration as clocked apart for pin timing (written
+       from the build's chains report), and the stagger script holds every
+       register to its own group's mean at 1.5 ns (1.23 ns at worst on
+       ``pass3``). On ``pass4`` the full sign-off run still named ``pass3``'s
+       chain ends and failed; with the list of ``pass4``'s chains the clocks
+       group passed in shift.
    * - DR-10
      - 35 pads need 3440 um with the seal ring and bond pads, more than the
        planned 3.3 mm.
@@ -137,15 +142,13 @@ so.
        budgets at slow and fast in the sign-off runs on runs ``eco-2300``,
        ``pass2`` and ``pass3``, after hold repair of the event clock paths at
        each corner alone (``runs/clock_tree_route.rst``,
-       ``runs/second_pass.rst``, ``runs/third_pass.rst``). The flow timed the
-       pads without the board's 10 pF until the third pass. On ``pass3`` the
-       output setup passes and the output hold of ``evt_valid`` misses at
-       every corner (-1.262 ns at fast), since repair put no delay ahead of
-       its pad. The flow now does (``signoff/pending``), but no full pass has
-       run with it. On ``pass3`` the placement stage removed the 27 cells of
-       the delay lines behind the output registers, which are in the
-       floorplan's database and not in the placed one, so only hold repair
-       could add delay there.
+       ``runs/second_pass.rst``, ``runs/third_pass.rst``,
+       ``runs/fourth_pass.rst``). On ``pass3`` the placement stage had removed
+       the 27 cells of the delay lines behind the output registers, and
+       ``evt_valid`` missed its output hold at every corner (-1.262 ns at
+       fast). Placement now keeps them, and the layout adds the same chain of
+       four delay cells ahead of every event pad. On ``pass4`` every event
+       output passes setup and hold at slow, typical and fast in sign-off.
    * - DR-12
      - 0.65 mm2 of cells allows too few scan flops for the design's state.
      - medium
