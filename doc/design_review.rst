@@ -130,8 +130,9 @@ so.
      - high
      - The die is 3441 um wide, 3440 um for the pads and 1 um of I/O filler.
      - Floorplan stage and the floorplan and scan check in CI. Sign-off reads
-       a die of 3441 x 2300 um on run ``pass3``. Missing: sign-off's die area
-       goal joined the limits after ``pass3`` and has not run yet.
+       a die of 3441 x 2300 um on runs ``pass3`` and ``pass4``, and its die
+       area goal (at most 7,914,500 um2) passes on ``pass4`` with
+       7,914,300 um2.
    * - DR-11
      - Event outputs launched on ``core_clk`` leave 0.6 ns of setup while hold
        needs 1.5 ns of delay.
