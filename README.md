@@ -68,15 +68,15 @@ on every run.
 | Global route overflow | 0 | 0 | run `groute-pass4` |
 | Detailed route violations (router's count) | 0 | 0 after the whole design's routing and after the ECO's final round; antennas 0 after repair; sign-off's router check 0 markers | runs `eco-pass4`, `pass4` |
 | DRC, main rules | the kit's rules, no waiver | 0 markers, metal density included; the kit's extra rule decks not run (see below) | sign-off drc, run `pass4` |
-| Hold buffers | under 10% of cell area | 2.97% | `make checks` (hold_area), run `pass3` |
+| Hold buffers | under 10% of cell area | 2.41% | `make checks` (hold_area), run `pass4` |
 | Power, sustained workload | none (sets the IR case) | 96.5 mW at typical in func, from the activity of bench `workload` (zero delay, so glitch power is left out) | sign-off power, run `pass4` |
 | Static IR drop, functional | 1.6% per rail at the workload's power | 1.39% (16.6 mV) on the worse rail at 96.5 mW | sign-off ir, run `pass4` |
 | Static IR drop, shift | 2% per rail | VDD 0.30%, VSS 0.33% (81.1 mW) | `make checks` (shift_ir), run `pass3` |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | 0 places too close | `make checks` (tm2_spacing), run `pass3` |
-| Stagger, 2 ns a group at typical | groups in order | 1.98/1.88/2.01 ns at typical, 3.15/3.00/3.17 ns at slow, 1.34/1.30/1.38 ns at fast | `make checks` (stagger), run `pass3` |
-| Clock-pin slew | tree target 0.15 ns | fails: 0.379 ns at slow in test modes (the test clock's branch to the ring clock mux), 0.277 ns in func (the core clock pad's output); 35 pins over at slow (321 on `pass2`); sign-off's clock pin slew at typical passes | `make checks` (clock_slew), run `pass3`, `signoff/pending` |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | 0 places too close | `make checks` (tm2_spacing), run `pass4` |
+| Stagger, 2 ns a group at typical | groups in order, each register within 1.5 ns of its group's mean | 1.97/2.00/2.03 ns at typical, 3.11/3.17/3.21 ns at slow, 1.35/1.38/1.40 ns at fast; widest 1.31 ns from a group mean | `make checks` (stagger), run `pass4` |
+| Clock-pin slew | tree target 0.15 ns | fails: 0.261 ns at slow in func (the core clock pad's output), 0.203 ns in shift and capture (a leaf buffer of lane 1); 17 pins over at slow (35 on `pass3`); sign-off's clock pin slew at typical passes (99 ps) | `make checks` (clock_slew), run `pass4`, `signoff/pending` |
 | Scan shift, MBIST, four-state reset on the final netlist | pass | 8 of 8 chains; MBIST result 0; 0 unknown outputs | `make checks`, run `pass3` |
-| Scan chain balance | within 10% | 0.5% (1,230 to 1,236 flops a chain) | `make checks` (floorplan_final), run `pass3` |
+| Scan chain balance | within 10% | 0.7% (1,229 to 1,237 flops a chain) | `make checks` (floorplan_final), run `pass4` |
 | Core utilisation at RTL freeze | 52% | 51.3% on the stitched placement (cells 1.056 mm2, macros 1.120 mm2, core 4.237 mm2) | `make ci-check`, run `freeze` |
 | Cell count | 64,000 planned in the limits (twice the first estimate of 32,000), at most 96,000 | 49,019 cells of logic, buffers and ties aside (sign-off size group); 70,363 cells placed after the ECO | run `pass4` |
 
