@@ -16,9 +16,13 @@ def fail(message):
 
 
 def main():
-    if len(sys.argv) != 3:
-        fail("usage: offset_registers.py CHAINS_REPORT CONFIG.toml")
-    report, config = sys.argv[1:]
+    arguments = sys.argv[1:]
+    check = arguments[:1] == ["--check"]
+    if check:
+        arguments = arguments[1:]
+    if len(arguments) != 2:
+        fail("usage: offset_registers.py [--check] CHAINS_REPORT CONFIG.toml")
+    report, config = arguments
     try:
         lines = open(report).read().splitlines()
     except OSError as error:
@@ -52,9 +56,17 @@ def main():
     pattern = re.compile(re.escape(BEGIN) + ".*?" + re.escape(END), re.S)
     if not pattern.search(text):
         fail(f"{config}: no block between '{BEGIN}' and '{END}'")
-    text = pattern.sub(lambda _: "\n".join(block), text)
-    open(config, "w").write(text)
-    print(f"offset_registers: {sum(len(names) for names in ends.values()) + 3} registers written to {config}", flush=True)
+    written = pattern.sub(lambda _: "\n".join(block), text)
+    count = sum(len(names) for names in ends.values()) + 3
+
+    # compare only, for the project checks
+    if check:
+        if written != text:
+            fail(f"{config} does not list the chain ends of {report}: run scripts/offset_registers.py")
+        print(f"PASS offset_registers: {count} listed registers match {report}", flush=True)
+        return
+    open(config, "w").write(written)
+    print(f"offset_registers: {count} registers written to {config}", flush=True)
 
 
 if __name__ == "__main__":

@@ -9,13 +9,14 @@ import sys
 import threading
 import time
 
-ORDER = ("hold_area", "floorplan_placed", "floorplan_final", "tm2_spacing", "clock_slew", "stagger",
-         "shift_ir", "reset_x", "scan_shift", "mbist")
+ORDER = ("hold_area", "floorplan_placed", "floorplan_final", "offset_registers", "tm2_spacing", "clock_slew",
+         "stagger", "shift_ir", "reset_x", "scan_shift", "mbist")
 
 LIMITS = {
     "hold_area": "under 10% of cell area",
     "floorplan_placed": "52% utilisation, chains within 10%",
     "floorplan_final": "chains within 10%, pads, macros",
+    "offset_registers": "sign-off's shift port registers are the chain ends",
     "tm2_spacing": "5 um beside a line over 5 um wide",
     "clock_slew": "CLOCK_SLEW_LIMIT, every corner and mode",
     "stagger": "groups in order, 1 ns steps at fast, 1.5 ns about each group mean",
@@ -40,6 +41,7 @@ def commands(args):
                                          "CHECK_UTILISATION": "judge"}),
         "floorplan_final": (floorplan, {"CHECK_DB": args.database, "CHECK_CHAINS": args.chains,
                                         "CHECK_UTILISATION": "report"}),
+        "offset_registers": ([python, "scripts/offset_registers.py", "--check", args.chains, "signoff/juazeiro.toml"], {}),
         "tm2_spacing": ([os.environ.get("PYTHON_EXE", python), "scripts/tm2_spacing.py", args.gds], {}),
         "clock_slew": ([python, "scripts/clock_slew.py", args.database], {}),
         "stagger": ([python, "scripts/stagger.py", args.database], {}),
