@@ -307,9 +307,11 @@ named ``pass3``'s chain ends: the placement moved with the kept delay lines,
 and stitching by location ended the chains on 13 other registers. The list
 is now written by ``scripts/offset_registers.py`` from the build's chains
 report; with it, sign-off's clocks group on this layout passed in shift and
-failed only on capture at slow (``signoff run --only clocks``). Nothing yet
-checks that the list matches a later build's chains, except that a name
-matching no register fails.
+failed only on capture at slow (``signoff run --only clocks``). The project
+check ``offset_registers`` now compares the list with the build's chains
+report: it passes on ``pass4``'s chains and fails on ``pass3``'s. It joined
+the checks after ``pass4``'s ``make checks`` had started, and was run on its
+own there (``make check-offset-registers``).
 
 Still open: slew on six pins at slow, which the final round's repair did not
 reach, the event buffer SRAM's output load (its capture flops stand up to
