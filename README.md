@@ -35,7 +35,8 @@ with their figures. The run records are `runs/fourth_pass.rst`,
 figures that the record check compares.
 
 Sign-off on the final layout of run ``pass4`` (SIGNOFF FAIL: 23 groups pass;
-slack, drc and clocks fail, routing and electrical are open):
+slack, drc and clocks fail, routing and electrical are open). The project's
+checks passed 9 of 10 on it: clock_slew failed (0.261 ns against 0.15 ns).
 
 | Group | Result |
 |---|---|
@@ -71,11 +72,11 @@ on every run.
 | Hold buffers | under 10% of cell area | 2.41% | `make checks` (hold_area), run `pass4` |
 | Power, sustained workload | none (sets the IR case) | 96.5 mW at typical in func, from the activity of bench `workload` (zero delay, so glitch power is left out) | sign-off power, run `pass4` |
 | Static IR drop, functional | 1.6% per rail at the workload's power | 1.39% (16.6 mV) on the worse rail at 96.5 mW | sign-off ir, run `pass4` |
-| Static IR drop, shift | 2% per rail | VDD 0.30%, VSS 0.33% (81.1 mW) | `make checks` (shift_ir), run `pass3` |
+| Static IR drop, shift | 2% per rail | VDD 0.32%, VSS 0.33% (81.1 mW) | `make checks` (shift_ir), run `pass4` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | 0 places too close | `make checks` (tm2_spacing), run `pass4` |
 | Stagger, 2 ns a group at typical | groups in order, each register within 1.5 ns of its group's mean | 1.97/2.00/2.03 ns at typical, 3.11/3.17/3.21 ns at slow, 1.35/1.38/1.40 ns at fast; widest 1.31 ns from a group mean | `make checks` (stagger), run `pass4` |
 | Clock-pin slew | tree target 0.15 ns | fails: 0.261 ns at slow in func (the core clock pad's output), 0.203 ns in shift and capture (a leaf buffer of lane 1); 17 pins over at slow (35 on `pass3`); sign-off's clock pin slew at typical passes (99 ps) | `make checks` (clock_slew), run `pass4`, `signoff/pending` |
-| Scan shift, MBIST, four-state reset on the final netlist | pass | 8 of 8 chains; MBIST result 0; 0 unknown outputs | `make checks`, run `pass3` |
+| Scan shift, MBIST, four-state reset on the final netlist | pass | 8 of 8 chains; MBIST result 0; 0 unknown outputs | `make checks`, run `pass4` |
 | Scan chain balance | within 10% | 0.7% (1,229 to 1,237 flops a chain) | `make checks` (floorplan_final), run `pass4` |
 | Core utilisation at RTL freeze | 52% | 51.3% on the stitched placement (cells 1.056 mm2, macros 1.120 mm2, core 4.237 mm2) | `make ci-check`, run `freeze` |
 | Cell count | 64,000 planned in the limits (twice the first estimate of 32,000), at most 96,000 | 49,019 cells of logic, buffers and ties aside (sign-off size group); 70,363 cells placed after the ECO | run `pass4` |
@@ -109,10 +110,10 @@ a clean checkout to the GDS, then `signoff run signoff/juazeiro.toml` and
 `make checks`, and fails if either fails; `make signoff
 SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`. The flow runs at 6
 threads (`THREADS` in `flow/settings.mk`; results repeat exactly at a fixed
-count). On this machine (15 cores) run ``pass3`` took 5 minutes to the
-stitched placement, then 14 minutes for the clock trees, 21 for global route,
-26 for detailed route, 72 for the ECO and 16 for the fill; the sign-off run
-about 36 minutes (its DRC and LVS groups 31 each) and the checks about 20.
+count). On this machine (15 cores) run ``pass4`` took 5 minutes to the
+stitched placement, then 18 minutes for the clock trees, 36 for global route,
+55 for detailed route, 72 for the ECO and 23 for the fill; in the sign-off run
+the DRC group took 32 minutes, and the checks about 16.
 
 | Target | What it builds |
 |---|---|
@@ -147,9 +148,9 @@ IHP SG13G2 kit under `$PDK_ROOT` and the OpenROAD flow platform files under
 One sign-off item is open with a reason that starts with `tool:`: the routing
 check counts the signal ports' bond pad pins, which lie on TopMetal2 in the
 kit's pad cells, as nets above Metal5. It was tried again with signoff 1.6d
-on runs ``pass2`` and ``pass3`` and counted the same 41 nets. The project's
-floorplan and scan check stands in for it by counting signal wires above
-Metal5 on the final database (0 on run ``pass3``).
+on runs ``pass2``, ``pass3`` and ``pass4`` and counted the same 41 nets. The
+project's floorplan and scan check stands in for it by counting signal wires
+above Metal5 on the final database (0 on run ``pass4``).
 
 ## Contents
 
