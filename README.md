@@ -162,6 +162,6 @@ above Metal5 on the final database (0 on run ``pass4``).
 | `tests/` | generated test cases and the benches of the project's own scripts |
 | `flow/` | synthesis and OpenROAD scripts, settings, and the constraints of each mode |
 | `scripts/` | the project's own checks beside `signoff` |
-| `signoff/` | the sign-off configuration and the specification's locked limits |
-| `doc/` | specification, interface, integration notes, design review |
+| `signoff/` | the sign-off configuration (its list of shift port registers written by `scripts/offset_registers.py`) and the specification's locked limits |
+| `doc/` | specification, interface, integration notes, release notes, design review |
 | `runs/` | the run table and records of the runs that decided something |
