@@ -162,14 +162,22 @@ ECO_SETUP_MARGIN := 0.1
 # slew and load repair keeps this much room (%) for the wires of the rounds after it
 ECO_SLEW_MARGIN := 20
 ECO_CAP_MARGIN := 20
+# nets whose extracted wires stand within this much (%) of a slew or load limit at slow get a
+# buffer beside their driver, in each round after repair_design
+ECO_SPLIT_MARGIN := 10
+ECO_SPLIT_BUFFER := sg13g2_buf_4
+# delay cells (ADC_DELAY_CELL) at the ring clock mux's test input, for the capture port skew
+RING_TEST_DELAY := 1
 # rounds on the final routed and extracted wires, each routing only the nets that it touches
-ECO_FINAL_ROUNDS := 1
+# The second reads the wires that the first routed again.
+ECO_FINAL_ROUNDS := 2
 # delay of one PAD_HOLD_CELL at each corner, for event clock hold fixed by the ECO (ns)
 EVENT_HOLD_STEP := fast 0.24 slow 0.45
 # sign-off's capacitance scaling of the extraction rules at each corner
 SLOW_RC_FACTOR := 1.12
 FAST_RC_FACTOR := 0.88
 ECO_SETTINGS := $(ROUTE_SETTINGS) ADC_DELAY_CELL ADC_DELAY_STEP ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN \
+                ECO_SPLIT_MARGIN ECO_SPLIT_BUFFER RING_TEST_DELAY \
                 ECO_FINAL_ROUNDS EVENT_HOLD_STEP SLOW_RC_FACTOR FAST_RC_FACTOR
 
 # finishing

@@ -83,6 +83,8 @@ extract $::env(ECO_DB_IN)
 read_parasitics 0
 report_scenes [expr {$::env(ECO_REPAIR) == "none" ? "of the ECO's database, extracted afresh" : "before the ECO"}]
 if {$::env(ECO_REPAIR) == "none"} {
+  # slew and load at the corner, the pads' own pins (board loads) among them
+  report_check_types -max_slew -max_capacitance -violators -digits 4 > $directory/electrical_$corners.rpt
   exit
 }
 
@@ -150,6 +152,82 @@ proc changed_cells {before} {
   return $changed
 }
 
+# split the nets whose extracted wires stand near or over their slew or load limit
+# repair_design judges each net on its placement estimate, so a routed wire that came out
+# longer than the estimate stays over. After the final round of run pass4 an o21ai_1 drove
+# 421 um of wire at 2.97 ns of slew at slow (limit 2.51 ns), read so by the same session from
+# its SPEF, and the event buffer SRAM's outputs carried up to 71 fF (limit 64 fF). Each such
+# net gets a buffer beside its driver, which then drives the wire. The pads' own pins carry
+# the board and are judged against their tables (sign-off's macro pin entries); clock nets,
+# held nets and port nets are left to their own stages.
+proc split_electrical {margin cell prefix} {
+  set report $::directory/split_$prefix.rpt
+  set slow {}
+  foreach scene $::scenes {
+    if {[string match *_slow $scene]} {
+      lappend slow $scene
+    }
+  }
+  report_check_types -max_slew -max_capacitance -max_count 2000 -digits 4 -scenes $slow > $report
+  set file [open $report]
+  set lines [split [read $file] \n]
+  close $file
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set nets {}
+  set log {}
+  foreach line $lines {
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+ \((VIOLATED|MET)\)$} $line -> name limit value]} {
+      continue
+    }
+    if {$value <= $limit * (1.0 - $margin / 100.0)} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin == "NULL" || $pin == ""} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm == "NULL" || [$iterm getNet] == "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[[[$iterm getInst] getMaster] isPad] && [[$iterm getMTerm] getName] == "pad"} {
+      continue
+    }
+    if {[llength [$net getBTerms]] || [$net getSigType] ni {SIGNAL}} {
+      continue
+    }
+    dict set nets [$net getName] $net
+    lappend log "$name $value (limit $limit)"
+  }
+  set added 0
+  foreach net [dict values $nets] {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver == "NULL" || [$net isDoNotTouch] || [[$driver getInst] isDoNotTouch]} {
+      lappend log "[plain [$net getName]]: held or undriven, left"
+      continue
+    }
+    lassign [iterm_xy $driver] x y
+    if {[[[$driver getInst] getMaster] isBlock]} {
+      lassign [nearest_row_point $x $y] x y
+    } else {
+      lassign [clamp_to_core $x $y] x y
+    }
+    set name ${prefix}_$added
+    insert_buffer -buffer_cell $cell -net [get_nets [plain [$net getName]]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name
+    lappend log "[plain [$net getName]]: $name beside [plain [[$driver getInst] getName]]"
+    incr added
+  }
+  puts "ECO: $added nets split at their drivers ($prefix, within $margin% of a limit on the extracted wires)"
+  puts [join $log \n]
+}
+
 # one round of repair, clock trees left as they are
 proc repair_round {final} {
   set block [ord::get_db_block]
@@ -171,6 +249,7 @@ proc repair_round {final} {
       unset_case_analysis [get_ports {test_mode scan_en}]
     }
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+    split_electrical $::env(ECO_SPLIT_MARGIN) $::env(ECO_SPLIT_BUFFER) split_$final
     foreach {mode test enable} {shift 1 1 capture 1 0 func 0 0} {
       set_mode $mode
       set_case_analysis $test [get_ports test_mode]
@@ -249,9 +328,20 @@ if {$::env(ECO_CLOCKS)} {
 
   unset_dont_use [get_lib_cells $::env(ADC_DELAY_CELL)]
   delay_mux_input u_core.u_clock_reset.u_adc_rise.u_cell $::env(ADC_DELAY_CELL) $adc_count adc_rise_delay
-  set_dont_use $::env(DONT_USE_PLACE)
   puts [format "ECO: ADC port registers at %.3f ns (rising) and %.3f ns (falling), %d delay cells" \
     $early $late $adc_count]
+
+  # delay the ring clock's test input toward the core groups
+  # In capture mode the test clock reaches the ring port registers through the ring clock mux
+  # and their small tree, 1.50 ns before the mean of the test clock's port registers at slow
+  # on run pass4 (2.09 against 3.60 ns; sign-off's port skew limit is 1.5 ns). Cells at the
+  # mux's test input move them later in shift and capture mode only; in shift mode they belong
+  # to stagger group 0, whose other registers are clocked later too. The functional ring clock
+  # keeps its own input.
+  delay_mux_input u_core.u_clock_reset.u_ring.u_cell $::env(ADC_DELAY_CELL) $::env(RING_TEST_DELAY) \
+    ring_test_delay A1
+  puts "ECO: $::env(RING_TEST_DELAY) delay cells at the ring clock mux's test input"
+  set_dont_use $::env(DONT_USE_PLACE)
 
   # delay the earlier core groups to the latest one
   # On the routed and extracted layout of run eco-2300, groups 2 and 3 were clocked 0.4 to

@@ -236,13 +236,13 @@ proc mean_latency {pins scene} {
   return [expr {$total / $count}]
 }
 
-# put a chain of cells in front of a clock mux's functional input
-proc delay_mux_input {mux cell count prefix} {
+# put a chain of cells in front of a clock mux's input: A0 is the functional clock, A1 the test clock
+proc delay_mux_input {mux cell count prefix {input A0}} {
   set inst [find_plain $mux]
   for {set index 0} {$index < $count} {incr index} {
-    set net [[$inst findITerm A0] getNet]
+    set net [[$inst findITerm $input] getNet]
     insert_buffer -buffer_cell $cell -net [get_nets [plain [$net getName]]] \
-      -load_pins [get_pins [plain $mux]/A0] -buffer_name ${prefix}_$index
+      -load_pins [get_pins [plain $mux]/$input] -buffer_name ${prefix}_$index
   }
 }
 
@@ -319,6 +319,32 @@ proc clamp_to_core {x y} {
   set x [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - $margin)}]
   set y [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - $margin)}]
   return [list $x $y]
+}
+
+# the point nearest to (x, y) on a placement row, in database units
+# The rows leave out the macros and their halos. A pad's first clock buffer put at the core's
+# edge in front of the pad landed 287 um inside the die on run pass4, below the north SRAM row
+# that stands there, and the pad drove that wire at 0.261 ns of slew at slow; the nearest row
+# lies in the strip beside the SRAM.
+proc nearest_row_point {x y} {
+  set margin 5000
+  set best {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] - [$box xMin] < 2 * $margin} {
+      continue
+    }
+    set px [expr {min(max($x, [$box xMin] + $margin), [$box xMax] - $margin)}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {![llength $best] || $distance < [lindex $best 0]} {
+      set best [list $distance $px $py]
+    }
+  }
+  if {![llength $best]} {
+    fail "no placement row"
+  }
+  return [lrange $best 1 2]
 }
 
 proc iterm_pin {iterm} {
@@ -415,8 +441,12 @@ proc buffer_clock_nets {target max_length buffer pad_buffer prefix} {
         continue
       }
       if {![string match sg13g2_buf_* [$master getName]] && $reach > 20 * $dbu} {
-        # a buffer at the driver takes every load
-        lassign [clamp_to_core $dx $dy] bx by
+        # a buffer at the driver takes every load; a pad's, on the row nearest to its pin
+        if {[$master isPad]} {
+          lassign [nearest_row_point $dx $dy] bx by
+        } else {
+          lassign [clamp_to_core $dx $dy] bx by
+        }
         set pins $loads
         set kind driver
       } elseif {[llength $far]} {
