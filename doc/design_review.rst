@@ -9,10 +9,10 @@ fix that the design carries, and the test or run that covers it. Bench runs
 are named by their ``+test=`` argument (see the testbench in ``tb/``).
 
 Every bench run named below passes in two groups of the sign-off runs of
-``pass2`` and ``pass3``. The bench group runs it on the RTL (18 of 18 items
-on ``pass3``). The gatesim group runs it on the synthesised and on the final
+``pass2`` to ``pass5``. The bench group runs it on the RTL (18 of 18 items
+on ``pass5``). The gatesim group runs it on the synthesised and on the final
 netlist, each from three random start states and from all ones (24 of 24
-items on both runs). Where a row's test or run is still missing, the row says
+items on each of these runs). Where a row's test or run is still missing, the row says
 so.
 
 .. list-table::
@@ -81,7 +81,7 @@ so.
      - Bench run ``resets`` (core reset in mid-pulse), which starts the RTL
        from random register values. Its gate-level runs from three random
        starts and from all ones passed on the synthesised and final netlists
-       of runs ``pass2`` and ``pass3``.
+       of runs ``pass2`` to ``pass5``.
    * - DR-7
      - ``ts_sync`` clears the timestamp between the two ends of a pair, and
        events in flight come out of order.
@@ -101,7 +101,9 @@ so.
        chains (``make check-scan-shift``), which reads a reset fired by a
        shifted value as wrong bits, and MBIST over the ring
        (``make check-mbist``), both on the final netlists of runs
-       ``eco-2300``, ``pass2`` and ``pass3``. Missing: no run checks the memory
+       ``eco-2300``, ``pass2``, ``pass3`` and ``pass4``, and MBIST on
+       ``pass5``. On ``pass5`` the scan shift failed on one chain from the
+       simulation's delay model (``signoff/pending``). Missing: no run checks the memory
        enables in shift. The wrapper assertions run only in bench runs, and no
        bench run toggles ``test_clk``.
    * - DR-9
@@ -123,7 +125,11 @@ so.
        register to its own group's mean at 1.5 ns (1.23 ns at worst on
        ``pass3``). On ``pass4`` the full sign-off run still named ``pass3``'s
        chain ends and failed; with the list of ``pass4``'s chains the clocks
-       group passed in shift.
+       group passed in shift. On ``pass5`` (the release run) the clocks group
+       passed in every mode, capture at 1.037 ns after a delay cell at the
+       ring clock mux's test input (1.504 ns on ``pass4``), and the stagger
+       script passed with steps of 2.00, 2.00 and 2.04 ns at typical, widest
+       1.34 ns from a group mean.
    * - DR-10
      - 35 pads need 3440 um with the seal ring and bond pads, more than the
        planned 3.3 mm.
@@ -131,8 +137,8 @@ so.
      - The die is 3441 um wide, 3440 um for the pads and 1 um of I/O filler.
      - Floorplan stage and the floorplan and scan check in CI. Sign-off reads
        a die of 3441 x 2300 um on runs ``pass3`` and ``pass4``, and its die
-       area goal (at most 7,914,500 um2) passes on ``pass4`` with
-       7,914,300 um2.
+       area goal (at most 7,914,500 um2) passes on ``pass4`` and ``pass5``
+       with 7,914,300 um2.
    * - DR-11
      - Event outputs launched on ``core_clk`` leave 0.6 ns of setup while hold
        needs 1.5 ns of delay.
@@ -148,8 +154,9 @@ so.
        the 27 cells of the delay lines behind the output registers, and
        ``evt_valid`` missed its output hold at every corner (-1.262 ns at
        fast). Placement now keeps them, and the layout adds the same chain of
-       four delay cells ahead of every event pad. On ``pass4`` every event
-       output passes setup and hold at slow, typical and fast in sign-off.
+       four delay cells ahead of every event pad. On ``pass4`` and ``pass5``
+       every event output passes setup and hold at slow, typical and fast in
+       sign-off (hold +0.457 ns at fast on ``pass5``).
    * - DR-12
      - 0.65 mm2 of cells allows too few scan flops for the design's state.
      - medium
@@ -157,7 +164,8 @@ so.
        measured area at RTL freeze.
      - Trial synthesis counts. Utilisation on the stitched placement at RTL
        freeze, 51.3% (run ``freeze``), which set the die height, and 51.3%
-       again on the stitched placement of ``pass3`` (``make checks``).
+       again on the stitched placements of ``pass3`` to ``pass5``
+       (``make checks``).
    * - R2-1
      - The receiver lowers ``evt_ready`` inside an event. Bytes that the port
        still sends are lost to a receiver using a valid-ready rule.

@@ -3,25 +3,30 @@ Release 1.0
 
 Release 1.0 of Juazeiro-PSD is the full chip in IHP SG13G2: sixteen channels
 of charge-division position processing, a 120 MHz core, 13 SRAM macros and
-65 pads on a die of 3441 x 2300 um with seal ring and fill. It is built by
-``make signoff`` from a clean checkout of commit (release run), which runs
-every stage to the GDS, the sign-off command and the project's own checks,
-and it is handed over by ``make handoff``. The integration notes list the
+65 pads on a die of 3441 x 2300 um with seal ring and fill. It is commit
+d75d341 (tag ``release-1.0``), built by ``make signoff`` from a clean checkout,
+which runs every stage to the GDS, the sign-off command and the project's own
+checks, and handed over by ``make handoff``. The integration notes list the
 files of the hand-off and what you do with each.
 
-Each ``(release run)`` below stands for a figure of that run, from its
-``report.json``, the project checks' ``summary.txt`` or the hand-off's
-``release.txt``.
+The release run is run ``pass5`` (``runs/fifth_pass.rst``): ``make signoff
+SIGNOFF_FLAGS=--record`` at 6 threads in a git worktree with an empty build
+folder. It started from commit d9c62d1, and during its ECO the worktree moved
+to d75d341, which changes only ``signoff/pending``; that file is read by the
+sign-off command alone, after the move, so every stage ran on the inputs of
+the release commit. ``make handoff`` and ``signoff run --release`` then ran on
+the same build.
 
 State
 -----
 
-The sign-off verdict of the release run is (release run). The chip is signed
-off only if that verdict is SIGNOFF PASS and every project check passes. An
-item that fails at the release stands in ``signoff/pending`` with its figure
-and cause, and the layout is then handed over from the best routed database
-with a README that says it is not signed off. The GDS handed over has the
-sha256 (release run).
+The chip is **not signed off**. The sign-off run of the release reads
+SIGNOFF OPEN: 27 groups pass, and the only open item is the routing check's
+``top_layer``, whose reason starts with ``tool:`` (below).
+``signoff run signoff/juazeiro.toml --release`` on the same build had not
+ended when this was written. The project's checks passed 9 of 11:
+``clock_slew`` and ``scan_shift`` failed (below). The GDS handed over has the
+sha256 33a1625ae851787cd3328cb18e7d3aa7b0f9603fefe4310c04807d4efdb83df2.
 
 .. list-table::
    :header-rows: 1
@@ -29,40 +34,56 @@ sha256 (release run).
 
    * - Target
      - Limit
-     - Release 1.0
+     - Release 1.0 (run ``pass5``)
    * - Setup, every mode, slow and fast, extracted, 5% OCV
      - 0 ns or more
-     - (release run)
+     - +0.257 ns (func, slow); +2.012 ns at typical, +2.391 ns at fast
    * - Hold, every mode, slow and fast
      - 0 ns or more
-     - (release run)
+     - +0.036 ns (func, slow); +0.134 ns at typical, +0.074 ns at fast
+   * - Event outputs (nine, source-synchronous)
+     - setup and hold at every corner
+     - hold +0.457 ns at fast, +3.264 ns at slow
+   * - Port skew at port registers
+     - sign-off's bars
+     - pass; test clock in capture 1.037 ns at slow (bar 1.5 ns)
+   * - Slew, load and fanout
+     - the Liberty limits
+     - no pin over in any mode or corner
    * - Static IR drop, functional, at the workload's power
      - 1.6% per rail (the specification's 2% at 1.25 times that power)
-     - (release run)
+     - VDD 1.34%, VSS 1.38% (16.6 mV)
    * - Static IR drop, shift, every flop toggling
      - 2% per rail
-     - (release run)
+     - VDD 0.32%, VSS 0.33% (81.1 mW)
    * - Workload power, typical corner
      - none
-     - (release run)
+     - 96.45 mW
    * - Hold buffers
      - under 10% of cell area
-     - (release run)
+     - 2.37%
    * - Scan chain balance
      - within 10%
-     - (release run)
+     - 0.7% (1,229 to 1,237 flops a chain)
    * - Scan shift through all eight chains, staggered clocks
      - every chain shifts its length
-     - (release run)
+     - fails: 7 of 8 chains in the simulation (a fault of its delay model,
+       below)
    * - Memory BIST on the final netlist
      - done, no failing memory
-     - (release run)
+     - done, no failing memory (result 0)
+   * - Clock pin slew (project target)
+     - 0.15 ns at slow
+     - fails: 0.261 ns (19 pins over at slow)
    * - DRC (main decks) and LVS
      - no marker, no waiver
-     - (release run)
+     - 0 markers; LVS 27 of 27 items
    * - Logic cells at synthesis, buffers and ties aside (sign-off's size check)
      - at most 96,000
-     - (release run)
+     - 49,019 (70,359 placed)
+   * - Channel throughput, sustained workload
+     - at least 99.5 MS/s
+     - 100.04 MS/s (bench ``workload`` at the release commit)
 
 Checks not run
 --------------
@@ -95,55 +116,42 @@ Liberty views cover the functional mode only.
 Known weaknesses
 ----------------
 
-These stood in ``signoff/pending`` after the latest full pass (run
-``pass3``), which is not the release run. The release run gives its own
-figures, and a row that it passes leaves the list.
+These stand in ``signoff/pending`` or were found on the way, with the figures
+of run ``pass5``:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 24 46 15 15
-
-   * - Item
-     - Cause and state
-     - Run ``pass3``
-     - Release 1.0
-   * - Output hold of ``evt_valid`` (functional mode)
-     - Hold repair gave the event data outputs their delay but not
-       ``evt_valid``, whose register drives its pad and the next scan flop.
-       The flow now puts delay cells ahead of such a pad.
-     - -0.892 ns slow, -1.262 ns fast
-     - (release run)
-   * - Port skew at ``test_clk`` in shift
-     - The port registers of the four scan groups are clocked by shift clocks
-       that the architecture staggers 2 ns apart at the typical corner, so
-       the bar of 1.5 ns cannot hold for them as planned.
-     - 5.153 ns at slow
-     - (release run)
-   * - Slew at slow
-     - The ECO repairs slew before its last routing, whose wires and antenna
-       diodes come out longer. The limit is 2.507 ns.
-     - 3.183 ns, 15 pins
-     - (release run)
-   * - Load on the event buffer SRAM's outputs
-     - The same cause as the slew. The limit is 64 fF.
-     - 85.35 fF at slow
-     - (release run)
-   * - DRC ``TV2.a`` and ``TV2.b``
-     - An east supply pad strap's TopVia2 array overlapped the grid's own
-       array over the ring. The power grid stage now cuts the strap's array
-       round the grid's.
-     - 10 and 25 markers
-     - (release run)
-   * - Clock pin slew (project check ``clock_slew``)
-     - The routed clock wires come out slower than the tree stage's
-       estimate, and an input pad drives its first buffer across the gap to
-       the core. The target is 0.15 ns.
-     - 0.379 ns at slow
-     - (release run)
-
-The fixes for ``evt_valid``, the TopVia2 markers and a second buffer behind
-each clock input pad were made after run ``pass3`` and have not been through
-a full pass.
+- Clock pin slew (project check ``clock_slew``, target 0.15 ns at slow):
+  0.261 ns at slow at the core clock pad's output and 0.227 ns at a leaf
+  buffer input of core group 3 (0.201 ns at typical, 0.189 ns at fast); 19
+  of 16,866 clock pins over at slow. The input pads' own outputs cannot meet the target at
+  slow: the kit's Liberty gives ``sg13g2_IOPadIn`` a falling transition at
+  ``p2c`` of 0.208 ns at its smallest load point (24 fF) and about 0.168 ns
+  extrapolated to no load. The core clock pad drives 290 um of wire to its
+  first buffer, since the north SRAM row stands flush with the core edge in
+  front of it and the channels between those SRAMs hold no rows. The leaf
+  buffer inputs over the target are at the end of the tree's lowest H-tree
+  nets (0.124 ns at the driving ``buf_16``, 0.217 ns at a leaf buffer 219 um
+  away on ``pass4``): the wire's resistance sets them. Three passes tried
+  (clock net buffering on ``pass3``, a tree built to 0.12 ns with new
+  repeater rules on ``pass4``, the pad buffer on the nearest row on
+  ``pass5``); it stays open.
+- Scan shift simulation (project check ``scan_shift``): 7 of 8 chains; chain
+  1 returned its pattern after 1,222 cycles for 1,229 flops. The check's cell
+  models give every ``sg13g2_dlygate4sd3_1`` 0.4 ns and the clock trees no
+  delay, so the delay cell that the ECO puts at the ring clock mux's test
+  input clocks the ring registers 0.4 ns after their chain neighbours in the
+  model, while on the extracted layout they are clocked about 1 ns before the
+  mean of the test clock's registers and sign-off's shift hold passes at every
+  corner (+0.077 ns at fast). With that one cell modelled as a buffer, the same
+  netlist shifts all eight chains. The hand-off was therefore built with
+  ``HANDOFF_IGNORE_VERDICT=1`` and is marked NOT A RELEASE in its
+  ``release.txt``; plain ``make handoff`` refused it on this check.
+- Hold at slow in the functional mode has 0.036 ns at sign-off (0.005 ns in
+  the flow's own reading after the ECO), the thinnest margin of the chip.
+- The core clock's insertion delay at slow is about 3.3 ns, 40% of the
+  period; the tree root of the four group muxes detours about 800 um
+  (0.57 ns at slow on ``pass4``), which the next layout should take out.
+- The chip bench has not run at four lanes; only the lane's own unit
+  simulation has.
 
 The hand-off has weaknesses of its own:
 

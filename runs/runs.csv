@@ -33,3 +33,7 @@ eco-trial4,2026-12-26,04edb7f,2,eco,0.064,0.000,-0.916,0,0,,,ECO with a final ro
 groute-pass4,2026-12-26,74d1c22,2,groute,-0.120,-0.182,0.065,0,,,,run pass4; tree stage +0.018 at slow (each corner alone +0.009); four delay cells a port ahead of the event pads (hold at fast +0.463 on the estimate)
 eco-pass4,2026-12-26,098aa3e,2,eco,0.110,0.000,0.014,0,0,1258072,56.1,read afresh each corner alone: slow setup +0.110 hold +0.014; fast setup +2.451 hold +0.041; 444 cells in the first round; whole design routed (router 0) and three antenna rounds; final round on those wires 145 cells and 276 nets routed again (router 1137 to 0); one event hold delay cell; 1789 hold cells (2.32%); 4112 s at 6 threads
 pass4,2026-12-26,9f6dfed,2,signoff,0.294,0.000,0.046,0,0,1258072,56.1,make signoff to its end (stages to detailed route from 74d1c22; ECO from 098aa3e; final stage on from 9f6dfed); SIGNOFF FAIL with 23 groups passing: slack and drc fail only on stale pending rows (evt_valid output hold and TopVia2 now pass); clocks fail on shift port skew of 13 unlisted chain ends (passes with the list written from this run) and capture 1.504 ns; electrical open (slew 6 pins 2.968 ns; SRAM outputs 71.3 fF); routing open (tool row)
+eco-trial5,2026-12-27,d9c62d1,2,eco,0.151,0.000,0.047,0,0,,,ECO trial on pass4's routed database at 6 threads (99 min beside the pass): nets within 10% of a slew or load limit on the extracted wires split at their drivers (15/9/1 in three rounds); one delay cell at the ring clock mux's test input; two final rounds; read afresh fast hold +0.062; sign-off slack (setup +0.302 hold +0.072) electrical (0 pins over) and clocks (capture port skew 1.124 ns) pass on it
+groute-pass5,2026-12-27,d9c62d1,2,groute,-0.131,-0.183,0.066,0,,,,run pass5; tree stage +0.009 at slow each corner alone with 210 clock net buffers; placement and chains as on pass4
+eco-pass5,2026-12-27,d9c62d1,2,eco,0.114,0.000,0.005,0,0,1257775,56.1,read afresh each corner alone: slow setup +0.114 hold +0.005; fast setup +2.386 hold +0.059; no slew or load over a limit; 13/5/0 nets split; final rounds 206 and 31 cells (340 and 59 nets routed again); router 0; 5212 s at 6 threads
+pass5,2026-12-27,d75d341,2,signoff,0.257,0.000,0.036,0,0,1257775,56.1,make signoff to its end from d9c62d1 (worktree moved to d75d341 during the ECO: signoff/pending only); SIGNOFF OPEN with 27 groups passing: only routing open (top_layer tool row); capture port skew 1.037 ns; electrical 0 pins over; fast hold +0.074

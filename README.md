@@ -11,7 +11,7 @@ macros, 65 pads and scan in four staggered clock groups.
 
 ![Routed chip](doc/images/juazeiro_routed.png)
 
-The picture shows the routed chip with its fill hidden (run ``pass4``). The
+The picture shows the routed chip with its fill hidden (run ``pass5``). The
 raw delay-line SRAMs of the two shaper lanes form the north row in the west
 and their difference SRAMs the row near the south edge. The four position
 tables lie in the east, two in the north row and two facing them lower down,
@@ -19,38 +19,43 @@ and the event buffer sits in the south-east under the event pads.
 
 ## Status
 
-The design is **not signed off**. The RTL was frozen at commit 455ee88. The
-fourth full pass (run ``pass4``) ran `make signoff SIGNOFF_FLAGS=--record` at
-6 threads in a git worktree with an empty build folder: synthesis, scan
-stitching, the clock trees, global and detailed routing, the timing ECO, fill
-and the seal ring to a GDS, then `signoff run signoff/juazeiro.toml --record`
-(every group, every mode and corner) and the project's own checks. Its stages
-up to detailed routing ran from commit 74d1c22; the ECO stopped once (EST-0104)
-and ran again from commit 098aa3e on the same routed database, and the final
-stage stopped on its own supply check and ran again from commit 9f6dfed
-(`runs/fourth_pass.rst`). Items that fail are listed in `signoff/pending`
-with their figures. The run records are `runs/fourth_pass.rst`,
-`runs/third_pass.rst`, `runs/second_pass.rst` and `runs/clock_tree_route.rst`
-(first pass); `runs/runs.csv` holds the run table and `runs/signoff.csv` the
-figures that the record check compares.
+The design is **not signed off**: sign-off's verdict on the release run is
+SIGNOFF OPEN, whose one open item is a `tool:` row (below), and two of the
+project's checks fail (clock pin slew, and the scan shift simulation). The RTL was frozen at commit 455ee88. The fifth
+full pass (run ``pass5``), which is the run of release 1.0, ran
+`make signoff SIGNOFF_FLAGS=--record` at 6 threads in a git worktree with an
+empty build folder: synthesis, scan stitching, the clock trees, global and
+detailed routing, the timing ECO, fill and the seal ring to a GDS, then
+`signoff run signoff/juazeiro.toml --record` (every group, every mode and
+corner) and the project's own checks. It started from commit d9c62d1; during
+the ECO the worktree moved to commit d75d341, which changes only
+`signoff/pending` (read by sign-off alone), so every stage ran on the inputs
+of d75d341 (`runs/fifth_pass.rst`). Items that stay open are listed in
+`signoff/pending` with their figures. The run records are
+`runs/fifth_pass.rst`, `runs/fourth_pass.rst`, `runs/third_pass.rst`,
+`runs/second_pass.rst` and `runs/clock_tree_route.rst` (first pass);
+`runs/runs.csv` holds the run table and `runs/signoff.csv` the figures that
+the record check compares.
 
-Sign-off on the final layout of run ``pass4`` (SIGNOFF FAIL: 23 groups pass;
-slack, drc and clocks fail, routing and electrical are open). The project's
-checks passed 9 of 10 on it: clock_slew failed (0.261 ns against 0.15 ns).
+Sign-off on the final layout of run ``pass5``: SIGNOFF OPEN, 27 groups pass,
+routing is open on its `tool:` row. The project's checks passed 9 of 11:
+clock_slew failed (0.261 ns against 0.15 ns) and scan_shift failed (7 of 8
+chains; a fault of the simulation's delay model, see `signoff/pending`).
 
 | Group | Result |
 |---|---|
 | design, size, structure, bench (18 of 18), equiv, crossings, coverage, rtl, mutants, gatesim, goals | pass |
-| placement, macros, grid, antenna, power, ir, corners, parasitics, lvs | pass |
+| placement, macros, grid, antenna, power, ir, corners, parasitics, drc, lvs | pass (DRC 0 markers on the main rules) |
+| slack | pass in every mode at slow, typical and fast: worst setup +0.257 ns and hold +0.036 ns (both at slow in func); the nine event outputs hold at every corner (+0.457 ns at fast) |
+| clocks | pass: port skew at the test clock 1.037 ns in capture at slow (bar 1.5 ns); the shift port registers listed under `timing.offset` |
+| electrical | pass: no slew, load or fanout over a limit in any mode or corner |
 | sdc, constrained, exceptions | pass |
-| slack | every item passes in every mode and corner (setup +0.294 ns and hold +0.046 ns at worst, both at slow in func); it fails only on the pending row of `evt_valid`'s output hold, which now passes and has been removed |
-| drc | every main rule passes (0 markers; TopVia2 at the supply pad straps is fixed); it fails only on the two TopVia2 pending rows, removed |
-| clocks | fails on port skew at the test clock in shift (4.98 ns at slow): the run's chains end on other registers than `pass3`'s, which the listed registers did not follow. With the list written from this run's chains, the clocks group passes in shift on this layout (`signoff run --only clocks`); capture at slow reads 1.504 ns against 1.5 ns (pending) |
-| electrical | open: slew 2.968 ns against 2.507 ns at slow on 6 pins, and the event buffer SRAM's outputs loaded with up to 71.3 fF against 64 fF at slow (3 pins), both pending |
 | routing | open: top_layer counts the bond pad port pins (a `tool:` row); the router's checks pass |
 | lock | not applicable in the worktree, which has no locked copy beside it; CI compares it |
 | levels, faults, frozen, rebuilt | not applicable (no hardened block, no listed fault, nothing frozen or rebuilt) |
 | record | written to `runs/signoff.csv` by this run (`--record`), not compared |
+
+`signoff run signoff/juazeiro.toml --release` on the same build: running when this was written; its verdict is added when it ends.
 
 The kit's extra rule decks were not run: `decks.extra_rules = false` leaves
 them out, as a release run does for a design of over 10,000 cells, because
@@ -60,29 +65,29 @@ on every run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Channel throughput (sustained workload) | at least 99.5 MS/s | 100.04 MS/s | bench `workload`, commit 00d93aa |
-| Sample drops in the workload | 0 | 0 | bench `workload`, commit 00d93aa |
-| Bench runs | all pass | 18 of 18 items | sign-off bench group, run `pass4`; CI |
-| Line and branch coverage | 90% each | lines 99.6%, branches 98.0% | sign-off coverage group, run `pass4`; CI |
-| Mutants | 85% overall, 70% in control | 90% overall, 75% in control | sign-off mutants group, run `pass4`; CI, `runs/mutants.rst` |
-| Setup and hold, every mode, slow and fast, extracted | clean | sign-off: clean in every mode at slow, typical and fast; worst setup +0.294 ns and hold +0.046 ns (func, slow); the event outputs hold at every corner; the flow's own fresh reading after the ECO: setup +0.110 ns and hold +0.014 ns at slow, hold +0.041 ns at fast | run `pass4`, `runs/fourth_pass.rst` |
-| Global route overflow | 0 | 0 | run `groute-pass4` |
-| Detailed route violations (router's count) | 0 | 0 after the whole design's routing and after the ECO's final round; antennas 0 after repair; sign-off's router check 0 markers | runs `eco-pass4`, `pass4` |
-| DRC, main rules | the kit's rules, no waiver | 0 markers, metal density included; the kit's extra rule decks not run (see below) | sign-off drc, run `pass4` |
-| Hold buffers | under 10% of cell area | 2.41% | `make checks` (hold_area), run `pass4` |
-| Power, sustained workload | none (sets the IR case) | 96.5 mW at typical in func, from the activity of bench `workload` (zero delay, so glitch power is left out) | sign-off power, run `pass4` |
-| Static IR drop, functional | 1.6% per rail at the workload's power | 1.39% (16.6 mV) on the worse rail at 96.5 mW | sign-off ir, run `pass4` |
-| Static IR drop, shift | 2% per rail | VDD 0.32%, VSS 0.33% (81.1 mW) | `make checks` (shift_ir), run `pass4` |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | 0 places too close | `make checks` (tm2_spacing), run `pass4` |
-| Stagger, 2 ns a group at typical | groups in order, each register within 1.5 ns of its group's mean | 1.97/2.00/2.03 ns at typical, 3.11/3.17/3.21 ns at slow, 1.35/1.38/1.40 ns at fast; widest 1.31 ns from a group mean | `make checks` (stagger), run `pass4` |
-| Clock-pin slew | tree target 0.15 ns | fails: 0.261 ns at slow in func (the core clock pad's output), 0.203 ns in shift and capture (a leaf buffer of lane 1); 17 pins over at slow (35 on `pass3`); sign-off's clock pin slew at typical passes (99 ps) | `make checks` (clock_slew), run `pass4`, `signoff/pending` |
-| Scan shift, MBIST, four-state reset on the final netlist | pass | 8 of 8 chains; MBIST result 0; 0 unknown outputs | `make checks`, run `pass4` |
-| Scan chain balance | within 10% | 0.7% (1,229 to 1,237 flops a chain) | `make checks` (floorplan_final), run `pass4` |
+| Channel throughput (sustained workload) | at least 99.5 MS/s | 100.04 MS/s (`bench_channel_msps`) | bench `workload` in sign-off's bench group, run `pass5` (commit d75d341) |
+| Sample drops in the workload | 0 | 0 (the bench fails on a drop) | bench `workload` in sign-off's bench group, run `pass5` |
+| Bench runs | all pass | 18 of 18 items | sign-off bench group, run `pass5`; CI |
+| Line and branch coverage | 90% each | lines 99.6%, branches 98.0% | sign-off coverage group, run `pass5`; CI |
+| Mutants | 85% overall, 70% in control | 90% overall, 75% in control | sign-off mutants group, run `pass5`; CI, `runs/mutants.rst` |
+| Setup and hold, every mode, slow and fast, extracted | clean | sign-off: clean in every mode at slow, typical and fast; worst setup +0.257 ns and hold +0.036 ns (func, slow), hold +0.074 ns at fast; the event outputs hold at every corner; the flow's own fresh reading after the ECO: setup +0.114 ns and hold +0.005 ns at slow, hold +0.059 ns at fast | run `pass5`, `runs/fifth_pass.rst` |
+| Global route overflow | 0 | 0 | run `groute-pass5` |
+| Detailed route violations (router's count) | 0 | 0 after the whole design's routing and after each of the ECO's two final rounds; antennas 0 after repair; sign-off's router check 0 markers | runs `eco-pass5`, `pass5` |
+| DRC, main rules, and LVS | the kit's rules, no waiver | 0 markers, metal density included; LVS 27 of 27 items; the kit's extra rule decks not run (see below) | sign-off drc and lvs, run `pass5` |
+| Hold buffers | under 10% of cell area | 2.37% | `make checks` (hold_area), run `pass5` |
+| Power, sustained workload | none (sets the IR case) | 96.45 mW at typical in func, from the activity of bench `workload` (zero delay, so glitch power is left out) | sign-off power, run `pass5` |
+| Static IR drop, functional | 1.6% per rail at the workload's power | VDD 1.34%, VSS 1.38% (16.6 mV) at 96.45 mW | sign-off ir, run `pass5` |
+| Static IR drop, shift | 2% per rail | VDD 0.32%, VSS 0.33% (81.1 mW) | `make checks` (shift_ir), run `pass5` |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | 0 places too close | `make checks` (tm2_spacing), run `pass5` |
+| Stagger, 2 ns a group at typical | groups in order, each register within 1.5 ns of its group's mean | 2.00/2.00/2.04 ns at typical, 3.15/3.16/3.21 ns at slow, 1.38/1.38/1.41 ns at fast; widest 1.34 ns from a group mean | `make checks` (stagger), run `pass5` |
+| Clock-pin slew | tree target 0.15 ns | fails: 0.261 ns at slow in func (the core clock pad's output; an input pad's output cannot reach 0.15 ns at slow), 0.227 ns in shift and capture (a leaf buffer input of core group 3); 19 pins over at slow (17 on `pass4`); sign-off's clock pin slew at typical passes (102 ps) | `make checks` (clock_slew), run `pass5`, `signoff/pending` |
+| Scan shift, MBIST, four-state reset on the final netlist | pass | scan shift fails: 7 of 8 chains (chain 1 short by 7 cycles, from the model's 0.4 ns on the new delay cell at the ring clock's test input; with that cell modelled as a buffer all 8 shift); MBIST result 0; 0 unknown outputs | `make checks`, run `pass5`, `signoff/pending` |
+| Scan chain balance | within 10% | 0.7% (1,229 to 1,237 flops a chain) | `make checks` (floorplan_final), run `pass5` |
 | Core utilisation at RTL freeze | 52% | 51.3% on the stitched placement (cells 1.056 mm2, macros 1.120 mm2, core 4.237 mm2) | `make ci-check`, run `freeze` |
-| Cell count | 64,000 planned in the limits (twice the first estimate of 32,000), at most 96,000 | 49,019 cells of logic, buffers and ties aside (sign-off size group); 70,363 cells placed after the ECO | run `pass4` |
+| Cell count | 64,000 planned in the limits (twice the first estimate of 32,000), at most 96,000 | 49,019 cells of logic, buffers and ties aside (sign-off size group); 70,359 cells placed after the ECO | run `pass5` |
 
 The functional IR limit of 1.6% at the workload's power stands for the
-specification's 2% at 1.25 times that power (121 mW on run `pass4`),
+specification's 2% at 1.25 times that power (121 mW on run `pass5`),
 because static drop scales with current.
 
 The die is 3441 x 2300 um. Its height follows from the measured area at RTL
@@ -110,10 +115,11 @@ a clean checkout to the GDS, then `signoff run signoff/juazeiro.toml` and
 `make checks`, and fails if either fails; `make signoff
 SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`. The flow runs at 6
 threads (`THREADS` in `flow/settings.mk`; results repeat exactly at a fixed
-count). On this machine (15 cores) run ``pass4`` took 5 minutes to the
-stitched placement, then 18 minutes for the clock trees, 36 for global route,
-55 for detailed route, 72 for the ECO and 23 for the fill; in the sign-off run
-the DRC group took 32 minutes, and the checks about 16.
+count). On this machine (15 cores) run ``pass5`` took 5 minutes to the
+stitched placement, then 18 minutes for the clock trees, 41 for global route,
+45 for detailed route, 91 for the ECO and its fresh reports and 30 for the
+fill; the sign-off run took 53 minutes (LVS 55 minutes and DRC 41 side by
+side with the other groups), and the checks about 16.
 
 | Target | What it builds |
 |---|---|
@@ -121,7 +127,7 @@ the DRC group took 32 minutes, and the checks about 16.
 | `make cts` | clock trees, buffers at weak clock drivers and repeaters on long clock wires, group balancing and timing repair; at the fast corner alone, equal delay chains ahead of the event output pads and hold of the event clocks |
 | `make groute` | antenna diodes at the SRAM pins, global route, repair and antenna rounds |
 | `make route` | fill, detailed route, antenna rounds, extracted timing at each corner alone |
-| `make eco` | the scripted timing ECO on the routed database: group and ADC tree balance, slew and load with margins, setup and hold at both corners, the design routed again, then a final round of repair on those wires (extracted by a separate session, one SPEF a corner) that routes only the nets it touches, and timing read afresh at each corner |
+| `make eco` | the scripted timing ECO on the routed database: group and ADC tree balance and a delay cell at the ring clock's test input, slew and load with margins, then a buffer beside the driver of each net whose extracted wire stands within 10% of a limit, setup and hold at both corners, the design routed again, then two final rounds of repair on those wires (extracted by a separate session, one SPEF a corner) that route only the nets they touch, and timing, slew and load read afresh at each corner |
 | `make final` | final database and netlist, GDS with seal ring and fill (fine fill between the core's wires), the layout picture |
 | `make checks` | the project's own checks on the final layout (`build/juazeiro/checks/summary.txt`) |
 | `make handoff` | the hand-off views and reports, after a sign-off run (see `doc/integration.rst`) |
@@ -148,9 +154,9 @@ IHP SG13G2 kit under `$PDK_ROOT` and the OpenROAD flow platform files under
 One sign-off item is open with a reason that starts with `tool:`: the routing
 check counts the signal ports' bond pad pins, which lie on TopMetal2 in the
 kit's pad cells, as nets above Metal5. It was tried again with signoff 1.6d
-on runs ``pass2``, ``pass3`` and ``pass4`` and counted the same 41 nets. The
-project's floorplan and scan check stands in for it by counting signal wires
-above Metal5 on the final database (0 on run ``pass4``).
+on runs ``pass2`` to ``pass5`` and counted the same 41 nets. The project's
+floorplan and scan check stands in for it by counting signal wires above
+Metal5 on the final database (0 on run ``pass5``).
 
 ## Contents
 
