@@ -267,3 +267,18 @@ marked NOT A RELEASE (``release.txt``: verdict OPEN, GDS sha256
 Still open: the clock pin slew (pads and the tree's lowest H-tree nets), the
 scan shift simulation's delay model, the routing ``tool:`` row, the core
 clock tree root's detour, and the thin hold margin at slow (+0.036 ns).
+
+After the release
+-----------------
+
+The scan shift simulation now models the delay cells at clock mux inputs
+outside the stagger lines like the tree's buffers, without delay; it finds
+them in the netlist by what they drive (an input of a clock mux of the clock
+and reset block). On ``pass5``'s final netlist it converted two cells (the
+ring clock's test input and the last of the two ADC tree cells) and passed
+8 of 8 chains. With a ``sg13g2_dlygate4sd3_1`` put after the ring clock mux,
+which it does not convert, it failed as before (chain 1 came out after 1,222
+cycles). ``make checks`` has not been run again with it, so ``signoff/pending``
+keeps the row until the next full pass. The comment of the tree stage's
+nearest-row placement was corrected at the same time; that changes the clock
+tree stage's inputs, so the head of main rebuilds from that stage.

@@ -110,6 +110,36 @@ def main():
     step("chain lengths " + " ".join(str(length) for length in lengths)
          + ", groups " + " ".join(str(chains[chain][0]) for chain in range(CHAINS)))
 
+    # Clock-path delay cells outside the stagger lines are modelled like the tree's buffers.
+    # The models give every sg13g2_dlygate4sd3_1 0.4 ns, for the stagger lines, and the clock
+    # trees no delay. A delay cell at a clock mux's input (the ECO's cell at the ring clock's
+    # test input) then clocked the ring registers 0.4 ns after their chain neighbours, where
+    # the extracted layout clocks them about 1 ns before the test clock's mean, and chain 1 of
+    # run pass5 came out 7 cycles short while sign-off's shift hold passed at every corner.
+    statements = netlist.split(";")
+    loads = {}
+    for statement in statements:
+        match = re.match(r"\s*(\w+)\s+(\\\S+|\w+)\s*\(", statement)
+        if not match:
+            continue
+        for pin, net in re.findall(r"\.(\w+)\(\s*([^()]*?)\s*\)", statement):
+            loads.setdefault(net, []).append((match.group(1), plain(match.group(2)), pin))
+    clock_delays = 0
+    for index, statement in enumerate(statements):
+        match = re.match(r"(\s*)sg13g2_dlygate4sd3_1(\s+)(\\\S+|\w+)", statement)
+        if not match or "g_stagger" in plain(match.group(3)):
+            continue
+        output = re.search(r"\.X\(\s*([^()]*?)\s*\)", statement)
+        if output and any(cell.startswith("sg13g2_mux2") and "u_clock_reset" in name and pin in ("A0", "A1")
+                          for cell, name, pin in loads.get(output.group(1), [])):
+            statements[index] = statement.replace("sg13g2_dlygate4sd3_1", "sg13g2_buf_1", 1)
+            clock_delays += 1
+    if clock_delays:
+        netlist_path = f"{BUILD}/netlist_model.v"
+        with open(netlist_path, "w") as file:
+            file.write(";".join(statements))
+    step(f"{clock_delays} delay cells at clock mux inputs modelled as buffers without delay")
+
     # compile the bench with delayed cell models
     step("building cell models with flop output and delay cell delays")
     models = subprocess.run([sys.executable, "scripts/sim_cells.py", f"{BUILD}/cells", netlist_path],

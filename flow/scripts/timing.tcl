@@ -324,8 +324,9 @@ proc clamp_to_core {x y} {
 # the point nearest to (x, y) on a placement row, in database units
 # The rows leave out the macros and their halos. A pad's first clock buffer put at the core's
 # edge in front of the pad landed 287 um inside the die on run pass4, below the north SRAM row
-# that stands there, and the pad drove that wire at 0.261 ns of slew at slow; the nearest row
-# lies in the strip beside the SRAM.
+# that stands there, and the pad drove that wire at 0.261 ns of slew at slow. The channels
+# between the north SRAMs hold no rows either, so on run pass5 the nearest row was still below
+# the SRAM row (292 um) and the other pads' buffers moved by under 4 um.
 proc nearest_row_point {x y} {
   set margin 5000
   set best {}
