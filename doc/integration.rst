@@ -67,8 +67,9 @@ handoff`` fills from the last ``make signoff``. It builds nothing of the
 layout. It copies the GDS that sign-off judged with the netlist and the
 parasitics that sign-off took from the final database, writes the abstract,
 the timing views and the reports, reads every view back, and ends with a
-manifest. A full run takes about 8 minutes at 3
-threads on this machine (hand-off trial on run ``pass3``).
+manifest. A full run takes about 9 minutes at 6 threads on this machine
+(hand-off of run ``pass5``, the release run, beside another sign-off run; it
+wrote and read back 39 files, 512 MB).
 
 ``make handoff`` refuses the layout, and leaves no views, when one of these
 holds:
