@@ -41,6 +41,10 @@ Sign-off on the final layout of run ``pass5``: SIGNOFF OPEN, 27 groups pass,
 routing is open on its `tool:` row. The project's checks passed 9 of 11:
 clock_slew failed (0.261 ns against 0.15 ns) and scan_shift failed (7 of 8
 chains; a fault of the simulation's delay model, see `signoff/pending`).
+Release 1.0 is commit d75d341 (tag `release-1.0`); `doc/release.rst` gives its
+state. After the release the scan shift simulation models the delay cells at
+clock mux inputs like the tree's buffers: it then passes 8 of 8 chains on
+`pass5`'s netlist, and `make checks` has not been run again with it.
 
 | Group | Result |
 |---|---|
