@@ -23,8 +23,11 @@ State
 The chip is **not signed off**. The sign-off run of the release reads
 SIGNOFF OPEN: 27 groups pass, and the only open item is the routing check's
 ``top_layer``, whose reason starts with ``tool:`` (below).
-``signoff run signoff/juazeiro.toml --release`` on the same build had not
-ended when this was written. The project's checks passed 9 of 11:
+``signoff run signoff/juazeiro.toml --release`` on the same build reads
+SIGNOFF FAIL: 28 groups pass, the record check among them (16 of 16 figures
+equal to ``runs/signoff.csv``), and routing fails on the same ``top_layer``
+item, since a release run allows no open row; ``lock`` is not applicable in
+the worktree (CI compares it). The project's checks passed 9 of 11:
 ``clock_slew`` and ``scan_shift`` failed (below). The GDS handed over has the
 sha256 33a1625ae851787cd3328cb18e7d3aa7b0f9603fefe4310c04807d4efdb83df2.
 

@@ -264,6 +264,13 @@ and ``make handoff HANDOFF_IGNORE_VERDICT=1`` built and read back the views,
 marked NOT A RELEASE (``release.txt``: verdict OPEN, GDS sha256
 33a1625ae851...).
 
+``signoff run signoff/juazeiro.toml --release`` on the same build (55 minutes,
+beside the project checks and the hand-off) read SIGNOFF FAIL: 28 groups pass,
+the record check among them (16 of 16 figures equal to the renewed
+``runs/signoff.csv``), and routing fails on ``top_layer``, since a release run
+allows no open row. CI (``.ci/run`` on a clean clone with an empty HOME)
+passed on the release commit d75d341 in 810 s.
+
 Still open: the clock pin slew (pads and the tree's lowest H-tree nets), the
 scan shift simulation's delay model, the routing ``tool:`` row, the core
 clock tree root's detour, and the thin hold margin at slow (+0.036 ns).

@@ -37,3 +37,4 @@ eco-trial5,2026-12-27,d9c62d1,2,eco,0.151,0.000,0.047,0,0,,,ECO trial on pass4's
 groute-pass5,2026-12-27,d9c62d1,2,groute,-0.131,-0.183,0.066,0,,,,run pass5; tree stage +0.009 at slow each corner alone with 210 clock net buffers; placement and chains as on pass4
 eco-pass5,2026-12-27,d9c62d1,2,eco,0.114,0.000,0.005,0,0,1257775,56.1,read afresh each corner alone: slow setup +0.114 hold +0.005; fast setup +2.386 hold +0.059; no slew or load over a limit; 13/5/0 nets split; final rounds 206 and 31 cells (340 and 59 nets routed again); router 0; 5212 s at 6 threads
 pass5,2026-12-27,d75d341,2,signoff,0.257,0.000,0.036,0,0,1257775,56.1,make signoff to its end from d9c62d1 (worktree moved to d75d341 during the ECO: signoff/pending only); SIGNOFF OPEN with 27 groups passing: only routing open (top_layer tool row); capture port skew 1.037 ns; electrical 0 pins over; fast hold +0.074
+release-pass5,2026-12-27,d75d341,2,signoff,0.257,0.000,0.036,0,0,1257775,56.1,signoff run --release on pass5's build: SIGNOFF FAIL with 28 groups passing (record 16 of 16); routing fails on the top_layer tool row (a release run allows no open row); make handoff HANDOFF_IGNORE_VERDICT=1 wrote and read back 39 files (NOT A RELEASE: scan_shift failed in make checks); CI passed on d75d341 in 810 s

@@ -59,7 +59,10 @@ clock mux inputs like the tree's buffers: it then passes 8 of 8 chains on
 | levels, faults, frozen, rebuilt | not applicable (no hardened block, no listed fault, nothing frozen or rebuilt) |
 | record | written to `runs/signoff.csv` by this run (`--record`), not compared |
 
-`signoff run signoff/juazeiro.toml --release` on the same build: running when this was written; its verdict is added when it ends.
+`signoff run signoff/juazeiro.toml --release` on the same build: SIGNOFF FAIL,
+28 groups pass (the record check among them, 16 of 16 figures equal to
+`runs/signoff.csv`), and routing fails on the same `top_layer` item, since a
+release run allows no open row.
 
 The kit's extra rule decks were not run: `decks.extra_rules = false` leaves
 them out, as a release run does for a design of over 10,000 cells, because
