@@ -9,8 +9,8 @@ fix that the design carries, and the test or run that covers it. Bench runs
 are named by their ``+test=`` argument (see the testbench in ``tb/``).
 
 Every bench run named below passes in two groups of the sign-off runs of
-``pass2`` to ``pass5``. The bench group runs it on the RTL (18 of 18 items
-on ``pass5``). The gatesim group runs it on the synthesised and on the final
+``pass2`` to ``pass6``. The bench group runs it on the RTL (18 of 18 items
+on ``pass6``). The gatesim group runs it on the synthesised and on the final
 netlist, each from three random start states and from all ones (24 of 24
 items on each of these runs). Where a row's test or run is still missing, the row says
 so.
@@ -81,7 +81,7 @@ so.
      - Bench run ``resets`` (core reset in mid-pulse), which starts the RTL
        from random register values. Its gate-level runs from three random
        starts and from all ones passed on the synthesised and final netlists
-       of runs ``pass2`` to ``pass5``.
+       of runs ``pass2`` to ``pass6``.
    * - DR-7
      - ``ts_sync`` clears the timestamp between the two ends of a pair, and
        events in flight come out of order.
@@ -101,9 +101,9 @@ so.
        chains (``make check-scan-shift``), which reads a reset fired by a
        shifted value as wrong bits, and MBIST over the ring
        (``make check-mbist``), both on the final netlists of runs
-       ``eco-2300``, ``pass2``, ``pass3`` and ``pass4``, and MBIST on
-       ``pass5``. On ``pass5`` the scan shift failed on one chain from the
-       simulation's delay model (``signoff/pending``). Missing: no run checks the memory
+       ``eco-2300``, ``pass2``, ``pass3``, ``pass4`` and ``pass6``, and MBIST
+       on ``pass5`` too. On ``pass5`` the scan shift failed on one chain from
+       the simulation's delay model, which was then fixed. Missing: no run checks the memory
        enables in shift. The wrapper assertions run only in bench runs, and no
        bench run toggles ``test_clk``.
    * - DR-9

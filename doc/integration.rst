@@ -68,8 +68,8 @@ layout. It copies the GDS that sign-off judged with the netlist and the
 parasitics that sign-off took from the final database, writes the abstract,
 the timing views and the reports, reads every view back, and ends with a
 manifest. A full run takes about 9 minutes at 6 threads on this machine
-(hand-off of run ``pass5``, the release run, beside another sign-off run; it
-wrote and read back 39 files, 512 MB).
+(hand-off of run ``pass6``, the run of release 1.0.1, beside another sign-off
+run; it wrote and read back 39 files, 512 MB).
 
 ``make handoff`` refuses the layout, and leaves no views, when one of these
 holds:

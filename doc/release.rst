@@ -1,21 +1,26 @@
-Release 1.0
-===========
+Release 1.0.1
+=============
 
-Release 1.0 of Juazeiro-PSD is the full chip in IHP SG13G2: sixteen channels
-of charge-division position processing, a 120 MHz core, 13 SRAM macros and
-65 pads on a die of 3441 x 2300 um with seal ring and fill. It is commit
-d75d341 (tag ``release-1.0``), built by ``make signoff`` from a clean checkout,
-which runs every stage to the GDS, the sign-off command and the project's own
-checks, and handed over by ``make handoff``. The integration notes list the
-files of the hand-off and what you do with each.
+Release 1.0.1 of Juazeiro-PSD is the full chip in IHP SG13G2: sixteen
+channels of charge-division position processing, a 120 MHz core, 13 SRAM
+macros and 65 pads on a die of 3441 x 2300 um with seal ring and fill. It is
+commit 4352cb6 (tag ``release-1.0.1``), built by ``make signoff`` from a clean
+checkout, which runs every stage to the GDS, the sign-off command and the
+project's own checks, and handed over by ``make handoff``. The integration
+notes list the files of the hand-off and what you do with each.
 
-The release run is run ``pass5`` (``runs/fifth_pass.rst``): ``make signoff
-SIGNOFF_FLAGS=--record`` at 6 threads in a git worktree with an empty build
-folder. It started from commit d9c62d1, and during its ECO the worktree moved
-to d75d341, which changes only ``signoff/pending``; that file is read by the
-sign-off command alone, after the move, so every stage ran on the inputs of
-the release commit. ``make handoff`` and ``signoff run --release`` then ran on
-the same build.
+The release run is run ``pass6`` (``runs/sixth_pass.rst``): ``make signoff
+SIGNOFF_FLAGS=--record`` from commit 4352cb6 at 6 threads in a git worktree
+with an empty build folder. ``make handoff`` and ``signoff run --release``
+then ran on the same build.
+
+Release 1.0.1 has the layout of release 1.0 (commit d75d341, run ``pass5``).
+Every database of the two runs has the same checksum, the sign-off figures
+are the same, and the GDS files differ only in their date records. Release
+1.0's hand-off was marked NOT A RELEASE, because the project's scan shift
+simulation modelled one clock delay cell wrongly and failed a chain. The
+check was fixed after release 1.0; on release 1.0.1 it passes, and ``make
+handoff`` wrote the hand-off without overrides.
 
 State
 -----
@@ -27,9 +32,9 @@ SIGNOFF OPEN: 27 groups pass, and the only open item is the routing check's
 SIGNOFF FAIL: 28 groups pass, the record check among them (16 of 16 figures
 equal to ``runs/signoff.csv``), and routing fails on the same ``top_layer``
 item, since a release run allows no open row; ``lock`` is not applicable in
-the worktree (CI compares it). The project's checks passed 9 of 11:
-``clock_slew`` and ``scan_shift`` failed (below). The GDS handed over has the
-sha256 33a1625ae851787cd3328cb18e7d3aa7b0f9603fefe4310c04807d4efdb83df2.
+the worktree (CI compares it).
+The project's checks passed 10 of 11: ``clock_slew`` failed (below). The
+GDS handed over has the sha256 26078411c5af38920cf041460e7fda876dd8932a2ab52e2609cfdfd34e8bf4bc.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +42,7 @@ sha256 33a1625ae851787cd3328cb18e7d3aa7b0f9603fefe4310c04807d4efdb83df2.
 
    * - Target
      - Limit
-     - Release 1.0 (run ``pass5``)
+     - Release 1.0.1 (run ``pass6``)
    * - Setup, every mode, slow and fast, extracted, 5% OCV
      - 0 ns or more
      - +0.257 ns (func, slow); +2.012 ns at typical, +2.391 ns at fast
@@ -70,8 +75,7 @@ sha256 33a1625ae851787cd3328cb18e7d3aa7b0f9603fefe4310c04807d4efdb83df2.
      - 0.7% (1,229 to 1,237 flops a chain)
    * - Scan shift through all eight chains, staggered clocks
      - every chain shifts its length
-     - fails: 7 of 8 chains in the simulation (a fault of its delay model,
-       below)
+     - 8 of 8 chains shift out after exactly their length
    * - Memory BIST on the final netlist
      - done, no failing memory
      - done, no failing memory (result 0)
@@ -87,18 +91,40 @@ sha256 33a1625ae851787cd3328cb18e7d3aa7b0f9603fefe4310c04807d4efdb83df2.
    * - Channel throughput, sustained workload
      - at least 99.5 MS/s
      - 100.04 MS/s (bench ``workload`` at the release commit)
+   * - Channel throughput at four lanes (the plan's count)
+     - the chip bench passes
+     - 18 of 18 items, 100.04 MS/s (``LANES`` = 4 in a scratch copy of the
+       release commit, ``signoff run --only bench``; not built)
 
 Checks not run
 --------------
 
-The kit's extra DRC rule decks are not run. ``decks.extra_rules = false`` in
-``signoff/juazeiro.toml`` leaves them out, as a release run of the sign-off
-command does for a design of over 10,000 cells, and the file states the
-reason: on the second full pass two of them (the main rules and the latch-up
-rules, each flat on one core) had not ended after 3 hours 8 minutes, so a
-full sign-off run never reached its verdict. Sign-off prints this note on
-every run. The DRC of the release therefore covers the main decks (back end,
-front end, wells and density) only.
+The kit's extra DRC rule decks are left out of sign-off.
+``decks.extra_rules = false`` in ``signoff/juazeiro.toml`` leaves them out,
+as a release run of the sign-off command does for a design of over 10,000
+cells, and the file states the reason: on the second full pass two of them
+(the main rules and the latch-up rules, each flat on one core) had not ended
+after 3 hours 8 minutes, so a full sign-off run never reached its verdict.
+Sign-off prints this note on every run. The DRC of the release therefore
+covers the main decks (back end, front end, wells and density) only.
+
+To see how far the extra decks get, sign-off's ``drc`` group was run once
+more on the GDS of run ``pass5`` with ``extra_rules = true`` in a scratch copy
+of the configuration, at 4 cores (``signoff run --only drc``). It splits the
+extra deck into six parts. Four ended with 0 markers: the latch-up rules LU.a,
+LU.d and LU.d1, and a part of 88 rules (M1.c and on). The part with the
+latch-up rules LU.c and LU.c1 and the part of 179 rules that starts with the
+n-well rules (NW.a and on) had not ended after 4 h 51 min and 4 h 29 min,
+when this note was written, so the extra rules stay unchecked for them.
+
+The kit's antenna deck was run by hand with KLayout on the GDS of run
+``pass5``, whose layout release 1.0.1 repeats, and found 0 markers. A
+stricter copy of the deck, which does not count a diode that only a higher
+metal joins to the gate (the form given in ``signoff help closing``, section
+on IHP), found three nets at cumulative ratios of 200.2, 201.1 and 201.2
+against 200 (Ant.b, at gates near (864, 1317), (2451, 1140) and
+(2307, 860) um). The same notes say that a ratio up to 220 may stand there.
+Sign-off's own antenna check passes.
 
 Sign-off notes, and does not count, the ``Pad.fR`` markers between the kit's
 bond pad and its I/O cell.
@@ -120,41 +146,34 @@ Known weaknesses
 ----------------
 
 These stand in ``signoff/pending`` or were found on the way, with the figures
-of run ``pass5``:
+of run ``pass6``:
 
 - Clock pin slew (project check ``clock_slew``, target 0.15 ns at slow):
   0.261 ns at slow at the core clock pad's output and 0.227 ns at a leaf
-  buffer input of core group 3 (0.201 ns at typical, 0.189 ns at fast); 19
-  of 16,866 clock pins over at slow. The input pads' own outputs cannot meet the target at
-  slow: the kit's Liberty gives ``sg13g2_IOPadIn`` a falling transition at
-  ``p2c`` of 0.208 ns at its smallest load point (24 fF) and about 0.168 ns
-  extrapolated to no load. The core clock pad drives 290 um of wire to its
-  first buffer, since the north SRAM row stands flush with the core edge in
-  front of it and the channels between those SRAMs hold no rows. The leaf
-  buffer inputs over the target are at the end of the tree's lowest H-tree
-  nets (0.124 ns at the driving ``buf_16``, 0.217 ns at a leaf buffer 219 um
-  away on ``pass4``): the wire's resistance sets them. Three passes tried
-  (clock net buffering on ``pass3``, a tree built to 0.12 ns with new
-  repeater rules on ``pass4``, the pad buffer on the nearest row on
-  ``pass5``); it stays open.
-- Scan shift simulation (project check ``scan_shift``): 7 of 8 chains; chain
-  1 returned its pattern after 1,222 cycles for 1,229 flops. The check's cell
-  models give every ``sg13g2_dlygate4sd3_1`` 0.4 ns and the clock trees no
-  delay, so the delay cell that the ECO puts at the ring clock mux's test
-  input clocks the ring registers 0.4 ns after their chain neighbours in the
-  model, while on the extracted layout they are clocked about 1 ns before the
-  mean of the test clock's registers and sign-off's shift hold passes at every
-  corner (+0.077 ns at fast). With that one cell modelled as a buffer, the same
-  netlist shifts all eight chains. The hand-off was therefore built with
-  ``HANDOFF_IGNORE_VERDICT=1`` and is marked NOT A RELEASE in its
-  ``release.txt``; plain ``make handoff`` refused it on this check.
+  buffer input of core group 3 (0.201 ns at typical, 0.189 ns at fast);
+  19 of 16,866 clock pins over at slow in shift and capture (15 in func). The input pads' own outputs cannot
+  meet the target at slow: the kit's Liberty gives ``sg13g2_IOPadIn`` a
+  falling transition at ``p2c`` of 0.208 ns at its smallest load point
+  (24 fF) and about 0.168 ns extrapolated to no load. The core clock pad
+  drives 290 um of wire to its first buffer, since the north SRAM row stands
+  flush with the core edge in front of it and the channels between those
+  SRAMs hold no rows. The leaf buffer inputs over the target hang on clock
+  nets that join loads on both sides of an SRAM (the event buffer, the row of
+  position tables). The SRAM blocks Metal1 to Metal4 and Metal5 runs east to
+  west, so the wire goes round the macro: 0.196 pF for 333 um of half
+  perimeter. Three passes tried (clock net buffering on ``pass3``, a tree
+  built to 0.12 ns with new repeater rules on ``pass4``, the pad buffer on
+  the nearest row on ``pass5``), and a fourth attempt, twin drivers and
+  repeaters on the routed wires, was tried on ``pass5``'s database and not
+  taken (6 to 12 pins over, ``runs/clock_slew_trial.rst``). It stays open. A
+  fix needs a tree in which no clock net spans an SRAM.
 - Hold at slow in the functional mode has 0.036 ns at sign-off (0.005 ns in
   the flow's own reading after the ECO), the thinnest margin of the chip.
 - The core clock's insertion delay at slow is about 3.3 ns, 40% of the
   period; the tree root of the four group muxes detours about 800 um
   (0.57 ns at slow on ``pass4``), which the next layout should take out.
-- The chip bench has not run at four lanes; only the lane's own unit
-  simulation has.
+- The chip is built at two lanes. The chip bench passes at four lanes on the
+  RTL (18 of 18 items), but no layout exists at four lanes.
 
 The hand-off has weaknesses of its own:
 

@@ -29,7 +29,7 @@ cts-pass4a,2026-12-26,8f82846,2,cts,-0.522,-39.445,0.065,,,,,tree built to 0.12 
 cts-pass4b,2026-12-26,ce69a6d,2,cts,-0.721,-22.200,0.071,,,,,clean build folder; chains of eleven repeaters still (far loads on both sides of a driver drew repeaters to their centre); stopped in global route
 groute-pass4c,2026-12-26,4751320,2,groute,-0.667,-2.790,0.065,0,,,,tree stage +0.011 with 213 clock net buffers; the two-corner reading of evt_data[5] at -0.667 (corner mixing; -0.119 each corner alone) stopped the route gate; setup repair had taken out the event pad delay chains
 cts-pass4d,2026-12-26,1b5b144,2,cts,0.018,0.000,0.058,,,,,the fast-corner session stopped looking up a new delay cell by name (insert_buffer appends a number)
-eco-trial4,2026-12-26,04edb7f,2,eco,0.064,0.000,-0.916,0,0,,,ECO with a final round routed incrementally in the session that routed, on pass3's routed database at 5 threads (4722 s); router 1515 to 0 in four iterations; sign-off slack and electrical on it: 13 slew pins (3.36 ns; new nets timed on wire load models) and store-to-hold-register hold -0.589 at slow (no single-corner hold session)
+eco-trial4,2026-12-26,04edb7f,2,eco,0.064,0.000,-0.916,0,0,,,ECO with a final round routed incrementally in the session that routed; on pass3's routed database at 5 threads (4722 s); router 1515 to 0 in four iterations; sign-off slack and electrical on it: 13 slew pins (3.36 ns; new nets timed on wire load models) and store-to-hold-register hold -0.589 at slow (no single-corner hold session)
 groute-pass4,2026-12-26,74d1c22,2,groute,-0.120,-0.182,0.065,0,,,,run pass4; tree stage +0.018 at slow (each corner alone +0.009); four delay cells a port ahead of the event pads (hold at fast +0.463 on the estimate)
 eco-pass4,2026-12-26,098aa3e,2,eco,0.110,0.000,0.014,0,0,1258072,56.1,read afresh each corner alone: slow setup +0.110 hold +0.014; fast setup +2.451 hold +0.041; 444 cells in the first round; whole design routed (router 0) and three antenna rounds; final round on those wires 145 cells and 276 nets routed again (router 1137 to 0); one event hold delay cell; 1789 hold cells (2.32%); 4112 s at 6 threads
 pass4,2026-12-26,9f6dfed,2,signoff,0.294,0.000,0.046,0,0,1258072,56.1,make signoff to its end (stages to detailed route from 74d1c22; ECO from 098aa3e; final stage on from 9f6dfed); SIGNOFF FAIL with 23 groups passing: slack and drc fail only on stale pending rows (evt_valid output hold and TopVia2 now pass); clocks fail on shift port skew of 13 unlisted chain ends (passes with the list written from this run) and capture 1.504 ns; electrical open (slew 6 pins 2.968 ns; SRAM outputs 71.3 fF); routing open (tool row)
@@ -38,3 +38,10 @@ groute-pass5,2026-12-27,d9c62d1,2,groute,-0.131,-0.183,0.066,0,,,,run pass5; tre
 eco-pass5,2026-12-27,d9c62d1,2,eco,0.114,0.000,0.005,0,0,1257775,56.1,read afresh each corner alone: slow setup +0.114 hold +0.005; fast setup +2.386 hold +0.059; no slew or load over a limit; 13/5/0 nets split; final rounds 206 and 31 cells (340 and 59 nets routed again); router 0; 5212 s at 6 threads
 pass5,2026-12-27,d75d341,2,signoff,0.257,0.000,0.036,0,0,1257775,56.1,make signoff to its end from d9c62d1 (worktree moved to d75d341 during the ECO: signoff/pending only); SIGNOFF OPEN with 27 groups passing: only routing open (top_layer tool row); capture port skew 1.037 ns; electrical 0 pins over; fast hold +0.074
 release-pass5,2026-12-27,d75d341,2,signoff,0.257,0.000,0.036,0,0,1257775,56.1,signoff run --release on pass5's build: SIGNOFF FAIL with 28 groups passing (record 16 of 16); routing fails on the top_layer tool row (a release run allows no open row); make handoff HANDOFF_IGNORE_VERDICT=1 wrote and read back 39 files (NOT A RELEASE: scan_shift failed in make checks); CI passed on d75d341 in 810 s
+clock-split-trial6,2026-12-27,4352cb6,2,eco,0.104,0.000,0.006,0,0,,,one final ECO round on pass5's ECO database at 4 threads with clock nets split on the extracted wires (twin driver takes the half farthest from the driver; target 0.14 ns): clock_slew 6 pins over at slow in func and 4 in shift (pass5: 15 and 19); worst leaf input 0.215 ns; fast hold +0.059 (shift +0.051); not taken
+clock-split-trial7,2026-12-27,4352cb6,2,eco,0.104,0.000,0.006,0,0,,,as trial6 with the twin's loads cut at the widest gap: 12 and 10 pins over; worst leaf input 0.267 ns (two leaf buffers beyond the event buffer SRAM on 0.201 pF of wire); fast shift hold +0.018; not taken
+clock-split-trial8,2026-12-27,4352cb6,2,eco,0.104,0.000,0.005,0,0,,,as trial6 with the cut that gives the smaller of the larger nets: 11 and 9 pins over; worst leaf input 0.224 ns; fast hold +0.059 (shift +0.051); not taken
+bench-lanes4,2026-12-27,4352cb6,4,bench,,,,,,,,signoff run --only bench on a scratch copy with LANES = 4: 18 of 18 items; bench_channel_msps 100.04; not built
+antenna-pass5,2026-12-27,d75d341,2,antenna,,,,,0,,,the kit's antenna deck by hand on pass5's GDS: 0 markers; a stricter copy without diodes joined only through higher metal: 3 nets at cumulative ratios 200.2 to 201.2 against 200
+pass6,2026-12-27,4352cb6,2,signoff,0.257,0.000,0.036,0,0,1257775,56.1,make signoff from 4352cb6 in a clean worktree at 6 threads; every database bit for bit as pass5 (GDS differs in date records only); SIGNOFF OPEN with 27 groups passing: only routing open (top_layer tool row); make checks 10 of 11 (scan_shift 8 of 8; clock_slew 0.261 ns); plain make handoff wrote and read back 39 files
+release-pass6,2026-12-27,4352cb6,2,signoff,0.257,0.000,0.036,0,0,1257775,56.1,signoff run --release on pass6's build: SIGNOFF FAIL with 28 groups passing (record 16 of 16); routing fails on the top_layer tool row (a release run allows no open row); release 1.0.1

@@ -11,7 +11,8 @@ macros, 65 pads and scan in four staggered clock groups.
 
 ![Routed chip](doc/images/juazeiro_routed.png)
 
-The picture shows the routed chip with its fill hidden (run ``pass5``). The
+The picture shows the routed chip with its fill hidden (run ``pass5``; run
+``pass6`` drew the same file). The
 raw delay-line SRAMs of the two shaper lanes form the north row in the west
 and their difference SRAMs the row near the south edge. The four position
 tables lie in the east, two in the north row and two facing them lower down,
@@ -20,31 +21,31 @@ and the event buffer sits in the south-east under the event pads.
 ## Status
 
 The design is **not signed off**: sign-off's verdict on the release run is
-SIGNOFF OPEN, whose one open item is a `tool:` row (below), and two of the
-project's checks fail (clock pin slew, and the scan shift simulation). The RTL was frozen at commit 455ee88. The fifth
-full pass (run ``pass5``), which is the run of release 1.0, ran
-`make signoff SIGNOFF_FLAGS=--record` at 6 threads in a git worktree with an
-empty build folder: synthesis, scan stitching, the clock trees, global and
-detailed routing, the timing ECO, fill and the seal ring to a GDS, then
-`signoff run signoff/juazeiro.toml --record` (every group, every mode and
-corner) and the project's own checks. It started from commit d9c62d1; during
-the ECO the worktree moved to commit d75d341, which changes only
-`signoff/pending` (read by sign-off alone), so every stage ran on the inputs
-of d75d341 (`runs/fifth_pass.rst`). Items that stay open are listed in
-`signoff/pending` with their figures. The run records are
+SIGNOFF OPEN, whose one open item is a `tool:` row (below), and one of the
+project's checks fails (clock pin slew). The RTL was frozen at commit 455ee88.
+
+Release 1.0.1 is commit 4352cb6 (tag `release-1.0.1`). Its run, the sixth full
+pass (run ``pass6``), ran `make signoff SIGNOFF_FLAGS=--record` from that
+commit at 6 threads in a git worktree with an empty build folder: synthesis,
+scan stitching, the clock trees, global and detailed routing, the timing ECO,
+fill and the seal ring to a GDS, then `signoff run signoff/juazeiro.toml
+--record` (every group, every mode and corner) and the project's own checks.
+Every database came out bit for bit as in run ``pass5`` (release 1.0, commit
+d75d341), and the GDS differs only in its date records, so release 1.0.1 is
+release 1.0's layout. It adds the fixed scan shift simulation, which passes on
+it, and a hand-off that `make handoff` wrote without overrides
+(`runs/sixth_pass.rst`). `doc/release.rst` gives its state.
+
+Items that stay open are listed in `signoff/pending` with their figures. The
+run records are `runs/sixth_pass.rst`, `runs/clock_slew_trial.rst`,
 `runs/fifth_pass.rst`, `runs/fourth_pass.rst`, `runs/third_pass.rst`,
 `runs/second_pass.rst` and `runs/clock_tree_route.rst` (first pass);
 `runs/runs.csv` holds the run table and `runs/signoff.csv` the figures that
 the record check compares.
 
-Sign-off on the final layout of run ``pass5``: SIGNOFF OPEN, 27 groups pass,
-routing is open on its `tool:` row. The project's checks passed 9 of 11:
-clock_slew failed (0.261 ns against 0.15 ns) and scan_shift failed (7 of 8
-chains; a fault of the simulation's delay model, see `signoff/pending`).
-Release 1.0 is commit d75d341 (tag `release-1.0`); `doc/release.rst` gives its
-state. After the release the scan shift simulation models the delay cells at
-clock mux inputs like the tree's buffers: it then passes 8 of 8 chains on
-`pass5`'s netlist, and `make checks` has not been run again with it.
+Sign-off on the final layout of run ``pass6``: SIGNOFF OPEN, 27 groups pass,
+routing is open on its `tool:` row. The project's checks passed 10 of 11:
+clock_slew failed (0.261 ns against 0.15 ns).
 
 | Group | Result |
 |---|---|
@@ -57,44 +58,48 @@ clock mux inputs like the tree's buffers: it then passes 8 of 8 chains on
 | routing | open: top_layer counts the bond pad port pins (a `tool:` row); the router's checks pass |
 | lock | not applicable in the worktree, which has no locked copy beside it; CI compares it |
 | levels, faults, frozen, rebuilt | not applicable (no hardened block, no listed fault, nothing frozen or rebuilt) |
-| record | written to `runs/signoff.csv` by this run (`--record`), not compared |
+| record | written to `runs/signoff.csv` by this run (`--record`, the same 14 figures as run ``pass5``), not compared |
 
 `signoff run signoff/juazeiro.toml --release` on the same build: SIGNOFF FAIL,
 28 groups pass (the record check among them, 16 of 16 figures equal to
 `runs/signoff.csv`), and routing fails on the same `top_layer` item, since a
 release run allows no open row.
 
-The kit's extra rule decks were not run: `decks.extra_rules = false` leaves
-them out, as a release run does for a design of over 10,000 cells, because
-two of them (the main rules and the latch-up rules, flat on one core each)
-had not ended after 3 hours 8 minutes on run ``pass2``. Sign-off prints this
-on every run.
+The kit's extra rule decks are left out of sign-off: `decks.extra_rules =
+false`, as a release run does for a design of over 10,000 cells, because two
+of them (the main rules and the latch-up rules, flat on one core each) had
+not ended after 3 hours 8 minutes on run ``pass2``. Sign-off prints this on
+every run. Run once by hand on the layout of ``pass5`` (the same as
+``pass6``'s), four of the six parts of the extra decks ended with 0 markers and
+the two longest (the latch-up rules LU.c and LU.c1, and the part with the n-well rules)
+had not ended after four and a half hours. The kit's antenna deck, run by hand on the
+same layout, found 0 markers (`doc/release.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Channel throughput (sustained workload) | at least 99.5 MS/s | 100.04 MS/s (`bench_channel_msps`) | bench `workload` in sign-off's bench group, run `pass5` (commit d75d341) |
-| Sample drops in the workload | 0 | 0 (the bench fails on a drop) | bench `workload` in sign-off's bench group, run `pass5` |
-| Bench runs | all pass | 18 of 18 items | sign-off bench group, run `pass5`; CI |
-| Line and branch coverage | 90% each | lines 99.6%, branches 98.0% | sign-off coverage group, run `pass5`; CI |
-| Mutants | 85% overall, 70% in control | 90% overall, 75% in control | sign-off mutants group, run `pass5`; CI, `runs/mutants.rst` |
-| Setup and hold, every mode, slow and fast, extracted | clean | sign-off: clean in every mode at slow, typical and fast; worst setup +0.257 ns and hold +0.036 ns (func, slow), hold +0.074 ns at fast; the event outputs hold at every corner; the flow's own fresh reading after the ECO: setup +0.114 ns and hold +0.005 ns at slow, hold +0.059 ns at fast | run `pass5`, `runs/fifth_pass.rst` |
-| Global route overflow | 0 | 0 | run `groute-pass5` |
-| Detailed route violations (router's count) | 0 | 0 after the whole design's routing and after each of the ECO's two final rounds; antennas 0 after repair; sign-off's router check 0 markers | runs `eco-pass5`, `pass5` |
-| DRC, main rules, and LVS | the kit's rules, no waiver | 0 markers, metal density included; LVS 27 of 27 items; the kit's extra rule decks not run (see below) | sign-off drc and lvs, run `pass5` |
-| Hold buffers | under 10% of cell area | 2.37% | `make checks` (hold_area), run `pass5` |
-| Power, sustained workload | none (sets the IR case) | 96.45 mW at typical in func, from the activity of bench `workload` (zero delay, so glitch power is left out) | sign-off power, run `pass5` |
-| Static IR drop, functional | 1.6% per rail at the workload's power | VDD 1.34%, VSS 1.38% (16.6 mV) at 96.45 mW | sign-off ir, run `pass5` |
-| Static IR drop, shift | 2% per rail | VDD 0.32%, VSS 0.33% (81.1 mW) | `make checks` (shift_ir), run `pass5` |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | 0 places too close | `make checks` (tm2_spacing), run `pass5` |
-| Stagger, 2 ns a group at typical | groups in order, each register within 1.5 ns of its group's mean | 2.00/2.00/2.04 ns at typical, 3.15/3.16/3.21 ns at slow, 1.38/1.38/1.41 ns at fast; widest 1.34 ns from a group mean | `make checks` (stagger), run `pass5` |
-| Clock-pin slew | tree target 0.15 ns | fails: 0.261 ns at slow in func (the core clock pad's output; an input pad's output cannot reach 0.15 ns at slow), 0.227 ns in shift and capture (a leaf buffer input of core group 3); 19 pins over at slow (17 on `pass4`); sign-off's clock pin slew at typical passes (102 ps) | `make checks` (clock_slew), run `pass5`, `signoff/pending` |
-| Scan shift, MBIST, four-state reset on the final netlist | pass | scan shift fails: 7 of 8 chains (chain 1 short by 7 cycles, from the model's 0.4 ns on the new delay cell at the ring clock's test input; with that cell modelled as a buffer all 8 shift); MBIST result 0; 0 unknown outputs | `make checks`, run `pass5`, `signoff/pending` |
-| Scan chain balance | within 10% | 0.7% (1,229 to 1,237 flops a chain) | `make checks` (floorplan_final), run `pass5` |
+| Channel throughput (sustained workload) | at least 99.5 MS/s | 100.04 MS/s (`bench_channel_msps`) | bench `workload` in sign-off's bench group, run `pass6` (commit 4352cb6) |
+| Sample drops in the workload | 0 | 0 (the bench fails on a drop) | bench `workload` in sign-off's bench group, run `pass6` |
+| Bench runs | all pass | 18 of 18 items | sign-off bench group, run `pass6`; CI |
+| Line and branch coverage | 90% each | lines 99.6%, branches 98.0% | sign-off coverage group, run `pass6`; CI |
+| Mutants | 85% overall, 70% in control | 90% overall, 75% in control | sign-off mutants group, run `pass6`; CI, `runs/mutants.rst` |
+| Setup and hold, every mode, slow and fast, extracted | clean | sign-off: clean in every mode at slow, typical and fast; worst setup +0.257 ns and hold +0.036 ns (func, slow), hold +0.074 ns at fast; the event outputs hold at every corner; the flow's own fresh reading after the ECO: setup +0.114 ns and hold +0.005 ns at slow, hold +0.059 ns at fast | run `pass6`, `runs/fifth_pass.rst` |
+| Global route overflow | 0 | 0 | runs `groute-pass5`, `pass6` |
+| Detailed route violations (router's count) | 0 | 0 after the whole design's routing and after each of the ECO's two final rounds; antennas 0 after repair; sign-off's router check 0 markers | runs `eco-pass5`, `pass6` |
+| DRC, main rules, and LVS | the kit's rules, no waiver | 0 markers, metal density included; LVS 27 of 27 items; the kit's extra rule decks left out of sign-off (see above) | sign-off drc and lvs, run `pass6` |
+| Hold buffers | under 10% of cell area | 2.37% | `make checks` (hold_area), run `pass6` |
+| Power, sustained workload | none (sets the IR case) | 96.45 mW at typical in func, from the activity of bench `workload` (zero delay, so glitch power is left out) | sign-off power, run `pass6` |
+| Static IR drop, functional | 1.6% per rail at the workload's power | VDD 1.34%, VSS 1.38% (16.6 mV) at 96.45 mW | sign-off ir, run `pass6` |
+| Static IR drop, shift | 2% per rail | VDD 0.32%, VSS 0.33% (81.1 mW) | `make checks` (shift_ir), run `pass6` |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | 0 places too close | `make checks` (tm2_spacing), run `pass6` |
+| Stagger, 2 ns a group at typical | groups in order, each register within 1.5 ns of its group's mean | 2.00/2.00/2.04 ns at typical, 3.15/3.16/3.21 ns at slow, 1.38/1.38/1.41 ns at fast; widest 1.34 ns from a group mean | `make checks` (stagger), run `pass6` |
+| Clock-pin slew | tree target 0.15 ns | fails: 0.261 ns at slow in func (the core clock pad's output; an input pad's output cannot reach 0.15 ns at slow), 0.227 ns in shift and capture (a leaf buffer input of core group 3, on a clock net that runs round an SRAM); 19 pins over at slow in shift and capture, 15 in func; a trial of twin drivers on the routed wires left 6 to 12 (`runs/clock_slew_trial.rst`); sign-off's clock pin slew at typical passes (102 ps) | `make checks` (clock_slew), run `pass6`, `signoff/pending` |
+| Scan shift, MBIST, four-state reset on the final netlist | pass | scan shift passes: 8 of 8 chains shift out after exactly their length (1,229 to 1,237 cycles); MBIST result 0; 0 unknown outputs | `make checks`, run `pass6` |
+| Scan chain balance | within 10% | 0.7% (1,229 to 1,237 flops a chain) | `make checks` (floorplan_final), run `pass6` |
 | Core utilisation at RTL freeze | 52% | 51.3% on the stitched placement (cells 1.056 mm2, macros 1.120 mm2, core 4.237 mm2) | `make ci-check`, run `freeze` |
-| Cell count | 64,000 planned in the limits (twice the first estimate of 32,000), at most 96,000 | 49,019 cells of logic, buffers and ties aside (sign-off size group); 70,359 cells placed after the ECO | run `pass5` |
+| Cell count | 64,000 planned in the limits (twice the first estimate of 32,000), at most 96,000 | 49,019 cells of logic, buffers and ties aside (sign-off size group); 70,359 cells placed after the ECO | run `pass6` |
 
 The functional IR limit of 1.6% at the workload's power stands for the
-specification's 2% at 1.25 times that power (121 mW on run `pass5`),
+specification's 2% at 1.25 times that power (121 mW on run `pass6`),
 because static drop scales with current.
 
 The die is 3441 x 2300 um. Its height follows from the measured area at RTL
@@ -122,11 +127,13 @@ a clean checkout to the GDS, then `signoff run signoff/juazeiro.toml` and
 `make checks`, and fails if either fails; `make signoff
 SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`. The flow runs at 6
 threads (`THREADS` in `flow/settings.mk`; results repeat exactly at a fixed
-count). On this machine (15 cores) run ``pass5`` took 5 minutes to the
-stitched placement, then 18 minutes for the clock trees, 41 for global route,
-45 for detailed route, 91 for the ECO and its fresh reports and 30 for the
-fill; the sign-off run took 53 minutes (LVS 55 minutes and DRC 41 side by
-side with the other groups), and the checks about 16.
+count). On this machine (15 cores) run ``pass6`` took 6 minutes to the
+stitched placement, then 20 minutes for the clock trees, 45 for global route,
+48 for detailed route, 85 for the ECO and its fresh reports and 25 for the
+final database and the fill; the sign-off run took 49 minutes (LVS 49
+minutes and DRC 34 side by side with the other groups), and the checks
+24 minutes. It came out bit for bit as run ``pass5``, which shows that a
+build repeats at 6 threads.
 
 | Target | What it builds |
 |---|---|
@@ -146,8 +153,9 @@ views at slow, typical and fast, timing and IR reports of the functional and
 shift modes, the scan shift and MBIST logs, and a manifest. It refuses a
 layout that sign-off did not judge or did not pass, and reads every view back
 before it writes the manifest. `HANDOFF_IGNORE_VERDICT=1` builds the views of
-a failed sign-off for trials only and marks them NOT A RELEASE; on run
-``pass3`` that took 8 minutes at 3 threads. See `doc/integration.rst` and
+a failed sign-off for trials only and marks them NOT A RELEASE. On run
+``pass6`` plain `make handoff` wrote and read back 39 files (512 MB) in about
+10 minutes. See `doc/integration.rst` and
 `doc/release.rst`.
 
 ## Tools
@@ -161,9 +169,9 @@ IHP SG13G2 kit under `$PDK_ROOT` and the OpenROAD flow platform files under
 One sign-off item is open with a reason that starts with `tool:`: the routing
 check counts the signal ports' bond pad pins, which lie on TopMetal2 in the
 kit's pad cells, as nets above Metal5. It was tried again with signoff 1.6d
-on runs ``pass2`` to ``pass5`` and counted the same 41 nets. The project's
+on runs ``pass2`` to ``pass6`` and counted the same 41 nets. The project's
 floorplan and scan check stands in for it by counting signal wires above
-Metal5 on the final database (0 on run ``pass5``).
+Metal5 on the final database (0 on run ``pass6``).
 
 ## Contents
 
