@@ -114,7 +114,9 @@ below. Its ``release.txt`` carries no ``NOT A RELEASE`` line.
 beside the project checks and the hand-off) read SIGNOFF FAIL: 28 groups
 pass, the record check among them (16 of 16 figures equal to
 ``runs/signoff.csv``), and routing fails on ``top_layer``, since a release
-run allows no open row. CI passed on commit 4352cb6 when it landed (788 s).
+run allows no open row. CI passed on commit 4352cb6 when it landed (788 s),
+and ``.ci/run`` on a clean clone with an empty HOME passed on the records
+commit c7cb365 in 755 s.
 
 Checks beside the pass
 ----------------------
