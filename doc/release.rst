@@ -111,11 +111,11 @@ covers the main decks (back end, front end, wells and density) only.
 To see how far the extra decks get, sign-off's ``drc`` group was run once
 more on the GDS of run ``pass5`` with ``extra_rules = true`` in a scratch copy
 of the configuration, at 4 cores (``signoff run --only drc``). It splits the
-extra deck into six parts. Four ended with 0 markers: the latch-up rules LU.a,
-LU.d and LU.d1, and a part of 88 rules (M1.c and on). The part with the
-latch-up rules LU.c and LU.c1 and the part of 179 rules that starts with the
-n-well rules (NW.a and on) had not ended after 4 h 51 min and 4 h 29 min,
-when this note was written, so the extra rules stay unchecked for them.
+extra deck into six parts. Five ended with 0 markers: the latch-up rules
+LU.a, LU.d and LU.d1, a part of 88 rules (M1.c and on), and the latch-up
+rules LU.c and LU.c1, which took 5 h 20 min on one core. The part of 179
+rules that starts with the n-well rules (NW.a and on) had not ended after
+5 h 5 min, when this note was written, so those rules stay unchecked.
 
 The kit's antenna deck was run by hand with KLayout on the GDS of run
 ``pass5``, whose layout release 1.0.1 repeats, and found 0 markers. A

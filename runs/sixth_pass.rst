@@ -135,7 +135,7 @@ pass's) or on the release commit's RTL:
 - Sign-off's ``drc`` group with the kit's extra rules, on ``pass5``'s GDS
   (``extra_rules = true`` in a scratch copy of the configuration,
   ``signoff run --only drc -j 4``): the main decks 0 markers as in sign-off;
-  of the six parts of the extra deck, LU.a, LU.d, LU.d1 and a part of 88
-  rules ended with 0 markers; the part with LU.c and LU.c1 and the part of
-  179 rules that starts with NW.a had not ended after 4 h 51 min and
-  4 h 29 min, when this record was written.
+  of the six parts of the extra deck, LU.a, LU.d, LU.d1, a part of 88
+  rules and the part with LU.c and LU.c1 (19,216 s on one core) ended with
+  0 markers; the part of 179 rules that starts with NW.a had not ended after
+  5 h 5 min, when this record was written.

@@ -70,9 +70,9 @@ false`, as a release run does for a design of over 10,000 cells, because two
 of them (the main rules and the latch-up rules, flat on one core each) had
 not ended after 3 hours 8 minutes on run ``pass2``. Sign-off prints this on
 every run. Run once by hand on the layout of ``pass5`` (the same as
-``pass6``'s), four of the six parts of the extra decks ended with 0 markers and
-the two longest (the latch-up rules LU.c and LU.c1, and the part with the n-well rules)
-had not ended after four and a half hours. The kit's antenna deck, run by hand on the
+``pass6``'s), five of the six parts of the extra decks ended with 0 markers (the
+latch-up rules LU.c and LU.c1 after 5 hours 20 minutes), and the part with
+the n-well rules had not ended after 5 hours. The kit's antenna deck, run by hand on the
 same layout, found 0 markers (`doc/release.rst`).
 
 | Target | Limit | Measured | Run |
