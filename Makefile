@@ -82,7 +82,7 @@ groute: $(BUILD)/groute/$(DESIGN).odb
 route: $(BUILD)/route/$(DESIGN).odb
 
 $(BUILD)/cts/inputs.sha: $(BUILD)/scan/$(DESIGN).odb FORCE
-	$(call stamp,$< $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) $(SCRIPTS)/common.tcl $(SCRIPTS)/timing.tcl $(SCRIPTS)/cts.tcl $(SCRIPTS)/corner_timing.tcl,$(CTS_SETTINGS))
+	$(call stamp,$< $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) $(SCRIPTS)/common.tcl $(SCRIPTS)/timing.tcl $(SCRIPTS)/clock_structure.tcl $(SCRIPTS)/cts.tcl $(SCRIPTS)/corner_timing.tcl,$(CTS_SETTINGS))
 
 # the tree and two-corner repair, then hold of the event clocks at the fast corner alone,
 # then a report at the slow corner alone

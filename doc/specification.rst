@@ -285,6 +285,45 @@ the D pins of scan flops and to the enable pins of clock gates. With
 open, so these paths carry no data in shift. A proof on the cell models backs
 the cut. The only timed paths between groups in shift are then the pads.
 
+Clock trees
+~~~~~~~~~~~
+
+Each clock input pad drives one buffer (``sg13g2_buf_4``) on the placement row
+nearest to its core-side pin, at most 65 um from it. Where a macro would stand
+flush with the core edge in front of a clock pad's pin, the floorplan sets it
+back by a halo and a minimum row width, so that rows lie between the macro and
+the pad. That applies to the raw delay-line SRAM of lane 1, bank 0 under the
+core clock pad (41.6 um) and to the event buffer beside the test clock pad
+(41.3 um).
+
+The four core group muxes stand side by side at the first row past the macro
+in front of the core clock pad, on a path toward the centre of their loads
+whose north-south run is clear of the macros (in the channel east of that
+SRAM). The core clock runs from its pad buffer to them through repeaters, at
+most 250 um apart, so the four mux inputs see the same short net. Any point
+further on would lengthen the path from the pad to some group's far
+registers. The group balance buffers ahead of each mux make up the
+differences between the group trees.
+
+The SRAMs block Metal1 to Metal4, and Metal5 runs east to west, so a clock wire
+can cross a macro from west to east but has to go round it from south to
+north. No clock net with more than one load joins loads that it can reach only
+round a macro. A tree buffer whose loads lie on both sides of one is cloned on
+its own input net beside the far loads. A net that must pass a macro carries a
+single repeater.
+
+Every clock pin must have a transition of at most 0.15 ns at the slow corner,
+except the output of a clock input pad and the input of its first buffer. The
+kit's input pad (``sg13g2_IOPadIn``) drives its core-side output with a fall
+transition of 0.208 ns at slow into 24 fF, its smallest characterised load,
+and 1.68 ns/pF more above it, so it cannot meet 0.15 ns with any load. Those
+two pins are held to the pad's own transition at slow into its first buffer
+at the pin. The buffer's input (3.5 fF) and 65 um of wire at 0.18 fF/um
+(11.9 fF) load it with 15.4 fF, for which the table, extended linearly below
+its first load, gives 0.193 ns. The limit for the two pins of each clock pad's
+net is therefore 0.195 ns. The project's clock slew check reads every clock pin
+at every corner against these two limits.
+
 Resets
 ~~~~~~
 
@@ -333,7 +372,7 @@ The core coordinates run from its south-west corner.
   area near the west and east pads.
 
 Macros lie on the manufacturing grid, flush with the core edge where they
-touch it, with 20 um halos. Signals route on Metal1 to Metal5.
+touch it except in front of a clock pad, with 20 um halos. Signals route on Metal1 to Metal5.
 
 .. figure:: images/juazeiro_placed.png
 

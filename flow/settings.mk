@@ -52,9 +52,12 @@ DIFFERENCE_ROW_Y := 250
 BUFFER_Y := 50
 TABLE_GAP := 330
 ROW_MIN_WIDTH := 20
+# A clock pad's first buffer stands on the row nearest to the pad's core-side pin, which the
+# south core margin sets at about 62 um.
+CLOCK_PAD_REACH := 65
 FLOORPLAN_SETTINGS := $(KIT_SETTINGS) TOP DIE_HEIGHT SEAL_RING BOND_PAD PAD_HEIGHT PAD_FILLER_WIDTH \
                       PAD_FILLERS CORE_MARGIN_SOUTH CORE_MARGIN_OTHER MACRO_HALO MIN_CHANNEL \
-                      DIFFERENCE_ROW_Y BUFFER_Y TABLE_GAP ROW_MIN_WIDTH
+                      DIFFERENCE_ROW_Y BUFFER_Y TABLE_GAP ROW_MIN_WIDTH CLOCK_PAD_REACH
 
 # power grid
 # The functional estimate is 164 mW in the core (typical corner, activity 0.2, before the clock
@@ -102,8 +105,13 @@ CTS_BUFFERS := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 CTS_ROOT_BUFFER := sg13g2_buf_16
 CTS_CLUSTER_SIZE := 8
 CTS_CLUSTER_DIAMETER := 60
-CTS_BUFFER_DISTANCE := 100
+# A buf_16 carries 250 um of clock wire within the slew target, so the tree's wire repeaters
+# stand 200 um apart: at 100 um the group trees had three levels of them, 0.11 to 0.16 ns each.
+CTS_BUFFER_DISTANCE := 200
 CLOCK_SLEW_LIMIT := 0.15
+# A clock input pad's output and its first buffer's input are held to the pad's own transition
+# at slow into that buffer at the pad's pin (specification, Clock pads).
+CLOCK_PAD_SLEW_LIMIT := 0.195
 # The tree is built to a lower slew than the limit: on run pass3 the routed clock nets read
 # from 0.65 to 2.2 times their placement estimate at slow, and 35 pins ended over 0.15 ns.
 CTS_SLEW_TARGET := 0.12
@@ -114,6 +122,8 @@ CLOCK_NET_TARGET := 0.12
 CLOCK_NET_LENGTH := 250
 # An input pad's core-side output is weak, so its first buffer is a small one.
 PAD_CLOCK_BUFFER := sg13g2_buf_4
+# rounds of clock net splitting at the macros, each one tree level up
+CLOCK_SPLIT_ROUNDS := 12
 GROUP_BALANCE_BUFFER := sg13g2_buf_2
 GROUP_BALANCE_STEP := 0.1
 GROUP_BALANCE_LIMIT := 10
@@ -131,7 +141,7 @@ EVENT_HOLD_TARGET := 0.3
 EVENT_DELAY_LIMIT := 4
 HOLD_BUFFER_PERCENT := 10
 CTS_SETTINGS := $(PLACE_SETTINGS) FAST_LIBS CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
-                CTS_BUFFER_DISTANCE CLOCK_SLEW_LIMIT CTS_SLEW_TARGET CLOCK_NET_TARGET CLOCK_NET_LENGTH PAD_CLOCK_BUFFER GROUP_BALANCE_BUFFER GROUP_BALANCE_STEP GROUP_BALANCE_LIMIT GROUP_SAMPLE SETUP_MARGIN \
+                CTS_BUFFER_DISTANCE CLOCK_SLEW_LIMIT CLOCK_PAD_SLEW_LIMIT CTS_SLEW_TARGET CLOCK_NET_TARGET CLOCK_NET_LENGTH PAD_CLOCK_BUFFER CLOCK_SPLIT_ROUNDS GROUP_BALANCE_BUFFER GROUP_BALANCE_STEP GROUP_BALANCE_LIMIT GROUP_SAMPLE SETUP_MARGIN \
                 HOLD_MARGIN HOLD_CELLS PAD_HOLD_CELL EVENT_DELAY_CELL EVENT_HOLD_TARGET EVENT_DELAY_LIMIT HOLD_BUFFER_PERCENT
 
 # global route

@@ -238,6 +238,62 @@ foreach inst $macros {
   result macro [expr {$have eq $want}] "$name [lindex $have 0], pins face [lindex $have 1] (plan: [lindex $want 0], [lindex $want 1])"
 }
 
+proc box_distance {a b} {
+  set dx [expr {max(0, max([$a xMin] - [$b xMax], [$b xMin] - [$a xMax]))}]
+  set dy [expr {max(0, max([$a yMin] - [$b yMax], [$b yMin] - [$a yMax]))}]
+  return [expr {$dx + $dy}]
+}
+
+# clock pads: a row within reach of each clock pad's core-side pin and, once the tree is built,
+# one buffer there
+set reach [expr {round([dict get $settings CLOCK_PAD_REACH] * $um)}]
+set clock_ports [exec python3 -c {import json, sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))} $root/design.json]
+foreach port $clock_ports {
+  set pad NULL
+  set bterm [$block findBTerm $port]
+  if {$bterm != "NULL"} {
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[string match sg13g2_IOPadIn* [[[$iterm getInst] getMaster] getName]]} {
+        set pad [$iterm getInst]
+      }
+    }
+  }
+  if {$pad == "NULL"} {
+    result clock_pad 0 "$port: no input pad"
+    continue
+  }
+  set pin [[$pad findITerm p2c] getBBox]
+  set nearest -1
+  foreach row $rows {
+    set distance [box_distance $pin [$row getBBox]]
+    if {$nearest < 0 || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  set loads {}
+  set buffered 0
+  set net [[$pad findITerm p2c] getNet]
+  foreach iterm [expr {$net == "NULL" ? {} : [$net getITerms]}] {
+    if {[$iterm isInputSignal]} {
+      set distance [box_distance $pin [[$iterm getInst] getBBox]]
+      set master [[[$iterm getInst] getMaster] getName]
+      lappend loads [format "%s %.1f um" $master [expr {double($distance) / $um}]]
+      if {[string match sg13g2_buf_* $master]} {
+        set buffered 1
+        set buffer_distance $distance
+      }
+    }
+  }
+  set passed [expr {$nearest <= $reach}]
+  set text [format "%s: nearest row %.1f um from the pad pin (reach %s um)" $port [expr {double($nearest) / $um}] \
+    [dict get $settings CLOCK_PAD_REACH]]
+  if {$buffered} {
+    set passed [expr {$passed && [llength $loads] == 1 && $buffer_distance <= $reach}]
+    append text ", pad drives [join $loads {, }]"
+  }
+  result clock_pad $passed $text
+}
+
 # chains: walk each from its ADC pad to its scan output mux on the database
 proc core_net {port} {
   set bterm [[ord::get_db_block] findBTerm $port]

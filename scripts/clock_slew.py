@@ -65,6 +65,19 @@ def flow_limit():
         fail(f"{SETTINGS}: unreadable CLOCK_SLEW_LIMIT '{match.group(1)}'")
 
 
+def pad_limit():
+    # CLOCK_PAD_SLEW_LIMIT of the flow settings, for a clock pad's net to its first buffer
+    with open(SETTINGS) as handle:
+        text = handle.read()
+    match = re.search(r"^CLOCK_PAD_SLEW_LIMIT\s*:?=\s*(\S+)", text, re.M)
+    if match is None:
+        fail(f"{SETTINGS}: no CLOCK_PAD_SLEW_LIMIT for the clock pads' nets")
+    try:
+        return float(match.group(1))
+    except ValueError:
+        fail(f"{SETTINGS}: unreadable CLOCK_PAD_SLEW_LIMIT '{match.group(1)}'")
+
+
 def main():
     if len(sys.argv) < 2:
         fail("usage: clock_slew.py DATABASE.odb [SDC ...]")
@@ -96,6 +109,9 @@ def main():
               + " set set_max_transition -clock_path (note: nothing was measured)", flush=True)
         return
 
+    pads = pad_limit()
+    step(f"{SETTINGS}: CLOCK_PAD_SLEW_LIMIT {pads} ns on each clock pad's output and its one buffer's input")
+
     if shutil.which("openroad") is None:
         fail("openroad not found")
     if not os.access(design, os.R_OK) or not design.endswith(".odb"):
@@ -123,33 +139,40 @@ def main():
                     fail(f"{lib} not found")
             step(f"{mode} {corner}: reading {design}")
             environment = dict(os.environ, SLEW_LIBS=" ".join(libs), SLEW_DESIGN=design, SLEW_SDC=sdc,
-                               SLEW_LIMIT=str(limit), SLEW_SPEF=spef)
+                               SLEW_LIMIT=str(limit), SLEW_PAD_LIMIT=str(pads), SLEW_SPEF=spef)
             run = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "4", "scripts/clock_slew.tcl"],
                                  env=environment, capture_output=True, text=True)
             log_path = f"{BUILD}/{mode}_{corner}.log"
             with open(log_path, "w") as log:
                 log.write(run.stdout + run.stderr)
             summary = None
+            pad_summary = None
             parasitics = None
             for line in run.stdout.splitlines():
                 fields = line.split()
                 if fields[:2] == ["SLEW", "over"]:
-                    step(f"{mode} {corner}: {fields[2]} at {fields[3]} ns")
+                    step(f"{mode} {corner}: {fields[2]} at {fields[3]} ns ({fields[4] if len(fields) > 4 else 'tree'} limit)")
                 elif fields[:2] == ["SLEW", "summary"] and len(fields) >= 5:
                     summary = (int(fields[2]), int(fields[3]), float(fields[4]), " ".join(fields[5:]))
+                elif fields[:2] == ["SLEW", "pads"] and len(fields) >= 5:
+                    pad_summary = (int(fields[2]), int(fields[3]), float(fields[4]), " ".join(fields[5:]))
                 elif fields[:1] == ["PARASITICS"]:
                     parasitics = fields[1]
-            if run.returncode != 0 or summary is None:
+            if run.returncode != 0 or summary is None or pad_summary is None:
                 fail(f"{mode} {corner}: openroad gave no result, see {log_path}")
             checked, over, worst, worst_pin = summary
+            pad_checked, pad_over, pad_worst, pad_pin = pad_summary
             if checked == 0:
                 fail(f"{mode} {corner}: no clock network pin found")
             step(f"{mode} {corner}: {checked} clock pins, parasitics {parasitics}, worst {worst:.3f} ns "
                  f"at {worst_pin}, {over} over {limit} ns")
-            results.append((mode, corner, over, worst, limit))
+            step(f"{mode} {corner}: {pad_checked} pins of clock pad nets, worst {pad_worst:.3f} ns "
+                 f"at {pad_pin or 'none'}, {pad_over} over {pads} ns")
+            results.append((mode, corner, over, worst, limit, pad_over, pad_worst))
 
-    figure = ", ".join(f"{mode} {corner} {worst:.3f}/{limit}" for mode, corner, over, worst, limit in results)
-    if any(over for mode, corner, over, worst, limit in results):
+    figure = ", ".join(f"{mode} {corner} {worst:.3f}/{limit} pads {pad_worst:.3f}/{pads}"
+                       for mode, corner, over, worst, limit, pad_over, pad_worst in results)
+    if any(over or pad_over for mode, corner, over, worst, limit, pad_over, pad_worst in results):
         fail(f"worst clock pin slew against the limit (ns): {figure}")
     print(f"PASS clock_slew: worst clock pin slew against the limit (ns): {figure}", flush=True)
 

@@ -18,11 +18,11 @@ LIMITS = {
     "floorplan_final": "chains within 10%, pads, macros",
     "offset_registers": "sign-off's shift port registers are the chain ends",
     "tm2_spacing": "5 um beside a line over 5 um wide",
-    "clock_slew": "CLOCK_SLEW_LIMIT, every corner and mode",
+    "clock_slew": "CLOCK_SLEW_LIMIT, clock pad nets CLOCK_PAD_SLEW_LIMIT, every corner and mode",
     "stagger": "groups in order, 1 ns steps at fast, 1.5 ns about each group mean",
     "shift_ir": "2% a rail",
     "reset_x": "no unknown output after reset",
-    "scan_shift": "8 chains shift their length",
+    "scan_shift": "8 chains shift their length, SRAM enables and clocks held",
     "mbist": "done, no failing memory",
 }
 
@@ -77,9 +77,13 @@ def figure_of(name, message, log):
     if name == "clock_slew":
         if message.startswith("not needed"):
             return "no limit set, nothing measured"
-        worst = max(re.findall(r"(\w+ \w+) (\d+\.\d+)/([\d.]+)", message), key=lambda item: float(item[1]),
-                    default=None)
-        return None if worst is None else f"worst {worst[1]} ns ({worst[0]}) against {worst[2]} ns"
+        results = re.findall(r"(\w+ \w+) (\d+\.\d+)/([\d.]+) pads (\d+\.\d+)/([\d.]+)", message)
+        if not results:
+            return None
+        tree = max(results, key=lambda item: float(item[1]))
+        pads = max(results, key=lambda item: float(item[3]))
+        return (f"worst {tree[1]} ns ({tree[0]}) against {tree[2]} ns, "
+                f"clock pad nets {pads[3]} ns ({pads[0]}) against {pads[4]} ns")
     if name == "stagger":
         return first(r"^steps (.*? ns)", message)
     if name == "shift_ir":
@@ -88,7 +92,9 @@ def figure_of(name, message, log):
     if name == "reset_x":
         return first(r"(\d+ unknown of \d+ samples)", message)
     if name == "scan_shift":
-        return first(r"(\d+ of \d+ chains)", message)
+        chains = first(r"(\d+ of \d+ chains)", message)
+        pins = first(r"(\d+ SRAMs, \d+ enable and clock pins held|\d+ of \d+ SRAM enable and clock pins not held)", message)
+        return None if chains is None else ", ".join(item for item in (chains, pins) if item)
     if name == "mbist":
         fields = dict(re.findall(r"MBIST_(\w+)=(\S+?),? ", message + " "))
         if not fields:

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/timing.tcl
+source [file dirname [info script]]/clock_structure.tcl
 
 read_corners
 read_db $build/scan/$design.odb
@@ -26,6 +27,23 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 set scan_enable [[[find_plain u_pad_scan_en] findITerm p2c] getNet]
 puts "Scan enable pad drives [expr {[llength [$scan_enable getITerms]] - 1}] pins after repair"
+
+# gather the four group muxes where the core clock has passed the macro in front of its pad
+# Placement left them at the south edge, 1.3 mm from the core clock pad on the north edge, so
+# the clock crossed the core twice.
+set group_muxes [lmap group {0 1 2 3} {find_plain "u_core.u_clock_reset.g_core\[$group\].u_mux.u_cell"}]
+set group_loads {}
+foreach mux $group_muxes {
+  lappend group_loads {*}[net_load_iterms [[$mux findITerm X] getNet]]
+}
+set ::clock_macro_boxes [macro_boxes]
+lassign [clock_root_point [find_plain u_pad_core_clk] {*}[centroid $group_loads]] mux_x mux_y
+gather_cells $group_muxes $mux_x $mux_y
+detailed_placement
+foreach mux $group_muxes {
+  $mux setPlacementStatus FIRM
+}
+puts [format "Group muxes gathered at (%.1f, %.1f)" [um $mux_x] [um $mux_y]]
 
 # The tree builder would give the SRAM clock pins a macro tree of their own, clocked apart
 # from the flops. Take them off their gates while the tree is built and put them back after,
@@ -76,12 +94,26 @@ foreach entry $macro_clocks {
   $iterm connect $net
 }
 
+# rebuild the core clock's root, then split the clock nets that span a macro
+set ::clock_macro_boxes [macro_boxes]
+set ::clock_ports [exec python3 -c {import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))}]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts [core_clock_trunk [find_plain u_pad_core_clk] $group_muxes $::env(CTS_ROOT_BUFFER) $::env(PAD_CLOCK_BUFFER) \
+  [dbu $::env(CLOCK_NET_LENGTH)] clock_net_buffer_trunk]
+report_clock_structure $directory/clock_structure_tree.rpt
+split_spanning_nets clock_split $::env(CLOCK_SPLIT_ROUNDS)
+detailed_placement
+
 # Paths cross the groups in functional mode, so the four group trees must end together.
 # The tree builder balances each tree alone, so the earlier groups are delayed by buffers
 # in front of their mux.
 set_propagated_clock [all_clocks]
 buffer_clock_nets $::env(CLOCK_NET_TARGET) $::env(CLOCK_NET_LENGTH) $::env(CTS_ROOT_BUFFER) $::env(PAD_CLOCK_BUFFER) \
   clock_net_buffer
+detailed_placement
+split_spanning_nets clock_resplit $::env(CLOCK_SPLIT_ROUNDS)
+puts [hold_pad_buffers $::env(PAD_CLOCK_BUFFER)]
 detailed_placement
 estimate_parasitics -placement
 set balance_log [list [balance_groups func_slow group_delay_cts]]
@@ -130,6 +162,7 @@ report_scenes "after repair"
 report_timing_files $directory
 report_clocks
 puts [join $balance_log \n]
+report_clock_structure $directory/clock_structure.rpt
 report_cells
 
 write_db $directory/tree.odb

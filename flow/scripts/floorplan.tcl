@@ -269,6 +269,52 @@ set buffer [lindex $buffers 0]
 place_at $buffer [expr {$core_width - [um [[$buffer getMaster] getWidth]]}] $::env(BUFFER_Y) MX
 lappend macros [list $buffer up]
 
+# set back a macro that stands flush in front of a clock pad's core-side pin
+# The pad's first clock buffer must stand at the pin. On run pass6 the north SRAM row stood
+# flush in front of the core clock pad and the event buffer in front of the test clock pad, so
+# the nearest rows were 290 um away. A set-back of a halo and a minimum row width leaves rows
+# between the macro's halo and the core edge in front of the pin.
+set clock_ports [exec python3 -c {import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))}]
+set core [$block getCoreArea]
+set reach [dbu $::env(CLOCK_PAD_REACH)]
+foreach port $clock_ports {
+  set pad [$block findInst [pad_of_port $port]]
+  set pin [[$pad findITerm p2c] getBBox]
+  set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set side [lindex [lsort -integer -stride 2 -index 0 [list \
+    [expr {abs($py - [$core yMax])}] north [expr {abs($py - [$core yMin])}] south \
+    [expr {abs($px - [$core xMax])}] east [expr {abs($px - [$core xMin])}] west]] 1]
+  foreach entry $macros {
+    set inst [lindex $entry 0]
+    set box [$inst getBBox]
+    switch $side {
+      north { set ahead [expr {$px > [$box xMin] - $reach && $px < [$box xMax] + $reach && [$core yMax] - [$box yMax] < $reach}] }
+      south { set ahead [expr {$px > [$box xMin] - $reach && $px < [$box xMax] + $reach && [$box yMin] - [$core yMin] < $reach}] }
+      east { set ahead [expr {$py > [$box yMin] - $reach && $py < [$box yMax] + $reach && [$core xMax] - [$box xMax] < $reach}] }
+      west { set ahead [expr {$py > [$box yMin] - $reach && $py < [$box yMax] + $reach && [$box xMin] - [$core xMin] < $reach}] }
+    }
+    if {!$ahead} {
+      continue
+    }
+    set depth [expr {$::env(MACRO_HALO) + $::env(ROW_MIN_WIDTH)}]
+    set x0 [um [$box xMin]]
+    set y0 [um [$box yMin]]
+    set x $x0
+    set y $y0
+    switch $side {
+      north { set y [expr {$y - ceil($depth / 3.78) * 3.78}] }
+      south { set y [expr {$y + ceil($depth / 3.78) * 3.78}] }
+      east { set x [expr {$x - (ceil($depth / 0.48) + 2) * 0.48}] }
+      west { set x [expr {$x + (ceil($depth / 0.48) + 2) * 0.48}] }
+    }
+    $inst setPlacementStatus PLACED
+    $inst setLocation [dbu [expr {round($x / 0.005) * 0.005}]] [dbu [expr {round($y / 0.005) * 0.005}]]
+    puts [format "Macro %s set back %.2f um from the %s edge in front of the %s pad" \
+      [plain [$inst getName]] [expr {abs($x - $x0) + abs($y - $y0)}] $side $port]
+  }
+}
+
 # check the macros: on the grid, inside the core, flush or a halo clear of its edges, apart,
 # and with their pins toward the logic
 set core [$block getCoreArea]

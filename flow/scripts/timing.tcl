@@ -480,12 +480,19 @@ proc buffer_clock_nets {target max_length buffer pad_buffer prefix} {
         }
         set cx [expr {$sum_x / [llength $far]}]
         set cy [expr {$sum_y / [llength $far]}]
-        set step_x [expr {min(abs($cx - $dx), $step)}]
-        set step_y [expr {min(abs($cy - $dy), $step - $step_x)}]
-        lassign [clamp_to_core [expr {$dx + ($cx >= $dx ? $step_x : -$step_x)}] \
-          [expr {$dy + ($cy >= $dy ? $step_y : -$step_y)}]] bx by
+        # step along a path whose north-south run is clear of the macros
+        set column [clear_column $dx $dy $cx $cy]
+        set path [list [list $dx $dy] [list $column $dy] [list $column $cy] [list $cx $cy]]
+        lassign [nearest_row_point {*}[path_point $path [expr {min($step, [path_length $path])}]]] bx by
         set pins $far
         set kind repeater
+      } elseif {[regexp {^sg13g2_buf_\d+$} [$master getName]] && [$master getName] != $buffer
+                && ![[$driver getInst] isDoNotTouch]} {
+        # a small buffer on a short net is sized up
+        [$driver getInst] swapMaster [[ord::get_db] findMaster $buffer]
+        lappend log [format "%s: %.3f ns, short, %s sized up" [plain [$net getName]] $slew [plain [[$driver getInst] getName]]]
+        lappend next $net
+        continue
       } else {
         lappend log [format "%s: %.3f ns, short, left" [plain [$net getName]] $slew]
         continue
