@@ -35,8 +35,10 @@ so.
        cycle.
      - Bench run ``all_tubes`` at two lanes, the chosen value. Latency
        assertions in ``coincidence`` and ``position_pipe`` on every event.
-       Missing: the chip bench has never run at four lanes. Only the lane's
-       own unit simulation has.
+       Run ``bench-lanes4``: sign-off's bench group on a scratch copy with
+       ``LANES`` = 4, 18 of 18 items and 100.04 MS/s a channel. Missing: the
+       four-lane chip was never synthesised or laid out, so no gate-level or
+       layout run covers four lanes.
    * - DR-2
      - A second same-end peak inside the window after a paired event. Flagging
        the earlier event would hold it about 99 cycles, over the bound.
@@ -103,9 +105,17 @@ so.
        (``make check-mbist``), both on the final netlists of runs
        ``eco-2300``, ``pass2``, ``pass3``, ``pass4`` and ``pass6``, and MBIST
        on ``pass5`` too. On ``pass5`` the scan shift failed on one chain from
-       the simulation's delay model, which was then fixed. Missing: no run checks the memory
-       enables in shift. The wrapper assertions run only in bench runs, and no
-       bench run toggles ``test_clk``.
+       the simulation's delay model, which was then fixed. The scan shift
+       simulation also watches the enable and clock pins of the 13 SRAMs
+       through the whole shift (189 pins). It fails when one enable is left
+       free (run ``scan-free-enable``). On the release 1.0.1 layout it finds
+       that ``A_BIST_WEN`` and ``A_BIST_REN`` of every SRAM follow the MBIST
+       scan flops in shift (26 pins, 484 edges each). The wrappers gate
+       ``BIST_EN`` and ``BIST_MEN`` with ``test_mode`` but not these two, so
+       the RTL misses the plan here. The macro ignores its BIST port while
+       ``BIST_EN`` is low, so no chain or memory is disturbed. The fix needs
+       an RTL change and is listed as open. The wrapper assertions run only
+       in bench runs, and no bench run toggles ``test_clk``.
    * - DR-9
      - Stagger at the slow corner reaches 9 ns, so shift hold on functional
        paths between groups could not meet functional setup.

@@ -12,6 +12,9 @@ CHAINS = 8
 BUILD = os.environ.get("CHECK_BUILD", "build/scripts/scan_shift")
 BENCH = "tests/scan_shift_tb.sv"
 STAGGER_CELL = "sg13g2_dlygate4sd3_1"
+SRAMS = 13
+SRAM_ENABLE = re.compile(r"[AB]_(BIST_)?(MEN|WEN|REN)|[AB]_BIST_EN")
+SRAM_CLOCK = re.compile(r"[AB]_(BIST_)?CLK")
 
 
 def fail(message):
@@ -40,6 +43,8 @@ def main():
     parser.add_argument("design", nargs="?", default="build/juazeiro/scan/juazeiro.odb")
     parser.add_argument("chains", nargs="?", default="build/juazeiro/scan/chains.rpt")
     parser.add_argument("--seed", type=int, default=1)
+    # tie one macro enable to a scan flop's output instead of its wrapper's gating, to see the SRAM watch fail
+    parser.add_argument("--free-enable", metavar="INSTANCE/PIN")
     args = parser.parse_args()
 
     # check tools and inputs
@@ -89,6 +94,7 @@ def main():
     # first and last flop, under a header and above the balance lines.
     step(f"reading {args.chains}")
     chains = {}
+    first_flops = {}
     for line in report.splitlines():
         fields = line.split()
         if not fields or not fields[0].isdigit():
@@ -102,6 +108,7 @@ def main():
         if chain in chains:
             fail(f"chain {chain} is listed twice")
         chains[chain] = (group, length)
+        first_flops[chain] = plain(fields[3])
     if sorted(chains) != list(range(CHAINS)):
         fail(f"expected chains 0 to {CHAINS - 1} in {args.chains}, found {sorted(chains)}")
     lengths = [chains[chain][1] for chain in range(CHAINS)]
@@ -109,6 +116,26 @@ def main():
         fail(f"the chains hold {sum(lengths)} flops and the netlist {len(scan_flops)}")
     step("chain lengths " + " ".join(str(length) for length in lengths)
          + ", groups " + " ".join(str(chains[chain][0]) for chain in range(CHAINS)))
+
+    # find the SRAM macros and their enable and clock pins
+    sram = os.path.join(kit, "sg13g2_sram", "verilog")
+    macros = sorted(set(cell for cell, name in instances if cell.startswith("RM_IHPSG13_")))
+    macro_instances = [(cell, name) for cell, name in instances if cell in macros]
+    if len(macro_instances) != SRAMS:
+        fail(f"expected {SRAMS} SRAM macros in the netlist, found {len(macro_instances)}")
+    watched_pins = {}
+    for macro in macros:
+        model = read(os.path.join(sram, f"{macro}.v"), "macro model")
+        inputs = re.findall(r"^\s*input\s+(?:\[[^\]]*\]\s*)?(\w+)\s*;", model, re.M)
+        enables = [pin for pin in inputs if SRAM_ENABLE.fullmatch(pin)]
+        clocks = [pin for pin in inputs if SRAM_CLOCK.fullmatch(pin)]
+        if "A_MEN" not in enables or "A_CLK" not in clocks:
+            fail(f"no A_MEN or A_CLK input found in the model of {macro}")
+        watched_pins[macro] = [(pin, False) for pin in enables] + [(pin, True) for pin in clocks]
+    watch = [(cell, name, pin, clock) for cell, name in macro_instances for pin, clock in watched_pins[cell]]
+    step(f"{len(macro_instances)} SRAMs of " + ", ".join(
+        f"{sum(cell == macro for cell, name in macro_instances)} {macro} ({len(watched_pins[macro])} pins)"
+        for macro in macros))
 
     # Clock-path delay cells outside the stagger lines are modelled like the tree's buffers.
     # The models give every sg13g2_dlygate4sd3_1 0.4 ns, for the stagger lines, and the clock
@@ -134,11 +161,47 @@ def main():
                           for cell, name, pin in loads.get(output.group(1), [])):
             statements[index] = statement.replace("sg13g2_dlygate4sd3_1", "sg13g2_buf_1", 1)
             clock_delays += 1
-    if clock_delays:
+    step(f"{clock_delays} delay cells at clock mux inputs modelled as buffers without delay")
+
+    # move the chosen enable pin onto the output of chain 0's first flop
+    if args.free_enable:
+        instance, _, pin = args.free_enable.rpartition("/")
+        if not any(plain(name) == instance and (pin, False) in watched_pins[cell] for cell, name in macro_instances):
+            fail(f"{args.free_enable} is no enable pin of an SRAM macro in the netlist")
+        first_flop = first_flops[0]
+        flop_output = None
+        for index, statement in enumerate(statements):
+            match = re.match(r"\s*(\w+)\s+(\\\S+|\w+)\s*\(", statement)
+            if match and plain(match.group(2)) == first_flop:
+                flop_output = re.search(r"\.Q\(\s*([^()]*?)\s*\)", statement)
+            if match and plain(match.group(2)) == instance:
+                macro_index = index
+        if not flop_output:
+            fail(f"no Q net on {first_flop}")
+        flop_net = flop_output.group(1)
+        statements[macro_index], moved = re.subn(rf"\.{pin}\(\s*[^()]*?\s*\)", lambda found: f".{pin}({flop_net} )",
+                                                 statements[macro_index])
+        if moved != 1:
+            fail(f"{args.free_enable} is not connected in the netlist")
+        step(f"free enable: {args.free_enable} now driven by {first_flop} ({flop_net})")
+    if clock_delays or args.free_enable:
         netlist_path = f"{BUILD}/netlist_model.v"
         with open(netlist_path, "w") as file:
             file.write(";".join(statements))
-    step(f"{clock_delays} delay cells at clock mux inputs modelled as buffers without delay")
+
+    # write the SRAM pin watch for the bench
+    with open(f"{BUILD}/sram_pins.svh", "w") as file:
+        file.write(f"localparam int SRAM_PINS = {len(watch)};\n")
+        file.write(f"localparam bit [SRAM_PINS-1:0] SRAM_CLOCK = {len(watch)}'b"
+                   + "".join("1" if clock else "0" for cell, name, pin, clock in reversed(watch)) + ";\n")
+        file.write("wire [SRAM_PINS-1:0] sram_pin;\n")
+        for index, (cell, name, pin, clock) in enumerate(watch):
+            path = f"dut.{name} .{pin}" if name.startswith("\\") else f"dut.{name}.{pin}"
+            file.write(f"assign sram_pin[{index}] = {path};\n")
+        file.write("function automatic string sram_pin_name(int index);\n  case (index)\n")
+        for index, (cell, name, pin, clock) in enumerate(watch):
+            file.write(f"    {index}: return \"{plain(name)}/{pin}\";\n")
+        file.write("    default: return \"none\";\n  endcase\nendfunction\n")
 
     # compile the bench with delayed cell models
     step("building cell models with flop output and delay cell delays")
@@ -146,15 +209,13 @@ def main():
                             capture_output=True, text=True)
     if models.returncode != 0:
         fail(f"cell models not built: {models.stderr.strip()}")
-    macros = sorted(set(cell for cell, name in instances if cell.startswith("RM_IHPSG13_")))
-    sram = os.path.join(kit, "sg13g2_sram", "verilog")
     sources = [BENCH, netlist_path, models.stdout.strip(),
                os.path.join(kit, "sg13g2_io", "verilog", "sg13g2_io.v"),
                os.path.join(sram, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
                os.path.join(sram, "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")]
     sources += [os.path.join(sram, f"{macro}.v") for macro in macros]
     step(f"compiling {netlist_path}")
-    compiled = subprocess.run(["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "scan_shift_tb",
+    compiled = subprocess.run(["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "scan_shift_tb", "-I", BUILD,
                                "-o", f"{BUILD}/scan_shift.vvp"] + sources,
                               capture_output=True, text=True)
     with open(f"{BUILD}/compile.log", "w") as log:
@@ -165,9 +226,10 @@ def main():
         fail(f"compile failed, see {BUILD}/compile.log")
 
     # shift
-    step(f"shifting {max(lengths) + 200} cycles at 20 MHz, groups 2 ns apart")
+    step(f"shifting {max(lengths) + 200} cycles at 20 MHz, groups 2 ns apart, watching {len(watch)} SRAM pins")
     plusargs = [f"+chain{chain}={lengths[chain]}" for chain in range(CHAINS)] + [f"+seed={args.seed}"]
     result = None
+    offending = []
     with open(f"{BUILD}/scan_shift.log", "w") as log:
         run = subprocess.Popen(["vvp", "-n", f"{BUILD}/scan_shift.vvp"] + plusargs,
                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
@@ -177,6 +239,9 @@ def main():
                 print(line, end="", flush=True)
             if line.startswith("RESULT"):
                 result = line
+            pin = re.match(r"scan_shift: SRAM pin (\S+) ", line)
+            if pin:
+                offending.append(pin.group(1))
         run.wait()
     if result is None:
         fail(f"the bench stopped without a result (vvp exit {run.returncode}), see {BUILD}/scan_shift.log")
@@ -186,7 +251,17 @@ def main():
 
     failed = int(match.group(1))
     figure = f"{CHAINS - failed} of {CHAINS} chains ({min(lengths)} to {max(lengths)} flops) shift out after exactly their length"
-    if failed:
+    pins = re.search(r"sram_pins=(\d+) sram_faults=(\d+)", result)
+    if not pins:
+        fail(f"{figure}; no SRAM pin result in '{result.strip()}'")
+    if int(pins.group(1)) != len(watch) or int(pins.group(2)) != len(offending):
+        fail(f"{figure}; the bench watched {pins.group(1)} SRAM pins with {pins.group(2)} faults, "
+             f"expected {len(watch)} pins and {len(offending)} named")
+    if offending:
+        figure += f"; {len(offending)} of {len(watch)} SRAM enable and clock pins not held: " + " ".join(offending)
+    else:
+        figure += f"; {len(macro_instances)} SRAMs, {len(watch)} enable and clock pins held"
+    if failed or offending:
         fail(figure)
     print(f"PASS scan_shift: {figure}", flush=True)
 

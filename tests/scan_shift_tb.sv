@@ -45,6 +45,32 @@ module scan_shift_tb;
     .scan_en(scan_en)
   );
 
+  // SRAM enable and clock pins of the netlist, written by the script
+  `include "sram_pins.svh"
+
+  bit watching = 1'b0;
+  logic [SRAM_PINS-1:0] pin_last;
+  int pin_edges [SRAM_PINS];
+  realtime pin_asserted [SRAM_PINS];
+  realtime pin_unknown [SRAM_PINS];
+
+  // note each pin that changes, goes unknown or has an enable asserted
+  task automatic check_pins(bit count_edges);
+    for (int pin = 0; pin < SRAM_PINS; pin++) begin
+      if (count_edges && sram_pin[pin] !== pin_last[pin])
+        pin_edges[pin]++;
+      if ($isunknown(sram_pin[pin]) && pin_unknown[pin] < 0)
+        pin_unknown[pin] = $realtime;
+      if (!SRAM_CLOCK[pin] && sram_pin[pin] === 1'b1 && pin_asserted[pin] < 0)
+        pin_asserted[pin] = $realtime;
+    end
+    pin_last = sram_pin;
+  endtask
+
+  always @(sram_pin)
+    if (watching)
+      check_pins(1);
+
   int chain_length [CHAINS];
   int cycles;
   int seed = 1;
@@ -73,6 +99,7 @@ module scan_shift_tb;
     int longest;
     int failed;
     int length;
+    int sram_faults;
 
     longest = 0;
     failed = 0;
@@ -98,6 +125,21 @@ module scan_shift_tb;
     for (int cycle = 0; cycle < cycles; cycle++)
       pattern[cycle] = $random(seed);
 
+    // Hold test_mode and scan_en one period with test_clk low before the first shift
+    // edge, as a tester applies them. The clock-stop latches of the SRAM wrappers
+    // load while the clock is low and are unknown in the simulation until then.
+    #(PERIOD_NS);
+
+    // watch the SRAM pins from the first shift edge
+    for (int pin = 0; pin < SRAM_PINS; pin++) begin
+      pin_edges[pin] = 0;
+      pin_asserted[pin] = -1.0;
+      pin_unknown[pin] = -1.0;
+    end
+    check_pins(0);
+    watching = 1'b1;
+    $display("scan_shift: watching %0d enable and clock pins of the SRAMs from %0.0f ns", SRAM_PINS, $realtime);
+
     // shift: scan-in 10 ns after each rising edge, scan-out read 10 ns before the next
     for (int cycle = 0; cycle < cycles; cycle++) begin
       test_clk = 1'b1;
@@ -113,6 +155,29 @@ module scan_shift_tb;
         $fflush();
       end
     end
+
+    watching = 1'b0;
+
+    // report every SRAM pin that was not held
+    sram_faults = 0;
+    for (int pin = 0; pin < SRAM_PINS; pin++) begin
+      string kind;
+      string asserted;
+      string unknown;
+      if (pin_edges[pin] == 0 && pin_asserted[pin] < 0 && pin_unknown[pin] < 0)
+        continue;
+      sram_faults++;
+      kind = SRAM_CLOCK[pin] ? "clock" : "enable";
+      asserted = "never 1";
+      if (pin_asserted[pin] >= 0)
+        asserted = $sformatf("1 from %0.1f ns", pin_asserted[pin]);
+      unknown = "never unknown";
+      if (pin_unknown[pin] >= 0)
+        unknown = $sformatf("unknown from %0.1f ns", pin_unknown[pin]);
+      $display("scan_shift: SRAM pin %s (%s): %0d edges, %s, %s",
+               sram_pin_name(pin), kind, pin_edges[pin], asserted, unknown);
+    end
+    $display("scan_shift: %0d of %0d SRAM pins held until %0.0f ns", SRAM_PINS - sram_faults, SRAM_PINS, $realtime);
 
     // compare each chain's output with its input, one chain length later
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -140,7 +205,7 @@ module scan_shift_tb;
                    chain, chain_length[chain], errors, compared);
       end
     end
-    $display("RESULT failed=%0d", failed);
+    $display("RESULT failed=%0d sram_pins=%0d sram_faults=%0d", failed, SRAM_PINS, sram_faults);
     $finish;
   end
 
