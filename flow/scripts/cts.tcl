@@ -163,6 +163,7 @@ report_timing_files $directory
 report_clocks
 puts [join $balance_log \n]
 report_clock_structure $directory/clock_structure.rpt
+write_clock_nets $directory/clock_nets.txt
 report_cells
 
 write_db $directory/tree.odb
