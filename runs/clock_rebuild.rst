@@ -163,7 +163,11 @@ minutes). The single-corner reports of the stage read:
 On the global route estimate at slow, 26 clock pins read over 0.15 ns, all
 between 0.150 and 0.157 ns: the kit's clock gate (``sg13g2_slgcp_1``) driving
 the buf_16 at the root of its gated tree, and that buffer's input. No clock
-net spans a macro.
+net spans a macro. The tree therefore did not meet its target with margin on
+either estimate. Detailed routing was started anyway, as a trial inside
+this session, to read the routed wires, where the estimates had been 0.65 to
+3 times off on earlier passes. The full pass should start from a tree that
+meets the target on both estimates.
 
 Detailed route
 --------------
@@ -227,9 +231,11 @@ of release 1.0.1 (``runR``, bit for bit ``pass6``):
 
 On ``tree5`` the worst tree pin is the root buffer of a gated tree behind the
 kit's clock gate (``clkbuf_0`` of ``g_first_sum[2].gated_clk`` in lane 1), at
-0.148 ns, so the margin is 2 ps. At typical and fast in capture the worst
-pins read 0.108 and 0.096 ns. The other corners of func and shift were still
-being read when this record was written. On release 1.0.1 the worst tree
+0.148 ns, so the margin is 2 ps. At typical and fast the worst pins read
+0.108 and 0.096 ns in every mode, and the clock pad nets 0.116 and 0.076 ns,
+so the check passes at all nine modes and corners on these wires (the shift
+mode was read by a second run of the check, with the shift constraints
+alone). On release 1.0.1 the worst tree
 pin is a leaf buffer input of core group 3 south of the event buffer, on a
 net that ran round the macro.
 
@@ -254,7 +260,9 @@ to reach its filled GDS first, so the decks started at 22:48, five hours
 after the session began, beside the other runs. Sign-off split the extra
 rules into six parts as before, and the n-well part (``extra0``, 181 outputs
 from NW.a on) ran with the latch-up parts and the density rules.
-At the time of this record (22:55) the parts had run 7 minutes and written no result yet.
+When this record was written (23:02) the n-well part had run for 14 minutes
+and written no report. The session's stop ends it, so no n-well rule has a
+result on this layout yet.
 
 Not run
 -------

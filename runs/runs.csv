@@ -47,9 +47,10 @@ pass6,2026-12-27,4352cb6,2,signoff,0.257,0.000,0.036,0,0,1257775,56.1,make signo
 release-pass6,2026-12-27,4352cb6,2,signoff,0.257,0.000,0.036,0,0,1257775,56.1,signoff run --release on pass6's build: SIGNOFF FAIL with 28 groups passing (record 16 of 16); routing fails on the top_layer tool row (a release run allows no open row); release 1.0.1
 cts-tree5,2026-12-27,b2538e7,2,cts,-0.030,-0.046,0.087,,,1218903,55.2,clock trees rebuilt at their causes (macro set-back at clock pads; pad buffers at the pins; group muxes gathered past the SRAM in front of the core clock pad with a 433 um trunk; nets across SRAMs split); 0 nets span a macro (pass6: 40); insertion at slow 2.45 to 2.51 ns on the estimate (pass6: 3.14 to 3.21); 16 clock pins over on the estimate (pass6: 29); 2475 clock buffers (pass6: 2836)
 groute-tree5,2026-12-27,b2538e7,2,groute,0.005,0.000,0.060,0,,1240233,55.7,global route in 20 minutes; fast hold +0.046 (capture +0.001); 26 clock pins at 0.150 to 0.157 ns on the global route estimate (clock gate into a buf_16)
-route-tree5,2026-12-27,b2538e7,2,route,-0.003,-0.003,-0.119,0,0,1240451,55.7,detailed route 0 violations and 0 antennas; fast hold -0.022 (pass6 at this stage: setup -0.747 and hold -1.148 at slow and -0.498 at fast); clock slew check on the routed wires: see runs/clock_rebuild.rst; no ECO or final stage run
+route-tree5,2026-12-27,b2538e7,2,route,-0.003,-0.003,-0.119,0,0,1240451,55.7,detailed route 0 violations and 0 antennas; fast hold -0.022 (pass6 at this stage: setup -0.747 and hold -1.148 at slow and -0.498 at fast); clock slew check on the routed wires before the ECO: 0 pins over in every mode and corner (worst 0.148 ns; clock pad nets 0.182 ns); no ECO or final stage run
 cts-tree6,2026-12-27,b2538e7,2,groute,-0.166,-0.319,0.059,,,1218252,55.2,trial on tree5: twin drivers on short slow clock nets (13); buf_8 after clock muxes and gates (21 eased); worse setup at the tree stage; and global route stopped on GRT-0228 during repair (worst slack -6.07 ns at an SRAM BIST input); not taken
 clock-slew-pass6,2026-12-27,d9da02b,2,checks,,,,,,,,the clock slew check with the clock pad limit on release 1.0.1's final layout (rebuilt bit for bit as runR): FAIL; tree pins 0.227 ns at slow (11 to 17 over 0.15 in each mode); clock pad nets 0.261 ns at the core clock pad in func and 0.205 ns at the test clock pad in shift and capture (limit 0.195)
 floorplan-pass6,2026-12-27,d9da02b,2,checks,,,,,,,,the floorplan check's new clock_pad items on release 1.0.1's final layout: FAIL for core_clk (nearest row and its buf_8 283 um from the pin) and test_clk (114 um); adc_clk and ring_clk pass
 scan-shift-pass6,2026-12-27,d9da02b,2,checks,,,,,,,,the scan shift simulation with the SRAM pin watch on release 1.0.1's final netlist: FAIL; 8 of 8 chains; 26 of 189 SRAM pins not held (A_BIST_WEN and A_BIST_REN of 13 SRAMs follow the MBIST scan flops)
 scan-free-enable,2026-12-27,d9da02b,2,checks,,,,,,,,the scan shift simulation with --free-enable on the A_MEN of position table 2 (release 1.0.1's scan-stage database): FAIL naming that pin (737 edges) beside the 26 BIST pins
+nwell-r101,2026-12-27,4352cb6,2,drc,,,,,,,,sign-off drc with the extra rules on release 1.0.1's GDS rebuilt in runR (scratch configuration); started 22:48 beside the other runs; the n-well part (extra0; 181 outputs from NW.a) had written no report when the session closed
