@@ -289,7 +289,8 @@ Clock trees
 ~~~~~~~~~~~
 
 Each clock input pad drives one buffer (``sg13g2_buf_4``) on the placement row
-nearest to its core-side pin, at most 65 um from it. Where a macro would stand
+nearest to its core-side pin, at most 65 um from it, and a ``sg13g2_buf_16``
+beside that buffer drives the clock on. Where a macro would stand
 flush with the core edge in front of a clock pad's pin, the floorplan sets it
 back by a halo and a minimum row width, so that rows lie between the macro and
 the pad. That applies to the raw delay-line SRAM of lane 1, bank 0 under the
