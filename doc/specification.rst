@@ -313,6 +313,13 @@ round a macro. A tree buffer whose loads lie on both sides of one is cloned on
 its own input net beside the far loads. A net that must pass a macro carries a
 single repeater.
 
+Each of the 79 clock gates drives one ``sg13g2_buf_4`` beside it, and the
+gated tree starts at that buffer. The kit's clock gate (``sg13g2_slgcp_1``)
+comes in size 1 only and reaches a transition of 0.16 ns at slow into 23 fF.
+The 16 fF input of a tree's ``sg13g2_buf_16`` root and a short wire load it
+to 0.13 to 0.15 ns, while the 3.5 fF of the small buffer leaves it near
+0.06 ns.
+
 Every clock pin must have a transition of at most 0.15 ns at the slow corner,
 except the output of a clock input pad and the input of its first buffer. The
 kit's input pad (``sg13g2_IOPadIn``) drives its core-side output with a fall

@@ -54,3 +54,12 @@ floorplan-pass6,2026-12-27,d9da02b,2,checks,,,,,,,,the floorplan check's new clo
 scan-shift-pass6,2026-12-27,d9da02b,2,checks,,,,,,,,the scan shift simulation with the SRAM pin watch on release 1.0.1's final netlist: FAIL; 8 of 8 chains; 26 of 189 SRAM pins not held (A_BIST_WEN and A_BIST_REN of 13 SRAMs follow the MBIST scan flops)
 scan-free-enable,2026-12-27,d9da02b,2,checks,,,,,,,,the scan shift simulation with --free-enable on the A_MEN of position table 2 (release 1.0.1's scan-stage database): FAIL naming that pin (737 edges) beside the 26 BIST pins
 nwell-r101,2026-12-27,4352cb6,2,drc,,,,,,,,sign-off drc with the extra rules on release 1.0.1's GDS rebuilt in runR (scratch configuration); started 22:48 beside the other runs; the n-well part (extra0; 181 outputs from NW.a) had written no report when the session closed
+routing-r101,2026-12-28,4352cb6,2,checks,,,,,,,,signoff run --only routing on release 1.0.1's rebuild runR with signoff 1.6d: top_layer again counts the 41 bond pad port pins on TopMetal2 (tool row stands); 5 of 6 items pass
+power-r101,2026-12-28,4352cb6,2,checks,,,,,,,,signoff run --only power on release 1.0.1's rebuild runR: 96.45 mW; summed from sign-off's per-instance power: clock buffers 2841 cells 45.17 mW (46.8%); flops and latches 36.10 mW; pads 11.46 mW; clock gates and muxes 0.29 mW; other logic 3.22 mW; SRAMs 0.22 mW
+cts-tree7,2026-12-28,f7443d8,2,cts,0.085,0.000,0.100,,,1221988,55.3,tree stage of pass8: a buf_4 beside each of the 79 clock gates before the tree is built; 16 clock pins over 0.15 ns on the placement estimate (worst 0.157 ns at a large gated tree's level-one buffer; no gate output among them); insertion at slow 2.48 to 2.55 ns on the estimate
+groute-pass8,2026-12-28,f7443d8,2,groute,-0.047,-0.057,0.070,0,,1241496,55.7,global route in 44 minutes; fast hold -0.016 (func) and +0.050 (capture); 0 clock pins over 0.15 ns on the global route estimate (worst 0.143 ns at the repeater after group 0's mux); gated flops of the lanes clocked about 0.5 ns later than on pass7 (roots placed at the loads with up to three repeaters from the gate's buffer)
+route-pass8,2026-12-28,f7443d8,2,route,-0.235,-2.454,-0.816,0,0,1241676,55.7,detailed route 46 minutes; extracted single-corner timing: fast hold -0.287 ns (pass7: -0.022); the skew added inside the lane groups shows as hold
+pass7,2026-12-28,afd2630,2,eco,0.061,0.000,0.057,0,0,1244488,55.8,make signoff SIGNOFF_FLAGS=--record from afd2630 in a clean worktree at 6 threads; tree, global and detailed route bit for bit as tree5; ECO 147 minutes; fresh reports after the ECO: fast hold +0.056 (pass6 +0.059); core groups 2.39 to 2.42 ns at slow extracted; sign-off and checks still running when this row was written
+clock-slew-pass7,2026-12-28,afd2630,2,checks,,,,,,,,the clock slew check on pass7's final database: FAIL in capture at slow with 2 pins at 0.1501 ns (the output of clock gate g_first_sum[2] of lane 1 and its root buffer's input); every other clock pin under 0.15 ns; clock pad nets 0.180 ns (limit 0.195)
+cts-tree8,2026-12-28,afd2630,2,cts,-0.129,-0.246,0.107,,,1220333,55.2,trial on two cores in a scratch worktree (not committed): the buf_4 beside each clock gate added after the tree; gated flops move by about 0.05 ns only; 16 pins over on the placement estimate (0.157 ns); setup on the cfg[25] clock gate enable path
+groute-tree8,2026-12-28,afd2630,2,groute,-0.015,-0.015,0.099,0,,1238829,55.7,trial: global route 34 minutes on two cores; fast hold +0.058 (func) and +0.048 (capture); 0 clock pins over 0.15 ns on the global route estimate (worst 0.143 ns)

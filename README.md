@@ -37,20 +37,29 @@ release 1.0's layout. It adds the fixed scan shift simulation, which passes on
 it, and a hand-off that `make handoff` wrote without overrides
 (`runs/sixth_pass.rst`). `doc/release.rst` gives its state.
 
-Main is ahead of release 1.0.1 with a rebuilt clock structure, which has not
-yet been through a full pass. A macro in front of a clock pad is set back so
-that each clock pad drives one small buffer at its pin, the four core group
-muxes stand where the core clock has passed the SRAM in front of its pad, and
-no clock net with more than one load joins loads that it can reach only round
-an SRAM (`doc/specification.rst`, Clock trees). Run ``tree5`` took it through
-the tree stage, global route and detailed route (`runs/clock_rebuild.rst`).
-The clock slew check now holds each clock pad's net to the pad's own limit of
-0.195 ns, and the scan shift simulation watches the SRAMs' enable and clock
-pins. Both fail on the release 1.0.1 layout, the latter on the SRAMs' BIST
-write and read enables, which the wrappers leave free in shift.
+Main is ahead of release 1.0.1 with a rebuilt clock structure. A macro in
+front of a clock pad is set back so that each clock pad drives one small
+buffer at its pin, the four core group muxes stand where the core clock has
+passed the SRAM in front of its pad, no clock net with more than one load
+joins loads that it can reach only round an SRAM, and each clock gate drives
+a small buffer beside it (`doc/specification.rst`, Clock trees). The clock
+slew check now holds each clock pad's net to the pad's own limit of 0.195 ns,
+and the scan shift simulation watches the SRAMs' enable and clock pins. Both
+fail on the release 1.0.1 layout, the latter on the SRAMs' BIST write and
+read enables, which the wrappers leave free in shift.
+
+Two full passes of the new structure ran side by side
+(`runs/seventh_pass.rst`). Run ``pass7`` (commit afd2630, without the clock
+gate buffers) reached its final layout with the core clock's insertion delay
+at slow down from about 3.1 to 2.4 ns and hold at slow after the ECO at
++0.057 ns in the flow's reading (release 1.0.1: +0.005 ns), but the clock slew
+check fails there at two pins of one clock gate's net, by 0.1 ps (0.1501 ns).
+Run ``pass8`` (commit f7443d8, the head's flow) buffers every clock gate and
+met the clock pin target on the global route estimate; its full pass had not
+ended when this was written. No release was made from either.
 
 Items that stay open are listed in `signoff/pending` with their figures. The
-run records are `runs/clock_rebuild.rst`, `runs/sixth_pass.rst`, `runs/clock_slew_trial.rst`,
+run records are `runs/seventh_pass.rst`, `runs/clock_rebuild.rst`, `runs/sixth_pass.rst`, `runs/clock_slew_trial.rst`,
 `runs/fifth_pass.rst`, `runs/fourth_pass.rst`, `runs/third_pass.rst`,
 `runs/second_pass.rst` and `runs/clock_tree_route.rst` (first pass);
 `runs/runs.csv` holds the run table and `runs/signoff.csv` the figures that
@@ -85,7 +94,7 @@ not ended after 3 hours 8 minutes on run ``pass2``. Sign-off prints this on
 every run. Run once by hand on the layout of ``pass5`` (the same as
 ``pass6``'s), five of the six parts of the extra decks ended with 0 markers (the
 latch-up rules LU.c and LU.c1 after 5 hours 20 minutes), and the part with
-the n-well rules had not ended after 5 hours. In this session's rebuild of release 1.0.1 the extra decks were started again by hand (run ``nwell-r101``); the n-well part had written no report when the session ended, 14 minutes in (`runs/clock_rebuild.rst`). The kit's antenna deck, run by hand on the
+the n-well rules had not ended after 5 hours. On the rebuild of release 1.0.1 (``runR``) the extra decks were started again by hand (run ``nwell-r101``): four parts ended with 0 markers (the part of 88 rules from M1.c on, LU.a, LU.d and LU.d1), and the n-well part and the part with LU.c and LU.c1 had not ended after 5 hours 10 minutes (`runs/seventh_pass.rst`). The kit's antenna deck, run by hand on the
 same layout, found 0 markers (`doc/release.rst`).
 
 | Target | Limit | Measured | Run |
@@ -105,7 +114,7 @@ same layout, found 0 markers (`doc/release.rst`).
 | Static IR drop, shift | 2% per rail | VDD 0.32%, VSS 0.33% (81.1 mW) | `make checks` (shift_ir), run `pass6` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | 0 places too close | `make checks` (tm2_spacing), run `pass6` |
 | Stagger, 2 ns a group at typical | groups in order, each register within 1.5 ns of its group's mean | 2.00/2.00/2.04 ns at typical, 3.15/3.16/3.21 ns at slow, 1.38/1.38/1.41 ns at fast; widest 1.34 ns from a group mean | `make checks` (stagger), run `pass6` |
-| Clock-pin slew | 0.15 ns at slow on every clock pin; 0.195 ns on each clock pad's output and its one buffer's input (the pad's own limit, `doc/specification.rst`) | release 1.0.1 fails: 0.227 ns on a leaf buffer input of core group 3 (11 to 17 pins over in each mode at slow), 0.261 ns at the core clock pad's output in func and 0.205 ns at the test clock pad's in shift and capture; run ``tree5`` on main, routed and extracted before the ECO: 0 pins over in every mode at slow, typical and fast (worst tree pin 0.148 ns, worst clock pad net 0.182 ns, both at slow); not yet through the ECO and a full pass | `make checks` (clock_slew) on the layout of `pass6` (rebuilt as `runR`), and on the route stage of `tree5` (`runs/clock_rebuild.rst`), `signoff/pending` |
+| Clock-pin slew | 0.15 ns at slow on every clock pin; 0.195 ns on each clock pad's output and its one buffer's input (the pad's own limit, `doc/specification.rst`) | release 1.0.1 fails: 0.227 ns on a leaf buffer input of core group 3 (11 to 17 pins over in each mode at slow), 0.261 ns at the core clock pad's output in func and 0.205 ns at the test clock pad's in shift and capture; run ``pass7`` (the tree of ``tree5``) on its final layout: 2 pins over at slow in capture at 0.1501 ns (a clock gate's output and its tree root's input), every clock pad net under 0.195 ns (0.180 ns); run ``pass8`` (a buffer at each clock gate) 0 pins over on the global route estimate (0.143 ns), its full pass not ended | the check by hand on the layout of `pass6` (rebuilt as `runR`) and on the final database of `pass7` (`runs/seventh_pass.rst`), `signoff/pending` |
 | Scan shift, MBIST, four-state reset on the final netlist | pass | scan shift fails on release 1.0.1's final netlist: 8 of 8 chains shift out after exactly their length (1,229 to 1,237 cycles), but 26 of the 189 SRAM enable and clock pins that it watches toggle in shift (the BIST write and read enables, `signoff/pending`); MBIST result 0; 0 unknown outputs | `make checks`, run `pass6`; the SRAM pin watch on `runR` |
 | Scan chain balance | within 10% | 0.7% (1,229 to 1,237 flops a chain) | `make checks` (floorplan_final), run `pass6` |
 | Core utilisation at RTL freeze | 52% | 51.3% on the stitched placement (cells 1.056 mm2, macros 1.120 mm2, core 4.237 mm2) | `make ci-check`, run `freeze` |
@@ -182,7 +191,7 @@ IHP SG13G2 kit under `$PDK_ROOT` and the OpenROAD flow platform files under
 One sign-off item is open with a reason that starts with `tool:`: the routing
 check counts the signal ports' bond pad pins, which lie on TopMetal2 in the
 kit's pad cells, as nets above Metal5. It was tried again with signoff 1.6d
-on runs ``pass2`` to ``pass6`` and counted the same 41 nets. The project's
+on runs ``pass2`` to ``pass6`` and on the rebuild ``runR`` of release 1.0.1, and counted the same 41 nets. The project's
 floorplan and scan check stands in for it by counting signal wires above
 Metal5 on the final database (0 on run ``pass6``).
 
