@@ -83,19 +83,19 @@ reason = "10 pF board load on the output pads, inside the range of their delay t
 # event port registers among them lie within 0.4 ns of their clocks' means on run pass3.
 # begin shift port registers (scripts/offset_registers.py)
 [[timing.offset]]
-name = ["u_core.u_position_pipe.stage_time[262]$_DFF_P_", "u_core.g_lane[0].u_lane.g_second_sum[6].value[21]$_DFF_PN0_", "u_core.g_lane[0].u_lane.g_second_sum[3].value[21]$_DFF_PN0_", "u_core.u_mbist.raw_word[25]$_DFF_PN0_"]
+name = ["u_core.u_position_pipe.stage_time[263]$_DFF_P_", "u_core.g_lane[0].u_lane.g_second_sum[7].value[16]$_DFF_PN0_", "u_core.g_lane[0].u_lane.g_second_sum[6].value[21]$_DFF_PN0_", "u_core.u_mbist.raw_word[23]$_DFF_PN0_"]
 reason = "scan chain ends of stagger group 0, on the undelayed test clock in shift mode"
 
 [[timing.offset]]
-name = ["u_core.u_event_order.entry[69]$_DFF_PN0_", "u_core.g_lane[0].u_lane.g_channel[6].amplitude_held[8]$_DFF_PN0_", "u_core.g_lane[0].u_lane.g_channel[3].amplitude_held[8]$_DFF_PN0_", "u_core.u_mbist.raw_word[41]$_DFF_PN0_"]
+name = ["u_core.u_event_order.entry[993]$_DFF_PN0_", "u_core.g_lane[0].u_lane.g_channel[2].amplitude_held[4]$_DFF_PN0_", "u_core.u_coincidence.entry_amplitude[10]$_SDFF_PN0_", "u_core.u_mbist.raw_word[31]$_DFF_PN0_"]
 reason = "scan chain ends of stagger group 1, clocked about 2 ns after group 0 in shift mode"
 
 [[timing.offset]]
-name = ["u_core.u_event_port.store[93]$_DFFE_PN0P_", "u_core.u_regs.veto_count[13]$_DFF_PN0_", "u_core.u_coincidence.decide_side[1]$_DFF_P_", "u_core.u_mbist.raw_word[63]$_DFF_PN0_"]
+name = ["u_core.u_event_port.store[23]$_DFFE_PN0P_", "u_core.u_coincidence.last_time[0][128]$_DFFE_PP_", "u_core.u_coincidence.candidate_valid[13]$_DFFE_PN0P_", "u_core.u_position_pipe.divide_quotient[33]$_SDFF_PN1_"]
 reason = "scan chain ends of stagger group 2, clocked about 4 ns after group 0 in shift mode"
 
 [[timing.offset]]
-name = ["u_core.u_event_port.u_ready_sync.first$_DFF_PN0_", "u_core.u_coincidence.decide_time[16]$_DFF_P_", "u_core.u_coincidence.decide_time[12]$_DFF_P_", "u_core.u_mbist.table_word[121]$_DFF_PN0_"]
+name = ["u_core.u_event_port.store[42]$_DFFE_PN0P_", "u_core.u_coincidence.last_time[1][87]$_DFFE_PP_", "u_core.u_coincidence.last_time[1][52]$_DFFE_PP_", "u_core.u_position_pipe.entry_data[72]$_DFF_P_"]
 reason = "scan chain ends of stagger group 3, clocked about 6 ns after group 0 in shift mode"
 
 [[timing.offset]]
