@@ -59,7 +59,10 @@ power-r101,2026-12-28,4352cb6,2,checks,,,,,,,,signoff run --only power on releas
 cts-tree7,2026-12-28,f7443d8,2,cts,0.085,0.000,0.100,,,1221988,55.3,tree stage of pass8: a buf_4 beside each of the 79 clock gates before the tree is built; 16 clock pins over 0.15 ns on the placement estimate (worst 0.157 ns at a large gated tree's level-one buffer; no gate output among them); insertion at slow 2.48 to 2.55 ns on the estimate
 groute-pass8,2026-12-28,f7443d8,2,groute,-0.047,-0.057,0.070,0,,1241496,55.7,global route in 44 minutes; fast hold -0.016 (func) and +0.050 (capture); 0 clock pins over 0.15 ns on the global route estimate (worst 0.143 ns at the repeater after group 0's mux); gated flops of the lanes clocked about 0.5 ns later than on pass7 (roots placed at the loads with up to three repeaters from the gate's buffer)
 route-pass8,2026-12-28,f7443d8,2,route,-0.235,-2.454,-0.816,0,0,1241676,55.7,detailed route 46 minutes; extracted single-corner timing: fast hold -0.287 ns (pass7: -0.022); the skew added inside the lane groups shows as hold
-pass7,2026-12-28,afd2630,2,eco,0.061,0.000,0.057,0,0,1244488,55.8,make signoff SIGNOFF_FLAGS=--record from afd2630 in a clean worktree at 6 threads; tree, global and detailed route bit for bit as tree5; ECO 147 minutes; fresh reports after the ECO: fast hold +0.056 (pass6 +0.059); core groups 2.39 to 2.42 ns at slow extracted; sign-off and checks still running when this row was written
+pass7,2026-12-28,afd2630,2,eco,0.061,0.000,0.057,0,0,1244488,55.8,make signoff SIGNOFF_FLAGS=--record from afd2630 in a clean worktree at 6 threads; tree, global and detailed route bit for bit as tree5; ECO 147 minutes; fresh reports after the ECO: fast hold +0.056 (pass6 +0.059); core groups 2.39 to 2.42 ns at slow extracted; sign-off: SIGNOFF FAIL with 26 groups passing (worst setup +0.224 ns and hold +0.077 ns; 94.05 mW); clocks failed on the stale list of shift port registers (renewed in 9ef91da); routing open on its tool row
 clock-slew-pass7,2026-12-28,afd2630,2,checks,,,,,,,,the clock slew check on pass7's final database: FAIL in capture at slow with 2 pins at 0.1501 ns (the output of clock gate g_first_sum[2] of lane 1 and its root buffer's input); every other clock pin under 0.15 ns; clock pad nets 0.180 ns (limit 0.195)
 cts-tree8,2026-12-28,afd2630,2,cts,-0.129,-0.246,0.107,,,1220333,55.2,trial on two cores in a scratch worktree (not committed): the buf_4 beside each clock gate added after the tree; gated flops move by about 0.05 ns only; 16 pins over on the placement estimate (0.157 ns); setup on the cfg[25] clock gate enable path
 groute-tree8,2026-12-28,afd2630,2,groute,-0.015,-0.015,0.099,0,,1238829,55.7,trial: global route 34 minutes on two cores; fast hold +0.058 (func) and +0.048 (capture); 0 clock pins over 0.15 ns on the global route estimate (worst 0.143 ns)
+clocks-pass7,2026-12-28,9ef91da,2,checks,,,,,,,,signoff run --only clocks on pass7's build with the shift port registers renewed from the current chains: PASS 18 of 18
+pass8,2026-12-28,f7443d8,2,final,0.088,0.000,0.055,0,0,1245704,55.8,make signoff SIGNOFF_FLAGS=--record from f7443d8 (stages to scan stitching copied from the main build with the same inputs); ECO about 4 hours; fresh reports: fast hold +0.062 (func) and +0.054 (capture); stopped in the fill step after the final database, so no GDS, sign-off or checks
+clock-slew-pass8,2026-12-28,f7443d8,2,checks,,,,,,,,the clock slew check on pass8's final database: 0 pins over at slow; worst tree pin 0.136 ns (a large gated tree's level-one buffer); clock pad nets 0.180 ns; insertion delay at slow 2.48 to 2.53 ns

@@ -34,8 +34,8 @@ Tree stage and global route
 ---------------------------
 
 ``pass7``'s tree stage and global route have the same checksums as
-``tree5``'s (tree database b0e8..., global route bef2e22e), and its detailed
-route too (428043b5), so ``pass7`` repeats ``tree5`` up to the ECO.
+``tree5``'s (md5 a1bae454 for the tree stage, bef2e22e for global route),
+and its detailed route too (428043b5), so ``pass7`` repeats ``tree5`` up to the ECO.
 
 .. list-table::
    :header-rows: 1
@@ -253,8 +253,9 @@ buffers, splits, group balance and pad buffers, 2,841 cells) take 45.17 mW,
 47% of the chip, the flops and latches 36.10 mW, the pads 11.46 mW, the
 clock gates, muxes and delay lines 0.29 mW, the SRAMs 0.22 mW and the rest of
 the logic 3.22 mW. The activity comes from a simulation without cell delays,
-so glitch power is left out. The same figure for ``pass7`` comes from its
-sign-off run.
+so glitch power is left out. On ``pass7``'s sign-off run the chip reads
+94.05 mW, and its 2,481 clock buffers 42.65 mW (45%): 2.5 mW less for the
+clock, from 360 fewer clock buffers and 0.7 ns less insertion delay.
 
 Other checks run beside the passes
 ----------------------------------
@@ -271,17 +272,86 @@ Other checks run beside the passes
   ended after 5 hours 10 minutes, when this record was written. No n-well
   rule has a result yet.
 
+Sign-off of ``pass7``
+---------------------
+
+``signoff run signoff/juazeiro.toml --record`` on ``pass7``'s final layout
+read SIGNOFF FAIL: 26 groups pass, ``routing`` is open on its ``tool:`` row,
+and ``clocks`` failed the test clock's port skew in shift at every corner
+(4.93 ns at slow against 1.5 ns, 10 of 15 port registers over).
+
+The cause was the configuration, not the layout. The shift port registers
+listed under ``timing.offset`` are the scan chain ends, written by
+``scripts/offset_registers.py`` from the chains report. The macro set-back of
+the clock rebuild moved the stitched placement, so the chains end elsewhere,
+and the list still named release 1.0.1's chain ends (the project's
+``offset_registers`` check fails the same way). The list was written again
+from the chains of the current stitched placement (commit 9ef91da), which
+``pass7`` and ``pass8`` share. ``signoff run --only clocks`` with it on
+``pass7``'s build passes, 18 of 18 items. The same mistake was made once
+before, on ``pass4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - ``pass6``
+     - ``pass7``
+   * - worst setup, every mode and corner
+     - +0.257 ns
+     - +0.224 ns
+   * - worst hold, every mode and corner
+     - +0.036 ns
+     - +0.077 ns
+   * - power, workload at typical
+     - 96.45 mW
+     - 94.05 mW
+   * - wire length
+     - 4.504 m
+     - 4.349 m
+   * - cell area
+     - 1.258 mm2
+     - 1.245 mm2
+   * - slack, electrical, corners, drc (main decks), lvs, antenna, ir, power, gatesim, mutants, bench, coverage
+     - pass
+     - pass
+
+Sign-off's hold margin at slow, the thinnest of release 1.0.1, doubled.
+``--record`` wrote its 14 figures to the worktree's ``runs/signoff.csv``. That
+file stays at ``pass6``'s figures on main, since no release was made from
+``pass7``.
+
+Final layout of ``pass8``
+-------------------------
+
+``pass8``'s ECO (about 4 hours with the other runs on the machine) read
+setup +0.088 ns and hold +0.055 ns at slow in func, hold +0.062 ns at fast in
+func and +0.054 ns in capture, router 0 violations. Its hold came back in
+the ECO, although detailed route had read -0.816 ns. The clock slew check on
+its final database, run by hand:
+
+.. code-block:: text
+
+   clock_slew: capture slow: 16367 clock pins, parasitics extracted, worst 0.136 ns at clkbuf_3_0__f_clock_gate_buffer_45_net/A, 0 over 0.15 ns
+   clock_slew: capture slow: 2 pins of clock pad nets, worst 0.180 ns at u_pad_test_clk/p2c, 0 over 0.195 ns
+   clock_slew: capture typ: 16367 clock pins, parasitics extracted, worst 0.106 ns at clkbuf_3_0__f_clock_gate_buffer_45_net/A, 0 over 0.15 ns
+
+The worst clock pin is now a level-one buffer input of a large gated tree, at
+0.136 ns, 14 ps under the target; no clock gate output is near it. The
+insertion delay at slow on the final extracted wires reads 2.478, 2.493,
+2.525 and 2.516 ns for groups 0 to 3 (``pass7``: 2.39 to 2.44 ns), since the
+gated flops come later. ``make`` was stopped after ``pass8``'s final database, in
+its fill step, because sign-off and the checks could not end within the
+session, so ``pass8`` has no GDS, sign-off run or project checks.
+
 Open when this record was written
 ---------------------------------
 
-- ``pass7``'s sign-off run and ``make checks`` were still running (its fill
-  step took over 40 minutes with the other runs on the machine), so its
-  verdict, the other project checks and its clock power are not in this
-  record. Its clock slew check, run by hand on its final database, fails as
-  above.
-- ``pass8`` was in its ECO's final rounds. Its final layout, sign-off and
-  checks are not in this record.
-- ``tree8``'s detailed route was running on two cores.
+- No release was made. ``pass7`` fails the clock slew check by 0.1 ps.
+  ``pass8`` meets it on its final database but has no sign-off run. The
+  next pass should take the buffer after the tree (``tree8``), which meets
+  the target on the global route estimate without moving the gated flops.
+- ``pass7``'s ``make checks`` was running.
 - The placement estimate still reads 16 clock pins over 0.15 ns in every
   variant: the inputs of the largest gated trees' level-one buffers and the
   clock mux outputs. The first are long nets whose wire that estimate rates at
@@ -293,3 +363,4 @@ Open when this record was written
 - A config register bit (``u_core.cfg[25]``) drives the enables of the lane 1
   peak gates through a net with a 2.3 ns transition, which sets the worst
   setup at the tree stage in every variant.
+- ``tree8``'s detailed route was stopped to give its cores to the passes.

@@ -50,13 +50,17 @@ read enables, which the wrappers leave free in shift.
 
 Two full passes of the new structure ran side by side
 (`runs/seventh_pass.rst`). Run ``pass7`` (commit afd2630, without the clock
-gate buffers) reached its final layout with the core clock's insertion delay
-at slow down from about 3.1 to 2.4 ns and hold at slow after the ECO at
-+0.057 ns in the flow's reading (release 1.0.1: +0.005 ns), but the clock slew
-check fails there at two pins of one clock gate's net, by 0.1 ps (0.1501 ns).
-Run ``pass8`` (commit f7443d8, the head's flow) buffers every clock gate and
-met the clock pin target on the global route estimate; its full pass had not
-ended when this was written. No release was made from either.
+gate buffers) reached sign-off: the core clock's insertion delay at slow fell
+from about 3.1 to 2.4 ns, sign-off's worst hold rose from +0.036 to +0.077 ns
+and its worst setup reads +0.224 ns, the chip draws 94.05 mW (96.45), and 26
+groups pass. Its clocks group failed on a stale list of shift port registers
+in the sign-off configuration, which was renewed after the run and then passes
+on the same build, and its routing group stays open on the `tool:` row. The
+clock slew check fails on ``pass7`` at two pins of one clock gate's net, by
+0.1 ps (0.1501 ns). Run ``pass8`` (commit f7443d8, the head's flow) buffers
+every clock gate: its final database meets the clock slew target at slow
+(worst clock pin 0.136 ns), but it was stopped before its fill, sign-off and
+checks. No release was made from either.
 
 Items that stay open are listed in `signoff/pending` with their figures. The
 run records are `runs/seventh_pass.rst`, `runs/clock_rebuild.rst`, `runs/sixth_pass.rst`, `runs/clock_slew_trial.rst`,
@@ -114,7 +118,7 @@ same layout, found 0 markers (`doc/release.rst`).
 | Static IR drop, shift | 2% per rail | VDD 0.32%, VSS 0.33% (81.1 mW) | `make checks` (shift_ir), run `pass6` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | 0 places too close | `make checks` (tm2_spacing), run `pass6` |
 | Stagger, 2 ns a group at typical | groups in order, each register within 1.5 ns of its group's mean | 2.00/2.00/2.04 ns at typical, 3.15/3.16/3.21 ns at slow, 1.38/1.38/1.41 ns at fast; widest 1.34 ns from a group mean | `make checks` (stagger), run `pass6` |
-| Clock-pin slew | 0.15 ns at slow on every clock pin; 0.195 ns on each clock pad's output and its one buffer's input (the pad's own limit, `doc/specification.rst`) | release 1.0.1 fails: 0.227 ns on a leaf buffer input of core group 3 (11 to 17 pins over in each mode at slow), 0.261 ns at the core clock pad's output in func and 0.205 ns at the test clock pad's in shift and capture; run ``pass7`` (the tree of ``tree5``) on its final layout: 2 pins over at slow in capture at 0.1501 ns (a clock gate's output and its tree root's input), every clock pad net under 0.195 ns (0.180 ns); run ``pass8`` (a buffer at each clock gate) 0 pins over on the global route estimate (0.143 ns), its full pass not ended | the check by hand on the layout of `pass6` (rebuilt as `runR`) and on the final database of `pass7` (`runs/seventh_pass.rst`), `signoff/pending` |
+| Clock-pin slew | 0.15 ns at slow on every clock pin; 0.195 ns on each clock pad's output and its one buffer's input (the pad's own limit, `doc/specification.rst`) | release 1.0.1 fails: 0.227 ns on a leaf buffer input of core group 3 (11 to 17 pins over in each mode at slow), 0.261 ns at the core clock pad's output in func and 0.205 ns at the test clock pad's in shift and capture; run ``pass7`` (the tree of ``tree5``) on its final layout: 2 pins over at slow in capture at 0.1501 ns (a clock gate's output and its tree root's input), every clock pad net under 0.195 ns (0.180 ns); run ``pass8`` (a buffer at each clock gate) on its final database: 0 pins over in capture at slow and typical (worst tree pin 0.136 ns), the other modes not read, no sign-off run | the check by hand on the layout of `pass6` (rebuilt as `runR`) and on the final databases of `pass7` and `pass8` (`runs/seventh_pass.rst`), `signoff/pending` |
 | Scan shift, MBIST, four-state reset on the final netlist | pass | scan shift fails on release 1.0.1's final netlist: 8 of 8 chains shift out after exactly their length (1,229 to 1,237 cycles), but 26 of the 189 SRAM enable and clock pins that it watches toggle in shift (the BIST write and read enables, `signoff/pending`); MBIST result 0; 0 unknown outputs | `make checks`, run `pass6`; the SRAM pin watch on `runR` |
 | Scan chain balance | within 10% | 0.7% (1,229 to 1,237 flops a chain) | `make checks` (floorplan_final), run `pass6` |
 | Core utilisation at RTL freeze | 52% | 51.3% on the stitched placement (cells 1.056 mm2, macros 1.120 mm2, core 4.237 mm2) | `make ci-check`, run `freeze` |
