@@ -336,8 +336,11 @@ its final database, run by hand:
    clock_slew: capture slow: 2 pins of clock pad nets, worst 0.180 ns at u_pad_test_clk/p2c, 0 over 0.195 ns
    clock_slew: capture typ: 16367 clock pins, parasitics extracted, worst 0.106 ns at clkbuf_3_0__f_clock_gate_buffer_45_net/A, 0 over 0.15 ns
 
-The worst clock pin is now a level-one buffer input of a large gated tree, at
-0.136 ns, 14 ps under the target; no clock gate output is near it. The
+In func and capture at slow, typical and fast the check reads 0 pins over
+(worst 0.136, 0.106 and 0.092 ns); the shift mode had not been read when this
+record was written. The worst clock pin is now a level-one buffer input of a
+large gated tree, at 0.136 ns, 14 ps under the target; no clock gate output
+is near it. The
 insertion delay at slow on the final extracted wires reads 2.478, 2.493,
 2.525 and 2.516 ns for groups 0 to 3 (``pass7``: 2.39 to 2.44 ns), since the
 gated flops come later. ``make`` was stopped after ``pass8``'s final database, in
@@ -351,7 +354,10 @@ Open when this record was written
   ``pass8`` meets it on its final database but has no sign-off run. The
   next pass should take the buffer after the tree (``tree8``), which meets
   the target on the global route estimate without moving the gated flops.
-- ``pass7``'s ``make checks`` was running.
+- ``pass7``'s ``make checks`` was still running at the close: hold_area
+  (2.75%), floorplan_placed (chains 0.0% apart), floorplan_final and
+  tm2_spacing pass, offset_registers fails on the stale list of its commit,
+  and clock_slew fails as above.
 - The placement estimate still reads 16 clock pins over 0.15 ns in every
   variant: the inputs of the largest gated trees' level-one buffers and the
   clock mux outputs. The first are long nets whose wire that estimate rates at

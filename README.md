@@ -118,7 +118,7 @@ same layout, found 0 markers (`doc/release.rst`).
 | Static IR drop, shift | 2% per rail | VDD 0.32%, VSS 0.33% (81.1 mW) | `make checks` (shift_ir), run `pass6` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | 0 places too close | `make checks` (tm2_spacing), run `pass6` |
 | Stagger, 2 ns a group at typical | groups in order, each register within 1.5 ns of its group's mean | 2.00/2.00/2.04 ns at typical, 3.15/3.16/3.21 ns at slow, 1.38/1.38/1.41 ns at fast; widest 1.34 ns from a group mean | `make checks` (stagger), run `pass6` |
-| Clock-pin slew | 0.15 ns at slow on every clock pin; 0.195 ns on each clock pad's output and its one buffer's input (the pad's own limit, `doc/specification.rst`) | release 1.0.1 fails: 0.227 ns on a leaf buffer input of core group 3 (11 to 17 pins over in each mode at slow), 0.261 ns at the core clock pad's output in func and 0.205 ns at the test clock pad's in shift and capture; run ``pass7`` (the tree of ``tree5``) on its final layout: 2 pins over at slow in capture at 0.1501 ns (a clock gate's output and its tree root's input), every clock pad net under 0.195 ns (0.180 ns); run ``pass8`` (a buffer at each clock gate) on its final database: 0 pins over in capture at slow and typical (worst tree pin 0.136 ns), the other modes not read, no sign-off run | the check by hand on the layout of `pass6` (rebuilt as `runR`) and on the final databases of `pass7` and `pass8` (`runs/seventh_pass.rst`), `signoff/pending` |
+| Clock-pin slew | 0.15 ns at slow on every clock pin; 0.195 ns on each clock pad's output and its one buffer's input (the pad's own limit, `doc/specification.rst`) | release 1.0.1 fails: 0.227 ns on a leaf buffer input of core group 3 (11 to 17 pins over in each mode at slow), 0.261 ns at the core clock pad's output in func and 0.205 ns at the test clock pad's in shift and capture; run ``pass7`` (the tree of ``tree5``) on its final layout: 2 pins over at slow in capture at 0.1501 ns (a clock gate's output and its tree root's input), every clock pad net under 0.195 ns (0.180 ns); run ``pass8`` (a buffer at each clock gate) on its final database: 0 pins over in func and capture at slow, typical and fast (worst tree pin 0.136 ns), shift not read, no sign-off run | the check by hand on the layout of `pass6` (rebuilt as `runR`) and on the final databases of `pass7` and `pass8` (`runs/seventh_pass.rst`), `signoff/pending` |
 | Scan shift, MBIST, four-state reset on the final netlist | pass | scan shift fails on release 1.0.1's final netlist: 8 of 8 chains shift out after exactly their length (1,229 to 1,237 cycles), but 26 of the 189 SRAM enable and clock pins that it watches toggle in shift (the BIST write and read enables, `signoff/pending`); MBIST result 0; 0 unknown outputs | `make checks`, run `pass6`; the SRAM pin watch on `runR` |
 | Scan chain balance | within 10% | 0.7% (1,229 to 1,237 flops a chain) | `make checks` (floorplan_final), run `pass6` |
 | Core utilisation at RTL freeze | 52% | 51.3% on the stitched placement (cells 1.056 mm2, macros 1.120 mm2, core 4.237 mm2) | `make ci-check`, run `freeze` |
