@@ -66,3 +66,4 @@ groute-tree8,2026-12-28,afd2630,2,groute,-0.015,-0.015,0.099,0,,1238829,55.7,tri
 clocks-pass7,2026-12-28,9ef91da,2,checks,,,,,,,,signoff run --only clocks on pass7's build with the shift port registers renewed from the current chains: PASS 18 of 18
 pass8,2026-12-28,f7443d8,2,final,0.088,0.000,0.055,0,0,1245704,55.8,make signoff SIGNOFF_FLAGS=--record from f7443d8 (stages to scan stitching copied from the main build with the same inputs); ECO about 4 hours; fresh reports: fast hold +0.062 (func) and +0.054 (capture); stopped in the fill step after the final database, so no GDS, sign-off or checks
 clock-slew-pass8,2026-12-28,f7443d8,2,checks,,,,,,,,the clock slew check on pass8's final database: 0 pins over in func and capture at slow, typical and fast (shift not read); worst tree pin 0.136 ns (a large gated tree's level-one buffer); clock pad nets 0.180 ns; insertion delay at slow 2.48 to 2.53 ns
+nwell-r101b,2026-12-28,4352cb6,2,drc,,,,,,,,sign-off drc with the extra rules on release 1.0.1's rebuilt GDS (scratch configuration; three cores; started 23:21): LU.a, LU.d, LU.d1, the 88-rule part and LU.c with LU.c1 (about 6 hours) 0 markers; main decks only the Pad.fR markers sign-off does not count; the n-well part had not ended after 7 hours and was stopped at the session's close

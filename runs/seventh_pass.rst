@@ -267,10 +267,10 @@ Other checks run beside the passes
   ``extra_rules = true`` in a scratch copy of the configuration, three cores,
   started at 23:21): the latch-up parts LU.a, LU.d and LU.d1 and the part of
   88 rules from M1.c on ended with 0 markers, and the main decks with only the
-  ``Pad.fR`` markers that sign-off notes and does not count (886). The n-well
-  part (179 outputs from NW.a on) and the part with LU.c and LU.c1 had not
-  ended after 5 hours 10 minutes, when this record was written. No n-well
-  rule has a result yet.
+  ``Pad.fR`` markers that sign-off notes and does not count (886). The part
+  with LU.c and LU.c1 ended after about 6 hours with 0 markers. The n-well
+  part (179 outputs from NW.a on) had not ended after 7 hours, when it was
+  stopped at the session's close. No n-well rule has a result yet.
 
 Sign-off of ``pass7``
 ---------------------

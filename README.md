@@ -98,7 +98,7 @@ not ended after 3 hours 8 minutes on run ``pass2``. Sign-off prints this on
 every run. Run once by hand on the layout of ``pass5`` (the same as
 ``pass6``'s), five of the six parts of the extra decks ended with 0 markers (the
 latch-up rules LU.c and LU.c1 after 5 hours 20 minutes), and the part with
-the n-well rules had not ended after 5 hours. On the rebuild of release 1.0.1 (``runR``) the extra decks were started again by hand (run ``nwell-r101``): four parts ended with 0 markers (the part of 88 rules from M1.c on, LU.a, LU.d and LU.d1), and the n-well part and the part with LU.c and LU.c1 had not ended after 5 hours 10 minutes (`runs/seventh_pass.rst`). The kit's antenna deck, run by hand on the
+the n-well rules had not ended after 5 hours. On the rebuild of release 1.0.1 (``runR``) the extra decks were started again by hand (run ``nwell-r101``): five parts ended with 0 markers (the part of 88 rules from M1.c on, LU.a, LU.d, LU.d1, and LU.c with LU.c1 after about 6 hours), and the n-well part had not ended after 7 hours (`runs/seventh_pass.rst`). The kit's antenna deck, run by hand on the
 same layout, found 0 markers (`doc/release.rst`).
 
 | Target | Limit | Measured | Run |
