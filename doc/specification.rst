@@ -314,7 +314,10 @@ its own input net beside the far loads. A net that must pass a macro carries a
 single repeater.
 
 Each of the 79 clock gates drives one ``sg13g2_buf_4`` beside it, and the
-gated tree starts at that buffer. The kit's clock gate (``sg13g2_slgcp_1``)
+gated tree starts at that buffer. The buffer goes in after the tree is built,
+on the gate's output net: put in before, it made the tree builder start each
+gated tree at its loads, with a long net from the buffer, and clocked the
+gated flops about 0.5 ns later (run ``pass8``). The kit's clock gate (``sg13g2_slgcp_1``)
 comes in size 1 only and reaches a transition of 0.16 ns at slow into 23 fF.
 The 16 fF input of a tree's ``sg13g2_buf_16`` root and a short wire load it
 to 0.13 to 0.15 ns, while the 3.5 fF of the small buffer leaves it near

@@ -45,24 +45,6 @@ foreach mux $group_muxes {
 }
 puts [format "Group muxes gathered at (%.1f, %.1f)" [um $mux_x] [um $mux_y]]
 
-# buffer each clock gate's output at its pin
-# The kit's clock gate comes only in size 1 (0.16 ns at 0.023 pF at slow), and a tree's root
-# buffer alone loads it with 0.016 pF, so a small buffer beside the gate takes that load.
-set gate_buffers 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] != $::env(CLOCK_GATE_CELL)} {
-    continue
-  }
-  set net [[$inst findITerm GCLK] getNet]
-  if {$net == "NULL" || ![llength [net_load_iterms $net]]} {
-    continue
-  }
-  place_buffer $net [net_load_iterms $net] $::env(CLOCK_GATE_BUFFER) [$inst getLocation] clock_gate_buffer_$gate_buffers
-  incr gate_buffers
-}
-detailed_placement
-puts "Clock gate outputs buffered: $gate_buffers"
-
 # The tree builder would give the SRAM clock pins a macro tree of their own, clocked apart
 # from the flops. Take them off their gates while the tree is built and put them back after,
 # so that each SRAM is clocked from its gate on the register tree.
@@ -122,6 +104,25 @@ puts [core_clock_trunk [find_plain u_pad_core_clk] $group_muxes $::env(CTS_ROOT_
 report_clock_structure $directory/clock_structure_tree.rpt
 split_spanning_nets clock_split $::env(CLOCK_SPLIT_ROUNDS)
 detailed_placement
+
+# buffer each clock gate's output beside the gate
+# The kit's clock gate comes only in size 1 (0.16 ns at 0.023 pF at slow), and the gated
+# tree's buf_16 root alone loads it to 0.13 to 0.15 ns. The buffer goes in after the tree,
+# which would otherwise start a gated tree at its loads and leave a long net from the gate.
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] != $::env(CLOCK_GATE_CELL)} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net == "NULL" || ![llength [net_load_iterms $net]]} {
+    continue
+  }
+  place_buffer $net [net_load_iterms $net] $::env(CLOCK_GATE_BUFFER) [$inst getLocation] clock_gate_buffer_$gate_buffers
+  incr gate_buffers
+}
+detailed_placement
+puts "Clock gate outputs buffered: $gate_buffers"
 
 # Paths cross the groups in functional mode, so the four group trees must end together.
 # The tree builder balances each tree alone, so the earlier groups are delayed by buffers
