@@ -60,10 +60,12 @@ clock slew check fails on ``pass7`` at two pins of one clock gate's net, by
 0.1 ps (0.1501 ns). Run ``pass8`` (commit f7443d8, the head's flow) buffers
 every clock gate: its final database meets the clock slew target at slow
 (worst clock pin 0.136 ns), but it was stopped before its fill, sign-off and
-checks. No release was made from either.
+checks. No release was made from either. Run ``pass9`` (commit 8b26b16, the clock gate buffer put in
+after the tree) ran from a clean worktree through its ECO and was ended by the session before its final
+stage, so it has no sign-off or checks (`runs/ninth_pass.rst`).
 
 Items that stay open are listed in `signoff/pending` with their figures. The
-run records are `runs/seventh_pass.rst`, `runs/clock_rebuild.rst`, `runs/sixth_pass.rst`, `runs/clock_slew_trial.rst`,
+run records are `runs/ninth_pass.rst`, `runs/seventh_pass.rst`, `runs/clock_rebuild.rst`, `runs/sixth_pass.rst`, `runs/clock_slew_trial.rst`,
 `runs/fifth_pass.rst`, `runs/fourth_pass.rst`, `runs/third_pass.rst`,
 `runs/second_pass.rst` and `runs/clock_tree_route.rst` (first pass);
 `runs/runs.csv` holds the run table and `runs/signoff.csv` the figures that
