@@ -114,7 +114,10 @@ so.
        ``BIST_EN`` and ``BIST_MEN`` with ``test_mode`` but not these two, so
        the RTL misses the plan here. The macro ignores its BIST port while
        ``BIST_EN`` is low, so no chain or memory is disturbed. The fix needs
-       an RTL change and is listed as open. The watch covers the shift
+       an RTL change and is listed as open. On release 1.1 (run ``pass9``)
+       the same 26 pins toggle (506 edges each) while the eight chains shift
+       out after exactly their length, MBIST passes, and ``make handoff``
+       refuses the layout for it. The watch covers the shift
        itself, not the entry from functional mode or capture, in a
        simulation without gate delays from one seed. The wrapper assertions
        run only in bench runs, and no bench run toggles ``test_clk``.

@@ -83,6 +83,11 @@ holds:
 - the netlist that the checks simulated differs from sign-off's netlist in
   anything but the pad cells.
 
+Release 1.1 (run ``pass9``) has no hand-off: ``make handoff`` refused it,
+since the scan shift check fails on the SRAMs' BIST write and read enables
+(``doc/release.rst``). The last hand-off written without overrides is that
+of release 1.0.1.
+
 ``make handoff HANDOFF_IGNORE_VERDICT=1`` lets a failed verdict or a failed
 check through, for trials on a layout that is not signed off. The run then
 prints a banner at its start and end, and ``release.txt`` carries the line

@@ -1,5 +1,170 @@
+Releases
+========
+
+Release 1.1 is the current release; release 1.0.1 follows it below. Both are
+layout releases of the RTL frozen at commit 455ee88.
+
+Release 1.1
+-----------
+
+Release 1.1 of Juazeiro-PSD is the full chip in IHP SG13G2 with its clock
+trees rebuilt (``doc/specification.rst``, Clock trees): each clock pad drives
+one small buffer at its pin, the four core group muxes stand where the core
+clock has passed the SRAM in front of its pad, no clock net with more than one
+load joins loads that it can reach only round an SRAM, and each clock gate
+drives a small buffer put in after the tree. It is commit 230205b (tag
+``release-1.1``); the flow is that of commit 8b26b16, and 230205b changes only
+records. The release run is run ``pass9`` (``runs/ninth_pass.rst``): ``make
+signoff SIGNOFF_FLAGS=--record`` at 6 threads in a git worktree with an empty
+build folder. It was started from 8b26b16 and stopped by the end of a session
+in its fill step, after the final database; the same command then ran again
+from 230205b in the same build folder, and the content stamps took every stage
+up to the final database as it stood. ``signoff run --release`` ran on the
+same build.
+
+State
+~~~~~
+
+The chip is **not signed off**, and **no hand-off was written** for release
+1.1. The sign-off run reads SIGNOFF OPEN: 28 groups pass, and the only open
+item is the routing check's ``top_layer``, whose reason starts with ``tool:``
+(as for release 1.0.1). The project's checks pass 10 of 11: ``clock_slew``
+now passes (worst clock pin 0.136 ns at slow against 0.15 ns, clock pad nets
+0.182 ns against 0.195 ns), and ``scan_shift`` fails: all eight chains shift
+out after exactly their length, but the SRAMs' BIST write and read enables
+(26 of the 189 SRAM pins that it watches) follow the MBIST scan flops in
+shift. That is a fault of the frozen RTL, which release 1.0.1 has as well;
+the check that finds it was added after release 1.0.1. Plain ``make
+handoff`` refuses a layout with a failed project check, and it refused this
+one; no override was used.
+
+The GDS has the sha256
+1e4353cf927810e4dd4a3c71487870590a38ee7e4a099a51caae485ff64edbe7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Target
+     - Limit
+     - Release 1.0.1 (``pass6``)
+     - Release 1.1 (``pass9``)
+   * - Setup, every mode, slow, typical and fast, extracted, 5% OCV
+     - 0 ns or more
+     - +0.257 ns (func, slow)
+     - +0.345 ns (func, slow); +2.118 ns at typical, +2.473 ns at fast
+   * - Hold, every mode and corner
+     - 0 ns or more
+     - +0.036 ns (func, slow)
+     - +0.071 ns (shift and capture, fast); at slow +0.094 ns (func)
+   * - Event outputs (nine, source-synchronous)
+     - setup and hold at every corner
+     - hold +0.457 ns at fast
+     - hold +0.361 ns at fast
+   * - Port skew at port registers
+     - sign-off's bars
+     - pass; test clock in capture 1.037 ns at slow (bar 1.5 ns)
+     - pass; test clock in capture 1.395 ns at slow (bar 1.5 ns)
+   * - Slew, load and fanout
+     - the Liberty limits
+     - no pin over
+     - no pin over
+   * - Clock pin slew (project target)
+     - 0.15 ns at slow; 0.195 ns on clock pad nets
+     - fails: 0.227 ns, pad nets 0.261 ns
+     - passes: 0.136 ns, pad nets 0.182 ns; 0 pins over in any mode or corner
+   * - Core clock insertion delay at slow
+     - none
+     - 3.09 to 3.17 ns
+     - 2.42 to 2.43 ns
+   * - Static IR drop, functional, at the workload's power
+     - 1.6% per rail
+     - VDD 1.34%, VSS 1.38%
+     - VDD 1.26%, VSS 1.31% (15.7 mV)
+   * - Static IR drop, shift, every flop toggling
+     - 2% per rail
+     - VDD 0.32%, VSS 0.33%
+     - VDD 0.38%, VSS 0.52%
+   * - Workload power, typical corner
+     - none
+     - 96.45 mW
+     - 93.84 mW (clock buffers 42.47 mW)
+   * - Hold buffers
+     - under 10% of cell area
+     - 2.37%
+     - 2.60%
+   * - Scan chain balance
+     - within 10%
+     - 0.7%
+     - 0.0% (1,233 flops a chain)
+   * - Scan shift through all eight chains, SRAM pins held in shift
+     - every chain shifts its length; SRAM enables and clocks held
+     - chains pass; 26 SRAM BIST enables not held (found after the release)
+     - chains pass; the same 26 SRAM BIST enables not held: fails
+   * - Memory BIST on the final netlist
+     - done, no failing memory
+     - done, result 0
+     - done, result 0
+   * - DRC (main decks) and LVS
+     - no marker, no waiver
+     - 0 markers; LVS 27 of 27
+     - 0 markers; LVS 27 of 27
+   * - Logic cells at synthesis (sign-off's size check)
+     - at most 96,000
+     - 49,019
+     - 49,019 (the same netlist)
+   * - Channel throughput, sustained workload
+     - at least 99.5 MS/s
+     - 100.04 MS/s
+     - 100.04 MS/s (bench in the release run)
+
+Release run
+~~~~~~~~~~~
+
+``signoff run signoff/juazeiro.toml --release`` on the same build (at 4
+cores, beside the project checks, 69 minutes) read SIGNOFF FAIL: 29
+groups pass, ``lock`` and the record check among them (16 of 16 figures equal
+to ``runs/signoff.csv`` as ``--record`` wrote it), and routing fails on the
+same ``top_layer`` item, since a release run allows no open row.
+
+Checks not run
+~~~~~~~~~~~~~~
+
+The kit's extra DRC rule decks are left out of sign-off, as for release 1.0.1
+(below). Sign-off splits them into six parts and runs each flat on one core;
+the part of 179 rules that starts with the n-well rules never ended that way.
+Run by hand with KLayout in deep (hierarchical) mode, with the rule files that
+sign-off wrote, the n-well part ended with 0 markers on release 1.0.1's GDS
+in 95 minutes. On release 1.1's GDS the same way:
+the n-well part ended with 0 markers on all 179 rules in 100 minutes (4
+threads), the part of 88 rules from M1.c with 0 markers in 18 minutes, and
+the latch-up rule LU.a with 0 markers in 62 minutes (2 and 1 threads; run
+``extra-deep-p9``). The latch-up rules LU.d, LU.d1, LU.c and LU.c1 were
+still running when this was written, and have no result here.
+These hand runs stand in for sign-off and are not sign-off results.
+
+The hand-off's own reports, views and logs were not written, since ``make
+handoff`` refused the layout.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- ``scan_shift``: the SRAM wrappers leave the BIST write and read enables free
+  in shift (two gates of RTL; RTL frozen). The macros ignore their BIST port
+  while BIST_EN is low, which is held, so no chain or memory is disturbed in
+  the simulation; the plan's rule is still broken.
+- The worst hold is now +0.071 ns at fast in shift and capture; at slow,
+  shift and capture hold fell from +0.277 to +0.247 ns while func rose from
+  +0.036 to +0.094 ns.
+- The test clock's port skew in capture at slow is 1.395 ns, 0.105 ns under
+  sign-off's bar (release 1.0.1: 1.037 ns).
+- The clock gate enable nets from the configuration registers reach the lane
+  peak gates over about 1 mm from small drivers (3.0 ns transition after
+  detailed route); the ECO mends them, at the cost of its longest repair.
+- The chip is built at two lanes; no layout exists at four lanes.
+
 Release 1.0.1
-=============
+-------------
 
 Release 1.0.1 of Juazeiro-PSD is the full chip in IHP SG13G2: sixteen
 channels of charge-division position processing, a 120 MHz core, 13 SRAM
@@ -23,7 +188,7 @@ check was fixed after release 1.0; on release 1.0.1 it passes, and ``make
 handoff`` wrote the hand-off without overrides.
 
 State
------
+~~~~~
 
 The chip is **not signed off**. The sign-off run of the release reads
 SIGNOFF OPEN: 27 groups pass, and the only open item is the routing check's
@@ -97,7 +262,7 @@ GDS handed over has the sha256 26078411c5af38920cf041460e7fda876dd8932a2ab52e260
        release commit, ``signoff run --only bench``; not built)
 
 Checks not run
---------------
+~~~~~~~~~~~~~~
 
 The kit's extra DRC rule decks are left out of sign-off.
 ``decks.extra_rules = false`` in ``signoff/juazeiro.toml`` leaves them out,
@@ -143,7 +308,7 @@ The capture mode and the typical corner are timed by sign-off alone, and the
 Liberty views cover the functional mode only.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 These stand in ``signoff/pending`` or were found on the way, with the figures
 of run ``pass6``:

@@ -1,15 +1,15 @@
 name,figure,value
 juazeiro,bench_channel_msps,100.04
-juazeiro,cell_area_um2,1.25777e+06
+juazeiro,cell_area_um2,1.24314e+06
 juazeiro,core_area_um2,4.23702e+06
 juazeiro,die_area_um2,7.9143e+06
-juazeiro,excepted_endpoints,56714
+juazeiro,excepted_endpoints,56676
 juazeiro,exceptions,33
-juazeiro,hold_slack_ns,0.036029
+juazeiro,hold_slack_ns,0.070777
 juazeiro,max_delays_ns,28.333
 juazeiro,period_ns,8.333
-juazeiro,power_mw,96.4526
-juazeiro,setup_slack_ns,0.256621
+juazeiro,power_mw,93.8367
+juazeiro,setup_slack_ns,0.345413
 juazeiro,synth_cells,63469
-juazeiro,timed_endpoints,70616
-juazeiro,wire_length_um,4.50437e+06
+juazeiro,timed_endpoints,70628
+juazeiro,wire_length_um,4.34896e+06

@@ -11,8 +11,8 @@ macros, 65 pads and scan in four staggered clock groups.
 
 ![Routed chip](doc/images/juazeiro_routed.png)
 
-The picture shows the routed chip with its fill hidden (run ``pass5``; run
-``pass6`` drew the same file). The
+The picture shows the routed chip of release 1.1 with its fill hidden (run
+``pass9``, drawn by the flow's picture step). The
 raw delay-line SRAMs of the two shaper lanes form the north row in the west
 and their difference SRAMs the row near the south edge. The four position
 tables lie in the east, two in the north row and two facing them lower down,
@@ -21,113 +21,103 @@ and the event buffer sits in the south-east under the event pads.
 ## Status
 
 The design is **not signed off**: sign-off's verdict on the release run is
-SIGNOFF OPEN, whose one open item is a `tool:` row (below), and two of the
-project's checks fail on its layout (clock pin slew, and the scan shift
-simulation's watch of the SRAM pins). The RTL was frozen at commit 455ee88.
+SIGNOFF OPEN, whose one open item is a `tool:` row (below), and one of the
+project's checks fails on its layout (the scan shift simulation's watch of
+the SRAM pins, a fault of the frozen RTL). The RTL was frozen at commit
+455ee88. Because that check fails, `make handoff` refuses the release 1.1
+layout, and no hand-off was written for it.
 
-Release 1.0.1 is commit 4352cb6 (tag `release-1.0.1`). Its run, the sixth full
-pass (run ``pass6``), ran `make signoff SIGNOFF_FLAGS=--record` from that
-commit at 6 threads in a git worktree with an empty build folder: synthesis,
-scan stitching, the clock trees, global and detailed routing, the timing ECO,
-fill and the seal ring to a GDS, then `signoff run signoff/juazeiro.toml
---record` (every group, every mode and corner) and the project's own checks.
-Every database came out bit for bit as in run ``pass5`` (release 1.0, commit
-d75d341), and the GDS differs only in its date records, so release 1.0.1 is
-release 1.0's layout. It adds the fixed scan shift simulation, which passes on
-it, and a hand-off that `make handoff` wrote without overrides
-(`runs/sixth_pass.rst`). `doc/release.rst` gives its state.
+Release 1.1 is commit 230205b (tag `release-1.1`), the layout with the
+rebuilt clock trees: a macro in front of a clock pad is set back so that each
+clock pad drives one small buffer at its pin, the four core group muxes stand
+where the core clock has passed the SRAM in front of its pad, no clock net
+with more than one load joins loads that it can reach only round an SRAM, and
+each clock gate drives a small buffer put in after the tree
+(`doc/specification.rst`, Clock trees). Its run, the ninth full pass (run
+``pass9``, `runs/ninth_pass.rst`), is `make signoff
+SIGNOFF_FLAGS=--record` at 6 threads in a git worktree whose build folder
+started empty. It started from commit 8b26b16 (the same flow) and was stopped
+by the end of a session in its fill step; the same command then ran from
+230205b, which changes only records, in the same build folder, and went on
+from the final database. The whole pass takes about 10 hours at 6 threads.
+`doc/release.rst` gives the state of release 1.1 beside release 1.0.1
+(commit 4352cb6, tag `release-1.0.1`, run ``pass6``).
 
-Main is ahead of release 1.0.1 with a rebuilt clock structure. A macro in
-front of a clock pad is set back so that each clock pad drives one small
-buffer at its pin, the four core group muxes stand where the core clock has
-passed the SRAM in front of its pad, no clock net with more than one load
-joins loads that it can reach only round an SRAM, and each clock gate drives
-a small buffer beside it (`doc/specification.rst`, Clock trees). The clock
-slew check now holds each clock pad's net to the pad's own limit of 0.195 ns,
-and the scan shift simulation watches the SRAMs' enable and clock pins. Both
-fail on the release 1.0.1 layout, the latter on the SRAMs' BIST write and
-read enables, which the wrappers leave free in shift.
-
-Two full passes of the new structure ran side by side
-(`runs/seventh_pass.rst`). Run ``pass7`` (commit afd2630, without the clock
-gate buffers) reached sign-off: the core clock's insertion delay at slow fell
-from about 3.1 to 2.4 ns, sign-off's worst hold rose from +0.036 to +0.077 ns
-and its worst setup reads +0.224 ns, the chip draws 94.05 mW (96.45), and 26
-groups pass. Its clocks group failed on a stale list of shift port registers
-in the sign-off configuration, which was renewed after the run and then passes
-on the same build, and its routing group stays open on the `tool:` row. The
-clock slew check fails on ``pass7`` at two pins of one clock gate's net, by
-0.1 ps (0.1501 ns). Run ``pass8`` (commit f7443d8, the head's flow) buffers
-every clock gate: its final database meets the clock slew target at slow
-(worst clock pin 0.136 ns), but it was stopped before its fill, sign-off and
-checks. No release was made from either. Run ``pass9`` (commit 8b26b16, the clock gate buffer put in
-after the tree) ran from a clean worktree through its ECO and was ended by the session before its final
-stage, so it has no sign-off or checks (`runs/ninth_pass.rst`).
+Against release 1.0.1 the core clock's insertion delay at slow fell from
+about 3.1 to 2.4 ns, the clock buffers from 2,841 cells and 45.17 mW to 2,544
+and 42.47 mW (the chip from 96.45 to 93.84 mW), sign-off's worst setup rose
+from +0.257 to +0.345 ns and its thinnest hold at slow from +0.036 to
++0.094 ns, and the project's clock slew check passes for the first time
+(worst clock pin 0.136 ns at slow against 0.15 ns; 0.227 ns on release
+1.0.1). Runs ``pass7`` and ``pass8`` led to it (`runs/seventh_pass.rst`).
 
 Items that stay open are listed in `signoff/pending` with their figures. The
-run records are `runs/ninth_pass.rst`, `runs/seventh_pass.rst`, `runs/clock_rebuild.rst`, `runs/sixth_pass.rst`, `runs/clock_slew_trial.rst`,
+run records are `runs/ninth_pass.rst`, `runs/seventh_pass.rst`,
+`runs/clock_rebuild.rst`, `runs/sixth_pass.rst`, `runs/clock_slew_trial.rst`,
 `runs/fifth_pass.rst`, `runs/fourth_pass.rst`, `runs/third_pass.rst`,
 `runs/second_pass.rst` and `runs/clock_tree_route.rst` (first pass);
 `runs/runs.csv` holds the run table and `runs/signoff.csv` the figures that
 the record check compares.
 
-Sign-off on the final layout of run ``pass6``: SIGNOFF OPEN, 27 groups pass,
+Sign-off on the final layout of run ``pass9``: SIGNOFF OPEN, 28 groups pass,
 routing is open on its `tool:` row. The project's checks passed 10 of 11:
-clock_slew failed (0.261 ns against 0.15 ns).
+scan_shift failed (26 of 189 SRAM pins not held in shift).
 
 | Group | Result |
 |---|---|
-| design, size, structure, bench (18 of 18), equiv, crossings, coverage, rtl, mutants, gatesim, goals | pass |
+| lock, design, size, structure, bench (18 of 18), equiv, crossings, coverage, rtl, mutants, gatesim, goals | pass |
 | placement, macros, grid, antenna, power, ir, corners, parasitics, drc, lvs | pass (DRC 0 markers on the main rules) |
-| slack | pass in every mode at slow, typical and fast: worst setup +0.257 ns and hold +0.036 ns (both at slow in func); the nine event outputs hold at every corner (+0.457 ns at fast) |
-| clocks | pass: port skew at the test clock 1.037 ns in capture at slow (bar 1.5 ns); the shift port registers listed under `timing.offset` |
+| slack | pass in every mode at slow, typical and fast: worst setup +0.345 ns (func, slow), worst hold +0.071 ns (shift and capture, fast), +0.094 ns at slow; the nine event outputs hold at every corner (+0.361 ns at fast) |
+| clocks | pass: port skew at the test clock 1.395 ns in capture at slow (bar 1.5 ns) |
 | electrical | pass: no slew, load or fanout over a limit in any mode or corner |
 | sdc, constrained, exceptions | pass |
 | routing | open: top_layer counts the bond pad port pins (a `tool:` row); the router's checks pass |
-| lock | not applicable in the worktree, which has no locked copy beside it; CI compares it |
 | levels, faults, frozen, rebuilt | not applicable (no hardened block, no listed fault, nothing frozen or rebuilt) |
-| record | written to `runs/signoff.csv` by this run (`--record`, the same 14 figures as run ``pass5``), not compared |
+| record | written to `runs/signoff.csv` by this run (`--record`), not compared |
 
-`signoff run signoff/juazeiro.toml --release` on the same build: SIGNOFF FAIL,
-28 groups pass (the record check among them, 16 of 16 figures equal to
-`runs/signoff.csv`), and routing fails on the same `top_layer` item, since a
-release run allows no open row.
+`signoff run signoff/juazeiro.toml --release` on the same build: SIGNOFF
+FAIL, 29 groups pass (lock and the record check among them, 16 of 16 figures
+equal to `runs/signoff.csv`), and routing fails on the same `top_layer` item,
+since a release run allows no open row.
 
 The kit's extra rule decks are left out of sign-off: `decks.extra_rules =
-false`, as a release run does for a design of over 10,000 cells, because two
-of them (the main rules and the latch-up rules, flat on one core each) had
+false`, as a release run does for a design of over 10,000 cells, because
+sign-off runs each part flat on one core and the main and latch-up parts had
 not ended after 3 hours 8 minutes on run ``pass2``. Sign-off prints this on
-every run. Run once by hand on the layout of ``pass5`` (the same as
-``pass6``'s), five of the six parts of the extra decks ended with 0 markers (the
-latch-up rules LU.c and LU.c1 after 5 hours 20 minutes), and the part with
-the n-well rules had not ended after 5 hours. On the rebuild of release 1.0.1 (``runR``) the extra decks were started again by hand (run ``nwell-r101``): five parts ended with 0 markers (the part of 88 rules from M1.c on, LU.a, LU.d, LU.d1, and LU.c with LU.c1 after about 6 hours), and the n-well part had not ended after 7 hours (`runs/seventh_pass.rst`). The kit's antenna deck, run by hand on the
-same layout, found 0 markers (`doc/release.rst`).
+every run. Run by sign-off's drc group with the extra rules in a scratch copy
+of the configuration, five of the six parts ended with 0 markers on release
+1.0.1's layout, and the part with the n-well rules never ended (5, 7 and 7.5
+hours). Run by hand with KLayout in deep mode, with the rule files that
+sign-off wrote, the n-well part ended with 0 markers on release 1.0.1's GDS
+in 95 minutes; the parts on release 1.1's GDS are listed in
+`doc/release.rst`. The kit's antenna deck, run by hand on release 1.0.1's
+layout, found 0 markers (`doc/release.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Channel throughput (sustained workload) | at least 99.5 MS/s | 100.04 MS/s (`bench_channel_msps`) | bench `workload` in sign-off's bench group, run `pass6` (commit 4352cb6) |
-| Sample drops in the workload | 0 | 0 (the bench fails on a drop) | bench `workload` in sign-off's bench group, run `pass6` |
-| Bench runs | all pass | 18 of 18 items | sign-off bench group, run `pass6`; CI |
-| Line and branch coverage | 90% each | lines 99.6%, branches 98.0% | sign-off coverage group, run `pass6`; CI |
-| Mutants | 85% overall, 70% in control | 90% overall, 75% in control | sign-off mutants group, run `pass6`; CI, `runs/mutants.rst` |
-| Setup and hold, every mode, slow and fast, extracted | clean | sign-off: clean in every mode at slow, typical and fast; worst setup +0.257 ns and hold +0.036 ns (func, slow), hold +0.074 ns at fast; the event outputs hold at every corner; the flow's own fresh reading after the ECO: setup +0.114 ns and hold +0.005 ns at slow, hold +0.059 ns at fast | run `pass6`, `runs/fifth_pass.rst` |
-| Global route overflow | 0 | 0 | runs `groute-pass5`, `pass6` |
-| Detailed route violations (router's count) | 0 | 0 after the whole design's routing and after each of the ECO's two final rounds; antennas 0 after repair; sign-off's router check 0 markers | runs `eco-pass5`, `pass6` |
-| DRC, main rules, and LVS | the kit's rules, no waiver | 0 markers, metal density included; LVS 27 of 27 items; the kit's extra rule decks left out of sign-off (see above) | sign-off drc and lvs, run `pass6` |
-| Hold buffers | under 10% of cell area | 2.37% | `make checks` (hold_area), run `pass6` |
-| Power, sustained workload | none (sets the IR case) | 96.45 mW at typical in func, from the activity of bench `workload` (zero delay, so glitch power is left out) | sign-off power, run `pass6` |
-| Static IR drop, functional | 1.6% per rail at the workload's power | VDD 1.34%, VSS 1.38% (16.6 mV) at 96.45 mW | sign-off ir, run `pass6` |
-| Static IR drop, shift | 2% per rail | VDD 0.32%, VSS 0.33% (81.1 mW) | `make checks` (shift_ir), run `pass6` |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | 0 places too close | `make checks` (tm2_spacing), run `pass6` |
-| Stagger, 2 ns a group at typical | groups in order, each register within 1.5 ns of its group's mean | 2.00/2.00/2.04 ns at typical, 3.15/3.16/3.21 ns at slow, 1.38/1.38/1.41 ns at fast; widest 1.34 ns from a group mean | `make checks` (stagger), run `pass6` |
-| Clock-pin slew | 0.15 ns at slow on every clock pin; 0.195 ns on each clock pad's output and its one buffer's input (the pad's own limit, `doc/specification.rst`) | release 1.0.1 fails: 0.227 ns on a leaf buffer input of core group 3 (11 to 17 pins over in each mode at slow), 0.261 ns at the core clock pad's output in func and 0.205 ns at the test clock pad's in shift and capture; run ``pass7`` (the tree of ``tree5``) on its final layout: 2 pins over at slow in capture at 0.1501 ns (a clock gate's output and its tree root's input), every clock pad net under 0.195 ns (0.180 ns); run ``pass8`` (a buffer at each clock gate) on its final database: 0 pins over in func and capture at slow, typical and fast (worst tree pin 0.136 ns), shift not read, no sign-off run | the check by hand on the layout of `pass6` (rebuilt as `runR`) and on the final databases of `pass7` and `pass8` (`runs/seventh_pass.rst`), `signoff/pending` |
-| Scan shift, MBIST, four-state reset on the final netlist | pass | scan shift fails on release 1.0.1's final netlist: 8 of 8 chains shift out after exactly their length (1,229 to 1,237 cycles), but 26 of the 189 SRAM enable and clock pins that it watches toggle in shift (the BIST write and read enables, `signoff/pending`); MBIST result 0; 0 unknown outputs | `make checks`, run `pass6`; the SRAM pin watch on `runR` |
-| Scan chain balance | within 10% | 0.7% (1,229 to 1,237 flops a chain) | `make checks` (floorplan_final), run `pass6` |
-| Core utilisation at RTL freeze | 52% | 51.3% on the stitched placement (cells 1.056 mm2, macros 1.120 mm2, core 4.237 mm2) | `make ci-check`, run `freeze` |
-| Cell count | 64,000 planned in the limits (twice the first estimate of 32,000), at most 96,000 | 49,019 cells of logic, buffers and ties aside (sign-off size group); 70,359 cells placed after the ECO | run `pass6` |
+| Channel throughput (sustained workload) | at least 99.5 MS/s | 100.04 MS/s (`bench_channel_msps`) | bench `workload` in sign-off's bench group, run `pass9` (commit 230205b) |
+| Sample drops in the workload | 0 | 0 (the bench fails on a drop) | bench `workload` in sign-off's bench group, run `pass9` |
+| Bench runs | all pass | 18 of 18 items | sign-off bench group, run `pass9`; CI |
+| Line and branch coverage | 90% each | lines 99.6%, branches 98.0% | sign-off coverage group, run `pass9`; CI |
+| Mutants | 85% overall, 70% in control | 90% overall, 75% in control | sign-off mutants group, run `pass9`; CI, `runs/mutants.rst` |
+| Setup and hold, every mode, slow and fast, extracted | clean | sign-off: clean in every mode at slow, typical and fast; worst setup +0.345 ns (func, slow); worst hold +0.071 ns (shift and capture, fast), +0.094 ns at slow (func); the event outputs hold at every corner; the flow's own fresh reading after the ECO: setup +0.170 ns and hold +0.063 ns at slow, hold +0.050 ns at fast | run `pass9`, `runs/ninth_pass.rst` |
+| Global route overflow | 0 | 0 | run `pass9` (global route as trial `tree8`) |
+| Detailed route violations (router's count) | 0 | 0 after the whole design's routing and after the ECO's final rounds; antennas 0 after repair; sign-off's router check 0 markers | run `pass9` |
+| DRC, main rules, and LVS | the kit's rules, no waiver | 0 markers, metal density included; LVS 27 of 27 items; the kit's extra rule decks left out of sign-off (see above) | sign-off drc and lvs, run `pass9` |
+| Hold buffers | under 10% of cell area | 2.60% | `make checks` (hold_area), run `pass9` |
+| Power, sustained workload | none (sets the IR case) | 93.84 mW at typical in func, from the activity of bench `workload` (zero delay, so glitch power is left out); clock buffers 42.47 mW | sign-off power, run `pass9` |
+| Static IR drop, functional | 1.6% per rail at the workload's power | VDD 1.26%, VSS 1.31% (15.7 mV) at 93.84 mW | sign-off ir, run `pass9` |
+| Static IR drop, shift | 2% per rail | VDD 0.38%, VSS 0.52% | `make checks` (shift_ir), run `pass9` |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | 0 places too close | `make checks` (tm2_spacing), run `pass9` |
+| Stagger, 2 ns a group at typical | groups in order, each register within 1.5 ns of its group's mean | 1.91/1.85/2.02 ns at typical, 3.03/2.93/3.19 ns at slow, 1.31/1.27/1.39 ns at fast | `make checks` (stagger), run `pass9` |
+| Clock-pin slew | 0.15 ns at slow on every clock pin; 0.195 ns on each clock pad's output and its one buffer's input (the pad's own limit, `doc/specification.rst`) | passes: 0 pins over in func, shift and capture at slow, typical and fast; worst clock pin 0.136 ns at slow (a level-one buffer input of a gated tree), clock pad nets 0.182 ns; release 1.0.1: 0.227 ns and 0.261 ns | `make checks` (clock_slew), run `pass9`; by pin class in `runs/ninth_pass.rst` |
+| Scan shift, MBIST, four-state reset on the final netlist | pass | scan shift fails: 8 of 8 chains shift out after exactly their length (1,233 cycles), but 26 of the 189 SRAM enable and clock pins that it watches toggle in shift (the BIST write and read enables, `signoff/pending`); MBIST result 0; 0 unknown outputs | `make checks`, run `pass9` |
+| Scan chain balance | within 10% | 0.0% (1,233 flops a chain) | `make checks` (floorplan_final), run `pass9` |
+| Core utilisation at RTL freeze | 52% | 51.3% on the stitched placement (cells 1.054 mm2, macros 1.120 mm2, core 4.237 mm2) | `make checks` (floorplan_placed), run `pass9` |
+| Cell count | 64,000 planned in the limits (twice the first estimate of 32,000), at most 96,000 | 49,019 cells of logic, buffers and ties aside (sign-off size group); 70,163 cells placed after the ECO (the ECO log's count; release 1.0.1: 70,359) | run `pass9` |
 
 The functional IR limit of 1.6% at the workload's power stands for the
-specification's 2% at 1.25 times that power (121 mW on run `pass6`),
+specification's 2% at 1.25 times that power (117 mW on run `pass9`),
 because static drop scales with current.
 
 The die is 3441 x 2300 um. Its height follows from the measured area at RTL
@@ -155,13 +145,14 @@ a clean checkout to the GDS, then `signoff run signoff/juazeiro.toml` and
 `make checks`, and fails if either fails; `make signoff
 SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`. The flow runs at 6
 threads (`THREADS` in `flow/settings.mk`; results repeat exactly at a fixed
-count). On this machine (15 cores) run ``pass6`` took 6 minutes to the
-stitched placement, then 20 minutes for the clock trees, 45 for global route,
-48 for detailed route, 85 for the ECO and its fresh reports and 25 for the
-final database and the fill; the sign-off run took 49 minutes (LVS 49
-minutes and DRC 34 side by side with the other groups), and the checks
-24 minutes. It came out bit for bit as run ``pass5``, which shows that a
-build repeats at 6 threads.
+count). On this machine (15 cores) run ``pass9`` took 7 minutes to the
+stitched placement, then 34 minutes for the clock trees, 34 for global route,
+84 for detailed route, 247 for the ECO and its fresh reports and 61 for the
+final database and the fill; the sign-off run took 58 minutes and the checks
+71 (55 of them the clock slew check), about 10 hours in all, with other runs
+beside it. Run ``pass6`` came out bit for bit as run ``pass5``, and
+``pass9``'s stages up to global route as those of ``pass7`` and trial
+``tree8``, which shows that a build repeats at 6 threads.
 
 | Target | What it builds |
 |---|---|
@@ -183,7 +174,8 @@ layout that sign-off did not judge or did not pass, and reads every view back
 before it writes the manifest. `HANDOFF_IGNORE_VERDICT=1` builds the views of
 a failed sign-off for trials only and marks them NOT A RELEASE. On run
 ``pass6`` plain `make handoff` wrote and read back 39 files (512 MB) in about
-10 minutes. See `doc/integration.rst` and
+10 minutes; on run ``pass9`` (release 1.1) it refused the layout, since the
+project's scan shift check fails. See `doc/integration.rst` and
 `doc/release.rst`.
 
 ## Tools
@@ -197,9 +189,9 @@ IHP SG13G2 kit under `$PDK_ROOT` and the OpenROAD flow platform files under
 One sign-off item is open with a reason that starts with `tool:`: the routing
 check counts the signal ports' bond pad pins, which lie on TopMetal2 in the
 kit's pad cells, as nets above Metal5. It was tried again with signoff 1.6d
-on runs ``pass2`` to ``pass6`` and on the rebuild ``runR`` of release 1.0.1, and counted the same 41 nets. The project's
+on runs ``pass2`` to ``pass6``, on the rebuild ``runR`` of release 1.0.1 and on run ``pass9`` (release 1.1), and counted the same 41 nets. The project's
 floorplan and scan check stands in for it by counting signal wires above
-Metal5 on the final database (0 on run ``pass6``).
+Metal5 on the final database (0 on runs ``pass6`` and ``pass9``).
 
 ## Contents
 
