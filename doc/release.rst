@@ -158,9 +158,11 @@ Known weaknesses
   +0.036 to +0.094 ns.
 - The test clock's port skew in capture at slow is 1.395 ns, 0.105 ns under
   sign-off's bar (release 1.0.1: 1.037 ns).
-- The clock gate enable nets from the configuration registers reach the lane
-  peak gates over about 1 mm from small drivers (3.0 ns transition after
-  detailed route); the ECO mends them, at the cost of its longest repair.
+- The tree builder moves the clock gates towards their flops (63 of 79 by
+  over 100 um, up to 1.4 mm), away from their enable logic, so enable nets
+  such as those of the lane 1 peak gates run about 1 mm from size-1 drivers
+  (3.0 ns transition after detailed route); the ECO mends them, at the cost
+  of its longest repair (``runs/ninth_pass.rst``).
 - The chip is built at two lanes; no layout exists at four lanes.
 
 Release 1.0.1

@@ -342,5 +342,21 @@ Open
 - ``scan_shift`` fails on the SRAMs' BIST write and read enables (RTL fix,
   RTL frozen), so ``make handoff`` refuses the layout.
 - The cfg[25] enable net into the lane peak gates (3.0 ns transition after
-  detailed route) costs the ECO its longest repair; no fix was tried.
+  detailed route) costs the ECO its longest repair; no fix was tried. Read
+  after the run on the stage databases: on the stitched placement the peak
+  gate of lane 1 channel 5 stands beside its enable logic, at (1076.2,
+  1319.2) um against the nor2_1 at (1078.6, 1323.0); after the tree stage
+  (its tree database, its output and the global route database alike) the gate stands at (1804.8,
+  1062.2), about 990 um away, while the enable logic stays. The tree stage
+  moves the gate towards its flops and leaves its enable net at 1 mm from a
+  size-1 driver (setup -0.12 ns at slow on the tree stage's estimate). A replay of
+  the tree stage's script on the stitched placement up to the tree builder
+  (a trial after the run, read-only on the build) found the gate in place
+  after the scan enable repair, the legalisation and the gathering of the
+  group muxes, and at (1802.6, 1067.6) right after ``clock_tree_synthesis``:
+  the tree builder itself moves the clock gates towards their sinks, without
+  a message. Of the 79 clock gates, 63 stand over 100 um and 10 over 500 um
+  from their placed spot after the tree stage (up to 1,410 um, the time gate
+  of lane 1; the peak gates of lane 1 about 1 mm). A next pass can put each gate's enable logic, or a
+  buffer on its enable net, beside the gate after the tree is built.
 - The whole pass does not fit in one working session at 6 threads.
