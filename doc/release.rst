@@ -138,9 +138,11 @@ sign-off wrote, the n-well part ended with 0 markers on release 1.0.1's GDS
 in 95 minutes. On release 1.1's GDS the same way:
 the n-well part ended with 0 markers on all 179 rules in 100 minutes (4
 threads), the part of 88 rules from M1.c with 0 markers in 18 minutes, and
-the latch-up rule LU.a with 0 markers in 62 minutes (2 and 1 threads; run
-``extra-deep-p9``). The latch-up rules LU.d, LU.d1, LU.c and LU.c1 were
-still running when this was written, and have no result here.
+the latch-up rules LU.a, LU.d and LU.d1 with 0 markers in 62, 53 and 44
+minutes (2 and 1 threads; run ``extra-deep-p9``). The part with LU.c and
+LU.c1 had not ended after 3 hours 30 minutes on 2 threads, when the session
+closed, and has no result on release 1.1 (on release 1.0.1's layout, sign-off
+ran it flat to 0 markers in about 6 hours).
 These hand runs stand in for sign-off and are not sign-off results.
 
 The hand-off's own reports, views and logs were not written, since ``make

@@ -320,8 +320,9 @@ it for run ``nwell-r101c``, was run by hand with KLayout in deep
 rules. On release 1.1's checked GDS (from this pass's sign-off drc group),
 the same way (run ``extra-deep-p9``), the n-well part ended in 100 minutes
 with 0 markers on all 179 rules, the 88-rule part from M1.c in 18 minutes with
-0 markers, and LU.a in 62 minutes with 0 markers. LU.d, LU.d1, LU.c and LU.c1
-were still running when this record was written. Each part ran as
+0 markers, and LU.a, LU.d and LU.d1 in 62, 53 and 44 minutes with 0 markers.
+The part with LU.c and LU.c1 had not ended after 3 hours 30 minutes on 2
+threads, when the session closed. Each part ran as
 (N the part, T the threads; the rule files are those that sign-off's drc group
 writes with ``extra_rules = true``, and ``checked.gds`` is the GDS that it
 checks):

@@ -69,4 +69,4 @@ clock-slew-pass8,2026-12-28,f7443d8,2,checks,,,,,,,,the clock slew check on pass
 nwell-r101b,2026-12-28,4352cb6,2,drc,,,,,,,,sign-off drc with the extra rules on release 1.0.1's rebuilt GDS (scratch configuration; three cores; started 23:21): LU.a, LU.d, LU.d1, the 88-rule part and LU.c with LU.c1 (about 6 hours) 0 markers; main decks only the Pad.fR markers sign-off does not count; the n-well part had not ended after 7 hours and was stopped at the session's close
 pass9,2026-12-28,230205b,2,signoff,0.345,0.000,0.071,0,0,1243138,55.8,make signoff SIGNOFF_FLAGS=--record at 6 threads from an empty build folder: started from 8b26b16 (same flow) and stopped by the session's end in fill; the same command from 230205b went on from the final database. SIGNOFF OPEN (28 groups; routing tool row only); hold at slow +0.094 (func); make checks 10 of 11 (clock_slew passes at 0.136 ns; scan_shift fails on the SRAM BIST enables); make handoff refused; release 1.1
 nwell-deep-r101,2026-12-28,4352cb6,2,drc,,,,,,,,the n-well part of the kit's extra DRC deck (179 rules; the rule file sign-off wrote for nwell-r101c) by hand with KLayout in deep mode on 4 threads on release 1.0.1's checked GDS: 0 markers in 95 minutes
-extra-deep-p9,2026-12-28,230205b,2,drc,,,,,,,,the kit's extra DRC parts (rule files as sign-off writes them) by hand with KLayout in deep mode on release 1.1's checked GDS: n-well part (179 rules) 0 markers in 100 minutes at 4 threads; 88-rule part from M1.c 0 markers in 18 minutes; LU.a 0 markers in 62 minutes; LU.d, LU.d1, LU.c and LU.c1 still running when recorded
+extra-deep-p9,2026-12-28,230205b,2,drc,,,,,,,,the kit's extra DRC parts (rule files as sign-off writes them) by hand with KLayout in deep mode on release 1.1's checked GDS: n-well part (179 rules) 0 markers in 100 minutes at 4 threads; 88-rule part from M1.c 0 markers in 18 minutes; LU.a, LU.d and LU.d1 0 markers in 62, 53 and 44 minutes; LU.c with LU.c1 not ended after 3.5 hours on 2 threads (session close)

@@ -89,8 +89,9 @@ of the configuration, five of the six parts ended with 0 markers on release
 1.0.1's layout, and the part with the n-well rules never ended (5, 7 and 7.5
 hours). Run by hand with KLayout in deep mode, with the rule files that
 sign-off wrote, the n-well part ended with 0 markers on release 1.0.1's GDS
-in 95 minutes; the parts on release 1.1's GDS are listed in
-`doc/release.rst`. The kit's antenna deck, run by hand on release 1.0.1's
+in 95 minutes. On release 1.1's GDS the same way, five of the six parts
+ended with 0 markers (the n-well part in 100 minutes); the part with LU.c and
+LU.c1 had not ended after 3.5 hours (`doc/release.rst`). The kit's antenna deck, run by hand on release 1.0.1's
 layout, found 0 markers (`doc/release.rst`).
 
 | Target | Limit | Measured | Run |
