@@ -265,7 +265,7 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS) $(HANDOFF_READBACK)
 
 # continuous integration
 SIGNOFF_CONFIG := signoff/juazeiro.toml
-CI_STEPS := ci-proof ci-bench ci-flow ci-early ci-check
+CI_STEPS := ci-proof ci-bench ci-bist ci-flow ci-early ci-check
 
 ci-steps:
 	@echo $(CI_STEPS)
@@ -287,3 +287,6 @@ ci-check: $(BUILD)/scan/$(DESIGN).odb
 # the cell functions behind the shift constraints
 ci-proof:
 	tclsh scripts/prove_scan_cells.tcl
+
+# functional ECO of release 1.1.1 on the final database
+include flow/bist.mk

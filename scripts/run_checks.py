@@ -41,7 +41,7 @@ def commands(args):
                                          "CHECK_UTILISATION": "judge"}),
         "floorplan_final": (floorplan, {"CHECK_DB": args.database, "CHECK_CHAINS": args.chains,
                                         "CHECK_UTILISATION": "report"}),
-        "offset_registers": ([python, "scripts/offset_registers.py", "--check", args.chains, "signoff/juazeiro.toml"], {}),
+        "offset_registers": ([python, "scripts/offset_registers.py", "--check", args.chains, "signoff/juazeiro.common.toml"], {}),
         "tm2_spacing": ([os.environ.get("PYTHON_EXE", python), "scripts/tm2_spacing.py", args.gds], {}),
         "clock_slew": ([python, "scripts/clock_slew.py", args.database], {}),
         "stagger": ([python, "scripts/stagger.py", args.database], {}),
