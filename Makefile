@@ -153,12 +153,16 @@ $(BUILD)/final/$(DESIGN).png: $(BUILD)/final/$(DESIGN).gds $(SCRIPTS)/picture.py
 # Sign-off and the project's own checks both run whatever the other gives, and the target
 # fails after them if either failed (an open sign-off exits 0). The sign-off run stands on a
 # line without $(MAKE), which make -n would run.
+# The functional ECO of release 1.1.1 (flow/bist.mk) is built and judged after the main flow,
+# from its final database.
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); echo $$? > $(BUILD)/final/signoff.status
 	$(MAKE) --no-print-directory checks; echo $$? > $(BUILD)/final/checks.status
+	$(MAKE) --no-print-directory bist-signoff; echo $$? > $(BUILD)/final/bist.status
 	@verdict=$$(cat $(BUILD)/final/signoff.status); checks=$$(cat $(BUILD)/final/checks.status); \
-	  echo "Sign-off run exited with $$verdict, project checks with $$checks"; \
-	  test $$verdict -eq 0 -a $$checks -eq 0
+	  eco=$$(cat $(BUILD)/final/bist.status); \
+	  echo "Sign-off run exited with $$verdict, project checks with $$checks, the ECO's sign-off and checks with $$eco"; \
+	  test $$verdict -eq 0 -a $$checks -eq 0 -a $$eco -eq 0
 
 # hand-off views and reports
 # The hand-off builds nothing of the layout. It takes the final database, GDS and netlist that

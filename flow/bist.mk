@@ -67,18 +67,25 @@ $(BIST_BUILD)/final/$(DESIGN).gds: $(BIST_BUILD)/final/stream.sha
 $(BIST_BUILD)/final/$(DESIGN).png: $(BIST_BUILD)/final/$(DESIGN).gds $(SCRIPTS)/picture.py
 	$(call run,picture,BUILD=$(BIST_BUILD) $(PYTHON_EXE) $(SCRIPTS)/picture.py)
 
-# Sign-off and the project's checks of the ECO run side by side; the checks read the ECO's
-# layout and netlist, and the main flow's stitched placement and chains, which the ECO keeps.
+# Sign-off and the project's checks of the ECO run side by side, as two targets of one make -j 2;
+# the checks read the ECO's layout and netlist, and the main flow's stitched placement and
+# chains, which the ECO keeps. Neither of their lines names $(MAKE), which make -n would run.
 BIST_CHECKS := CHECKS_ODB=$(BIST_BUILD)/final/$(DESIGN).odb CHECKS_GDS=$(BIST_BUILD)/final/$(DESIGN).gds \
                CHECKS_NETLIST=$(BIST_BUILD)/final/$(DESIGN).v CHECKS_DIR=$(BIST_BUILD)/checks
+.PHONY: bist-signoff-run bist-checks
 bist-signoff: bist-final
-	{ signoff run $(BIST_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BIST_SIGNOFF_OUT) \
-	  > $(BIST_BUILD)/final/signoff.log 2>&1; echo $$? > $(BIST_BUILD)/final/signoff.status; } & \
-	$(MAKE) --no-print-directory checks $(BIST_CHECKS); echo $$? > $(BIST_BUILD)/final/checks.status; wait
-	@tail -n 40 $(BIST_BUILD)/final/signoff.log
+	$(MAKE) --no-print-directory -j 2 bist-signoff-run bist-checks $(BIST_CHECKS)
 	@verdict=$$(cat $(BIST_BUILD)/final/signoff.status); checks=$$(cat $(BIST_BUILD)/final/checks.status); \
 	  echo "ECO sign-off run exited with $$verdict, project checks with $$checks"; \
 	  test $$verdict -eq 0 -a $$checks -eq 0
+
+bist-signoff-run:
+	signoff run $(BIST_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BIST_SIGNOFF_OUT) \
+	  > $(BIST_BUILD)/final/signoff.log 2>&1; echo $$? > $(BIST_BUILD)/final/signoff.status; \
+	  tail -n 40 $(BIST_BUILD)/final/signoff.log
+
+bist-checks:
+	$(RUN_CHECKS); echo $$? > $(BIST_BUILD)/final/checks.status
 
 bist-handoff:
 	$(MAKE) --no-print-directory handoff BUILD=$(BIST_BUILD) SIGNOFF_OUT=$(BIST_SIGNOFF_OUT) \

@@ -110,7 +110,13 @@ if {[llength $macros] != 13} {
   fail "[llength $macros] SRAMs, not 13"
 }
 
+# Global routing state for the incremental route: a full global route of the stored database,
+# whose detailed wires stay. Started in this session with no such state, the incremental
+# route routed none of the changed nets, and the detailed router left both new nets open at
+# their first buffers (sign-off's routing and parasitics checks on run bist1).
 remove_fillers
+global_route -congestion_iterations 100 -verbose
+global_route -start_incremental
 set gates {}
 set changed_nets {}
 foreach {pin suffix} {A_BIST_WEN wen A_BIST_REN ren} {
@@ -236,7 +242,6 @@ if {[regexp {ERROR|violation} $placement_log]} {
 }
 
 # route the nets whose pins changed
-global_route -start_incremental
 foreach net [dict values $changed_nets] {
   set wire [$net getWire]
   if {$wire != "NULL"} {
@@ -246,6 +251,13 @@ foreach net [dict values $changed_nets] {
 puts "ECO BIST: [dict size $changed_nets] nets routed again: [join [lmap net [dict values $changed_nets] {plain [$net getName]}]]"
 global_route -end_incremental -congestion_iterations 100 -verbose
 detailed_route -output_drc $directory/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+
+# every changed net has wires again
+foreach net [dict values $changed_nets] {
+  if {[$net getWire] == "NULL"} {
+    fail "net [plain [$net getName]] has no wires after the detailed route"
+  }
+}
 
 # antennas, each round routed again
 for {set round 0} {$round < $::env(ANTENNA_ITERATIONS)} {incr round} {
