@@ -13,3 +13,17 @@ juazeiro,setup_slack_ns,0.345413
 juazeiro,synth_cells,63469
 juazeiro,timed_endpoints,70628
 juazeiro,wire_length_um,4.34896e+06
+juazeiro_bist,bench_channel_msps,100.04
+juazeiro_bist,cell_area_um2,1.24316e+06
+juazeiro_bist,core_area_um2,4.23702e+06
+juazeiro_bist,die_area_um2,7.9143e+06
+juazeiro_bist,excepted_endpoints,56676
+juazeiro_bist,exceptions,33
+juazeiro_bist,hold_slack_ns,0.070777
+juazeiro_bist,max_delays_ns,28.333
+juazeiro_bist,period_ns,8.333
+juazeiro_bist,power_mw,93.8376
+juazeiro_bist,setup_slack_ns,0.345425
+juazeiro_bist,synth_cells,63464
+juazeiro_bist,timed_endpoints,70628
+juazeiro_bist,wire_length_um,4.349e+06
