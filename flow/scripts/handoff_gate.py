@@ -68,11 +68,18 @@ with open(args.report) as file:
 verdict = report.get("verdict")
 inputs = report.get("inputs", {})
 hashes = {}
+# the GDS and the database are one layout's, in one folder; a run with a frozen start (an ECO)
+# records the start's database too, so an input is found by its whole path where sign-off
+# recorded it so, and only otherwise by its last two parts
+if os.path.dirname(os.path.normpath(args.gds)) != os.path.dirname(os.path.normpath(args.database)):
+    fail(f"{args.gds} and {args.database} are not in one folder")
 for path in (args.gds, args.database):
-    suffix = "/".join(path.split("/")[-2:])
-    recorded = [value for key, value in inputs.items() if key.endswith(suffix)]
+    recorded = [value for key, value in inputs.items() if os.path.normpath(key) == os.path.normpath(path)]
+    if not recorded:
+        suffix = "/".join(path.split("/")[-2:])
+        recorded = [value for key, value in inputs.items() if key.endswith(suffix)]
     if len(recorded) != 1:
-        fail(f"{args.report} records {len(recorded)} inputs ending in {suffix}")
+        fail(f"{args.report} records {len(recorded)} inputs for {path}")
     hashes[path] = sha256(path)
     if hashes[path] != recorded[0]:
         fail(f"{path} is not the file that sign-off read (sha256 {hashes[path][:12]}, recorded {recorded[0][:12]})")
