@@ -113,11 +113,14 @@ so.
        scan flops in shift (26 pins, 484 edges each). The wrappers gate
        ``BIST_EN`` and ``BIST_MEN`` with ``test_mode`` but not these two, so
        the RTL misses the plan here. The macro ignores its BIST port while
-       ``BIST_EN`` is low, so no chain or memory is disturbed. The fix needs
-       an RTL change and is listed as open. On release 1.1 (run ``pass9``)
-       the same 26 pins toggle (506 edges each) while the eight chains shift
-       out after exactly their length, MBIST passes, and ``make handoff``
-       refuses the layout for it. The watch covers the shift
+       ``BIST_EN`` is low, so no chain or memory is disturbed. On release
+       1.1 (run ``pass9``) the same 26 pins toggle (506 edges each) while the
+       eight chains shift out after exactly their length, MBIST passes, and
+       ``make handoff`` refuses the layout for it. The functional ECO of
+       release 1.1.1 gates the two enables with ``test_mode`` (patch
+       ``eco/bist_enables.patch``, script ``flow/scripts/eco_bist.tcl``). On
+       its final netlist (run ``bist2``) all 189 pins are held through all
+       eight chains and MBIST passes. The watch covers the shift
        itself, not the entry from functional mode or capture, in a
        simulation without gate delays from one seed. The wrapper assertions
        run only in bench runs, and no bench run toggles ``test_clk``.

@@ -83,10 +83,13 @@ holds:
 - the netlist that the checks simulated differs from sign-off's netlist in
   anything but the pad cells.
 
-Release 1.1 (run ``pass9``) has no hand-off: ``make handoff`` refused it,
-since the scan shift check fails on the SRAMs' BIST write and read enables
-(``doc/release.rst``). The last hand-off written without overrides is that
-of release 1.0.1.
+Release 1.1.1, the functional ECO on release 1.1, has its hand-off in
+``build/juazeiro_bist/handoff/``, which ``make bist-handoff`` fills in the same
+way from the ECO's sign-off run and checks (run ``bist2``, written without
+overrides in about 7 minutes: 39 files, 512 MB). Release 1.1 (run ``pass9``)
+has no hand-off: ``make handoff`` refused it, since the scan shift check fails
+on the SRAMs' BIST write and read enables (``doc/release.rst``), which the ECO
+holds at 0.
 
 ``make handoff HANDOFF_IGNORE_VERDICT=1`` lets a failed verdict or a failed
 check through, for trials on a layout that is not signed off. The run then

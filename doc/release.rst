@@ -1,8 +1,118 @@
 Releases
 ========
 
-Release 1.1 is the current release; release 1.0.1 follows it below. Both are
-layout releases of the RTL frozen at commit 455ee88.
+Release 1.1.1 is the current release; releases 1.1 and 1.0.1 follow it
+below. Releases 1.1 and 1.0.1 are layout releases of the RTL frozen at commit
+455ee88, and release 1.1.1 is a functional ECO on release 1.1's layout.
+
+Release 1.1.1
+-------------
+
+Release 1.1.1 is release 1.1 with the SRAMs' BIST write and read enables held
+at 0 in both test modes. The frozen RTL gates the BIST chip enables of every
+SRAM with ``test_mode`` but leaves these two enables to follow their MBIST
+flops, which are scan flops, so they toggled in shift and the scan shift check
+failed on release 1.1. The change is made as an ECO: the RTL and the flow of
+release 1.1 stay as they are, the patch ``eco/bist_enables.patch`` gates the
+two enables in the SRAM wrappers of a copy of the RTL, and the script
+``flow/scripts/eco_bist.tcl`` puts the two gates into release 1.1's final
+database at the roots of the enables' buffer trees, with every other cell
+locked. It has its own sign-off configuration, ``signoff/juazeiro_bist.toml``,
+with the same limits, a frozen table on release 1.1's database and its own
+goals. It is tagged ``release-1.1.1``. Its patch, ECO script and sign-off
+configuration are those of commit 34542aa; the commits after it change the
+hand-off gate, so that it finds an ECO's files among sign-off's inputs, and
+the records. The release run is ``bist2`` (``runs/bist_eco.rst``): ``make
+bist-signoff SIGNOFF_FLAGS=--record`` at 6 threads on run ``pass9``'s build
+folder.
+
+State
+~~~~~
+
+The chip is **not signed off**. Sign-off reads SIGNOFF OPEN: 29 groups pass,
+and the only open item is the routing check's ``top_layer`` ``tool:`` row, as
+on releases 1.1 and 1.0.1. The frozen group finds ports, clock tree, logic
+(but the 13 excepted SRAM instances), placement, pins and outline unchanged
+against release 1.1, and the goals hold: 2 cells added, 0 removed, moved or
+resized. The project's checks pass 11 of 11, the first release on which they
+all pass: the scan shift simulation holds all 189 SRAM enable and clock pins
+in shift through all eight chains, and the clock slew check passes as on
+release 1.1. ``make bist-handoff`` wrote the hand-off without overrides (39
+files, 512 MB, every view read back). ``signoff run
+signoff/juazeiro_bist.toml --release`` on the same build reads SIGNOFF FAIL:
+30 groups pass, the record check among them, and routing fails on the same
+``top_layer`` item, since a release run allows no open row.
+
+The GDS has the sha256
+c0409333acf10f73780122de6a6ea71645cc40bde95e0e70d8e9b5f535cd597a.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Target
+     - Limit
+     - Release 1.1 (``pass9``)
+     - Release 1.1.1 (``bist2``)
+   * - Setup, every mode and corner
+     - 0 ns or more
+     - +0.345 ns (func, slow)
+     - +0.345 ns (func, slow)
+   * - Hold, every mode and corner
+     - 0 ns or more
+     - +0.071 ns (shift and capture, fast); +0.094 ns at slow
+     - the same; func at typical +0.128 ns (release 1.1: +0.146 ns)
+   * - Scan shift, SRAM pins held in shift
+     - every chain shifts its length; SRAM enables and clocks held
+     - fails: 26 SRAM BIST enables not held
+     - passes: 8 of 8 chains, 189 pins held
+   * - Clock pin slew
+     - 0.15 ns at slow; 0.195 ns on clock pad nets
+     - 0.136 ns, pad nets 0.182 ns
+     - the same
+   * - Memory BIST on the final netlist
+     - done, no failing memory
+     - done, result 0
+     - done, result 0
+   * - Workload power, typical corner
+     - none
+     - 93.837 mW
+     - 93.838 mW
+   * - Mutants
+     - 85% overall, 70% in control
+     - 90%, 75%
+     - 86.7%, 75%
+   * - DRC (main decks) and LVS
+     - no marker, no waiver
+     - 0 markers; LVS 27 of 27
+     - 0 markers; LVS 27 of 27
+   * - Hand-off
+     - written without overrides
+     - refused
+     - written
+
+Checks not run
+~~~~~~~~~~~~~~
+
+The kit's extra DRC decks were not run on release 1.1.1's GDS. By hand with
+KLayout in deep mode, all six parts ended with 0 markers on release 1.1's GDS
+(below); the ECO changes two cells, ten nets and the fill round them. The
+release 1.1.1 build started from run ``pass9``'s build folder, not from an
+empty one.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The detailed router moved three nets that the ECO did not edit, one of them
+  a clock leaf net of core group 3 (128.2 to 130.0 um), while it cleared the
+  space round the new gates. The clock slew and clocks checks pass on the
+  result.
+- The mutants check reads 86.7% against 90% on release 1.1 with the same
+  draw: on release 1.1 sign-off set mutant 10 (``mbist.sv`` line 63) aside by
+  its rule and redrew a caught one; on the ECO's copy of the RTL it did not,
+  and mutant 10 survives, as listed in ``runs/mutants.rst``. Why the rule
+  applied to one copy and not to the other was not found.
+- The weaknesses of release 1.1 below stay, but for the first.
 
 Release 1.1
 -----------
@@ -139,10 +249,10 @@ in 95 minutes. On release 1.1's GDS the same way:
 the n-well part ended with 0 markers on all 179 rules in 100 minutes (4
 threads), the part of 88 rules from M1.c with 0 markers in 18 minutes, and
 the latch-up rules LU.a, LU.d and LU.d1 with 0 markers in 62, 53 and 44
-minutes (2 and 1 threads; run ``extra-deep-p9``). The part with LU.c and
-LU.c1 had not ended after 3 hours 30 minutes on 2 threads, when the session
-closed, and has no result on release 1.1 (on release 1.0.1's layout, sign-off
-ran it flat to 0 markers in about 6 hours).
+minutes (2 and 1 threads; run ``extra-deep-p9``), and LU.c and LU.c1, each
+alone on 2 threads, with 0 markers in 5 hours 4 minutes and 5 hours 2 minutes
+(run ``extra-lu-p9``). So all six parts of the extra deck end with 0 markers
+on release 1.1's GDS.
 These hand runs stand in for sign-off and are not sign-off results.
 
 The hand-off's own reports, views and logs were not written, since ``make
@@ -152,7 +262,8 @@ Known weaknesses
 ~~~~~~~~~~~~~~~~
 
 - ``scan_shift``: the SRAM wrappers leave the BIST write and read enables free
-  in shift (two gates of RTL; RTL frozen). The macros ignore their BIST port
+  in shift (two gates of RTL; RTL frozen; repaired by the ECO of release
+  1.1.1). The macros ignore their BIST port
   while BIST_EN is low, which is held, so no chain or memory is disturbed in
   the simulation; the plan's rule is still broken.
 - The worst hold is now +0.071 ns at fast in shift and capture; at slow,

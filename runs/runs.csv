@@ -59,14 +59,21 @@ power-r101,2026-12-28,4352cb6,2,checks,,,,,,,,signoff run --only power on releas
 cts-tree7,2026-12-28,f7443d8,2,cts,0.085,0.000,0.100,,,1221988,55.3,tree stage of pass8: a buf_4 beside each of the 79 clock gates before the tree is built; 16 clock pins over 0.15 ns on the placement estimate (worst 0.157 ns at a large gated tree's level-one buffer; no gate output among them); insertion at slow 2.48 to 2.55 ns on the estimate
 groute-pass8,2026-12-28,f7443d8,2,groute,-0.047,-0.057,0.070,0,,1241496,55.7,global route in 44 minutes; fast hold -0.016 (func) and +0.050 (capture); 0 clock pins over 0.15 ns on the global route estimate (worst 0.143 ns at the repeater after group 0's mux); gated flops of the lanes clocked about 0.5 ns later than on pass7 (roots placed at the loads with up to three repeaters from the gate's buffer)
 route-pass8,2026-12-28,f7443d8,2,route,-0.235,-2.454,-0.816,0,0,1241676,55.7,detailed route 46 minutes; extracted single-corner timing: fast hold -0.287 ns (pass7: -0.022); the skew added inside the lane groups shows as hold
-pass7,2026-12-28,afd2630,2,eco,0.061,0.000,0.057,0,0,1244488,55.8,make signoff SIGNOFF_FLAGS=--record from afd2630 in a clean worktree at 6 threads; tree, global and detailed route bit for bit as tree5; ECO 147 minutes; fresh reports after the ECO: fast hold +0.056 (pass6 +0.059); core groups 2.39 to 2.42 ns at slow extracted; sign-off: SIGNOFF FAIL with 26 groups passing (worst setup +0.224 ns and hold +0.077 ns; 94.05 mW); clocks failed on the stale list of shift port registers (renewed in 9ef91da); routing open on its tool row
+pass7,2026-12-28,afd2630,2,eco,0.061,0.000,0.057,0,0,1244488,55.8,"make signoff SIGNOFF_FLAGS=--record from afd2630 in a clean worktree at 6 threads; tree, global and detailed route bit for bit as tree5; ECO 147 minutes; fresh reports after the ECO: fast hold +0.056 (pass6 +0.059); core groups 2.39 to 2.42 ns at slow extracted; sign-off: SIGNOFF FAIL with 26 groups passing (worst setup +0.224 ns and hold +0.077 ns; 94.05 mW); clocks failed on the stale list of shift port registers (renewed in 9ef91da); routing open on its tool row"
 clock-slew-pass7,2026-12-28,afd2630,2,checks,,,,,,,,the clock slew check on pass7's final database: FAIL in capture at slow with 2 pins at 0.1501 ns (the output of clock gate g_first_sum[2] of lane 1 and its root buffer's input); every other clock pin under 0.15 ns; clock pad nets 0.180 ns (limit 0.195)
 cts-tree8,2026-12-28,afd2630,2,cts,-0.129,-0.246,0.107,,,1220333,55.2,trial on two cores in a scratch worktree (not committed): the buf_4 beside each clock gate added after the tree; gated flops move by about 0.05 ns only; 16 pins over on the placement estimate (0.157 ns); setup on the cfg[25] clock gate enable path
 groute-tree8,2026-12-28,afd2630,2,groute,-0.015,-0.015,0.099,0,,1238829,55.7,trial: global route 34 minutes on two cores; fast hold +0.058 (func) and +0.048 (capture); 0 clock pins over 0.15 ns on the global route estimate (worst 0.143 ns)
 clocks-pass7,2026-12-28,9ef91da,2,checks,,,,,,,,signoff run --only clocks on pass7's build with the shift port registers renewed from the current chains: PASS 18 of 18
-pass8,2026-12-28,f7443d8,2,final,0.088,0.000,0.055,0,0,1245704,55.8,make signoff SIGNOFF_FLAGS=--record from f7443d8 (stages to scan stitching copied from the main build with the same inputs); ECO about 4 hours; fresh reports: fast hold +0.062 (func) and +0.054 (capture); stopped in the fill step after the final database, so no GDS, sign-off or checks
-clock-slew-pass8,2026-12-28,f7443d8,2,checks,,,,,,,,the clock slew check on pass8's final database: 0 pins over in func and capture at slow, typical and fast (shift not read); worst tree pin 0.136 ns (a large gated tree's level-one buffer); clock pad nets 0.180 ns; insertion delay at slow 2.48 to 2.53 ns
-nwell-r101b,2026-12-28,4352cb6,2,drc,,,,,,,,sign-off drc with the extra rules on release 1.0.1's rebuilt GDS (scratch configuration; three cores; started 23:21): LU.a, LU.d, LU.d1, the 88-rule part and LU.c with LU.c1 (about 6 hours) 0 markers; main decks only the Pad.fR markers sign-off does not count; the n-well part had not ended after 7 hours and was stopped at the session's close
+pass8,2026-12-28,f7443d8,2,final,0.088,0.000,0.055,0,0,1245704,55.8,"make signoff SIGNOFF_FLAGS=--record from f7443d8 (stages to scan stitching copied from the main build with the same inputs); ECO about 4 hours; fresh reports: fast hold +0.062 (func) and +0.054 (capture); stopped in the fill step after the final database, so no GDS, sign-off or checks"
+clock-slew-pass8,2026-12-28,f7443d8,2,checks,,,,,,,,"the clock slew check on pass8's final database: 0 pins over in func and capture at slow, typical and fast (shift not read); worst tree pin 0.136 ns (a large gated tree's level-one buffer); clock pad nets 0.180 ns; insertion delay at slow 2.48 to 2.53 ns"
+nwell-r101b,2026-12-28,4352cb6,2,drc,,,,,,,,"sign-off drc with the extra rules on release 1.0.1's rebuilt GDS (scratch configuration; three cores; started 23:21): LU.a, LU.d, LU.d1, the 88-rule part and LU.c with LU.c1 (about 6 hours) 0 markers; main decks only the Pad.fR markers sign-off does not count; the n-well part had not ended after 7 hours and was stopped at the session's close"
 pass9,2026-12-28,230205b,2,signoff,0.345,0.000,0.071,0,0,1243138,55.8,make signoff SIGNOFF_FLAGS=--record at 6 threads from an empty build folder: started from 8b26b16 (same flow) and stopped by the session's end in fill; the same command from 230205b went on from the final database. SIGNOFF OPEN (28 groups; routing tool row only); hold at slow +0.094 (func); make checks 10 of 11 (clock_slew passes at 0.136 ns; scan_shift fails on the SRAM BIST enables); make handoff refused; release 1.1
 nwell-deep-r101,2026-12-28,4352cb6,2,drc,,,,,,,,the n-well part of the kit's extra DRC deck (179 rules; the rule file sign-off wrote for nwell-r101c) by hand with KLayout in deep mode on 4 threads on release 1.0.1's checked GDS: 0 markers in 95 minutes
-extra-deep-p9,2026-12-28,230205b,2,drc,,,,,,,,the kit's extra DRC parts (rule files as sign-off writes them) by hand with KLayout in deep mode on release 1.1's checked GDS: n-well part (179 rules) 0 markers in 100 minutes at 4 threads; 88-rule part from M1.c 0 markers in 18 minutes; LU.a, LU.d and LU.d1 0 markers in 62, 53 and 44 minutes; LU.c with LU.c1 not ended after 3.5 hours on 2 threads (session close)
+extra-deep-p9,2026-12-28,230205b,2,drc,,,,,,,,"the kit's extra DRC parts (rule files as sign-off writes them) by hand with KLayout in deep mode on release 1.1's checked GDS: n-well part (179 rules) 0 markers in 100 minutes at 4 threads; 88-rule part from M1.c 0 markers in 18 minutes; LU.a, LU.d and LU.d1 0 markers in 62, 53 and 44 minutes; LU.c with LU.c1 not ended after 3.5 hours on 2 threads (session close)"
+extra-lu-p9,2026-12-28,b59f0a6,2,drc,,,,,,,,the kit's extra DRC rules LU.c and LU.c1 each alone (rule files as sign-off writes them) by hand with KLayout in deep mode on 2 threads on release 1.1's checked GDS: 0 markers each in 18227 s and 18124 s; with extra-deep-p9 all six parts of the extra deck end with 0 markers on release 1.1
+routing-retry-p9,2026-12-28,b59f0a6,2,checks,,,,,,,,signoff run --only routing (signoff 1.6d) on pass9's build: top_layer counts the same 41 bond pad port pins as nets above Metal5
+bist1,2026-12-28,355d9a8,2,eco,,,,,0,,,functional ECO of release 1.1.1 on pass9's final database (12.5 minutes): 2 gates in; router 0 violations and antennas 0 but eco_bist_wen and eco_bist_ren left without wires (the stored database has no global route to extend); found by sign-off's parasitics and routing groups; scan shift on its netlist 8 of 8 chains and 189 SRAM pins held; stopped; fixed in 34542aa
+bist2,2026-12-28,34542aa,2,signoff,0.345,0.000,0.071,0,0,1243160,55.8,make bist-signoff SIGNOFF_FLAGS=--record at 6 threads on pass9's build folder: ECO 750 s (global route overflow 0; 10 nets routed again; 0 router and antenna violations); fill 57 minutes; SIGNOFF OPEN (29 groups; routing tool row only; frozen 7 of 7; goals 6 of 6); make checks 11 of 11 (scan_shift passes); release 1.1.1
+handoff-bist2,2026-12-29,c0db200,2,handoff,,,,,,,,make bist-handoff on run bist2 without overrides: 39 files and manifest (512 MB) written and read back in about 7 minutes; the first attempt at 34542aa stopped in the gate because the ECO's report records two final databases (the start's and its own)
+release-bist2,2026-12-29,c0db200,2,signoff,0.345,0.000,0.071,,0,1243160,55.8,"signoff run signoff/juazeiro_bist.toml --release -j 6 on run bist2's build (50 minutes): SIGNOFF FAIL, 30 groups pass (record 16 of 16), routing fails on the top_layer tool row only"
+ci-c0db200,2026-12-29,c0db200,2,ci,,,,,,,,"bash .ci/run on a clean clone with an empty HOME: 8 steps passed, 0 failed, about 13 minutes (ci-bist added)"

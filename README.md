@@ -11,8 +11,8 @@ macros, 65 pads and scan in four staggered clock groups.
 
 ![Routed chip](doc/images/juazeiro_routed.png)
 
-The picture shows the routed chip of release 1.1 with its fill hidden (run
-``pass9``, drawn by the flow's picture step). The
+The picture shows the routed chip of release 1.1.1 with its fill hidden (run
+``bist2``, drawn by the flow's picture step). The
 raw delay-line SRAMs of the two shaper lanes form the north row in the west
 and their difference SRAMs the row near the south edge. The four position
 tables lie in the east, two in the north row and two facing them lower down,
@@ -20,105 +20,106 @@ and the event buffer sits in the south-east under the event pads.
 
 ## Status
 
-The design is **not signed off**: sign-off's verdict on the release run is
-SIGNOFF OPEN, whose one open item is a `tool:` row (below), and one of the
-project's checks fails on its layout (the scan shift simulation's watch of
-the SRAM pins, a fault of the frozen RTL). The RTL was frozen at commit
-455ee88. Because that check fails, `make handoff` refuses the release 1.1
-layout, and no hand-off was written for it.
+The design is **not signed off**: sign-off's verdict on release 1.1.1 is
+SIGNOFF OPEN, and its one open item is a `tool:` row (below). The project's
+checks pass 11 of 11 on that layout, and `make bist-handoff` wrote its
+hand-off without overrides. The RTL was frozen at commit 455ee88.
 
-Release 1.1 is commit 230205b (tag `release-1.1`), the layout with the
-rebuilt clock trees: a macro in front of a clock pad is set back so that each
-clock pad drives one small buffer at its pin, the four core group muxes stand
-where the core clock has passed the SRAM in front of its pad, no clock net
-with more than one load joins loads that it can reach only round an SRAM, and
-each clock gate drives a small buffer put in after the tree
-(`doc/specification.rst`, Clock trees). Its run, the ninth full pass (run
-``pass9``, `runs/ninth_pass.rst`), is `make signoff
-SIGNOFF_FLAGS=--record` at 6 threads in a git worktree whose build folder
-started empty. It started from commit 8b26b16 (the same flow) and was stopped
-by the end of a session in its fill step; the same command then ran from
-230205b, which changes only records, in the same build folder, and went on
-from the final database. The whole pass takes about 10 hours at 6 threads.
-`doc/release.rst` gives the state of release 1.1 beside release 1.0.1
-(commit 4352cb6, tag `release-1.0.1`, run ``pass6``).
+Release 1.1.1 (tag `release-1.1.1`) is a functional ECO on release 1.1's
+final database. The frozen RTL holds the SRAMs' BIST chip enables at 0 in
+both test modes but not their BIST write and read enables, which follow two MBIST scan flops in
+shift. The patch `eco/bist_enables.patch` adds the two gates to the SRAM
+wrappers in a copy of the RTL, and the script `flow/scripts/eco_bist.tcl`
+puts one gate at the root of each enable's buffer tree, routes the seven nets
+that it changes again, and keeps every other cell where it was. It has its own sign-off
+configuration (`signoff/juazeiro_bist.toml`) with the same limits, a frozen
+table on release 1.1's database and goals of at most two added cells. Its run
+is ``bist2`` (`runs/bist_eco.rst`): `make bist-signoff SIGNOFF_FLAGS=--record`
+at 6 threads on run ``pass9``'s build folder, about 2 hours with fill,
+sign-off and checks. `make signoff` runs it after the main flow.
 
-Against release 1.0.1 the core clock's insertion delay at slow fell from
-about 3.1 to 2.4 ns, the clock buffers from 2,841 cells and 45.17 mW to 2,544
-and 42.47 mW (the chip from 96.45 to 93.84 mW), sign-off's worst setup rose
-from +0.257 to +0.345 ns and its thinnest hold at slow from +0.036 to
-+0.094 ns, and the project's clock slew check passes for the first time
-(worst clock pin 0.136 ns at slow against 0.15 ns; 0.227 ns on release
-1.0.1). Runs ``pass7`` and ``pass8`` led to it (`runs/seventh_pass.rst`).
+Release 1.1 (commit 230205b, tag `release-1.1`, run ``pass9``,
+`runs/ninth_pass.rst`) rebuilt the clock trees: each clock pad drives one
+small buffer at its pin, the four core group muxes stand where the core clock
+has passed the SRAM in front of its pad, no clock net with more than one load
+joins loads that it can reach only round an SRAM, and each clock gate drives
+a small buffer put in after the tree (`doc/specification.rst`, Clock trees).
+Against release 1.0.1 (commit 4352cb6, run ``pass6``) the core clock's
+insertion delay at slow fell from about 3.1 to 2.4 ns, the clock buffers from
+45.17 to 42.47 mW, the worst setup rose from +0.257 to +0.345 ns and the
+thinnest hold at slow from +0.036 to +0.094 ns, and the clock slew check
+passes (worst clock pin 0.136 ns at slow against 0.15 ns). Its own layout
+fails the scan shift check on the BIST enables, so `make handoff` refused it.
+The main flow's `make checks` still fails that way, because the ECO leaves
+release 1.1's database as it is. `doc/release.rst` gives the three releases
+side by side.
 
 Items that stay open are listed in `signoff/pending` with their figures. The
-run records are `runs/ninth_pass.rst`, `runs/seventh_pass.rst`,
-`runs/clock_rebuild.rst`, `runs/sixth_pass.rst`, `runs/clock_slew_trial.rst`,
-`runs/fifth_pass.rst`, `runs/fourth_pass.rst`, `runs/third_pass.rst`,
-`runs/second_pass.rst` and `runs/clock_tree_route.rst` (first pass);
-`runs/runs.csv` holds the run table and `runs/signoff.csv` the figures that
-the record check compares.
+run records are `runs/bist_eco.rst`, `runs/ninth_pass.rst`,
+`runs/seventh_pass.rst`, `runs/clock_rebuild.rst`, `runs/sixth_pass.rst`,
+`runs/clock_slew_trial.rst`, `runs/fifth_pass.rst`, `runs/fourth_pass.rst`,
+`runs/third_pass.rst`, `runs/second_pass.rst` and `runs/clock_tree_route.rst`
+(first pass); `runs/runs.csv` holds the run table and `runs/signoff.csv` the
+figures that the record check compares.
 
-Sign-off on the final layout of run ``pass9``: SIGNOFF OPEN, 28 groups pass,
-routing is open on its `tool:` row. The project's checks passed 10 of 11:
-scan_shift failed (26 of 189 SRAM pins not held in shift).
+Sign-off on the final layout of run ``bist2``: SIGNOFF OPEN, 29 groups pass,
+routing is open on its `tool:` row. The project's checks pass 11 of 11.
 
 | Group | Result |
 |---|---|
-| lock, design, size, structure, bench (18 of 18), equiv, crossings, coverage, rtl, mutants, gatesim, goals | pass |
+| lock, design, size, structure, bench (18 of 18 on the patched RTL), equiv, crossings, coverage, rtl, mutants, gatesim | pass |
+| frozen, goals | pass: against release 1.1's database, ports, clock tree, logic (but the 13 SRAMs), placement, pins and outline unchanged; 2 cells added, 0 removed, moved or resized; 10 nets routed again |
 | placement, macros, grid, antenna, power, ir, corners, parasitics, drc, lvs | pass (DRC 0 markers on the main rules) |
 | slack | pass in every mode at slow, typical and fast: worst setup +0.345 ns (func, slow), worst hold +0.071 ns (shift and capture, fast), +0.094 ns at slow; the nine event outputs hold at every corner (+0.361 ns at fast) |
 | clocks | pass: port skew at the test clock 1.395 ns in capture at slow (bar 1.5 ns) |
 | electrical | pass: no slew, load or fanout over a limit in any mode or corner |
 | sdc, constrained, exceptions | pass |
 | routing | open: top_layer counts the bond pad port pins (a `tool:` row); the router's checks pass |
-| levels, faults, frozen, rebuilt | not applicable (no hardened block, no listed fault, nothing frozen or rebuilt) |
+| levels, faults, rebuilt | not applicable (no hardened block, no listed fault, nothing rebuilt) |
 | record | written to `runs/signoff.csv` by this run (`--record`), not compared |
 
-`signoff run signoff/juazeiro.toml --release` on the same build: SIGNOFF
-FAIL, 29 groups pass (lock and the record check among them, 16 of 16 figures
-equal to `runs/signoff.csv`), and routing fails on the same `top_layer` item,
-since a release run allows no open row.
+`signoff run signoff/juazeiro_bist.toml --release` on the same build:
+SIGNOFF FAIL, 30 groups pass (lock and the record check among them, 16 of 16
+figures equal to `runs/signoff.csv`), and routing fails on the same
+`top_layer` item, since a release run allows no open row.
 
 The kit's extra rule decks are left out of sign-off: `decks.extra_rules =
 false`, as a release run does for a design of over 10,000 cells, because
 sign-off runs each part flat on one core and the main and latch-up parts had
 not ended after 3 hours 8 minutes on run ``pass2``. Sign-off prints this on
-every run. Run by sign-off's drc group with the extra rules in a scratch copy
-of the configuration, five of the six parts ended with 0 markers on release
-1.0.1's layout, and the part with the n-well rules never ended (5, 7 and 7.5
-hours). Run by hand with KLayout in deep mode, with the rule files that
-sign-off wrote, the n-well part ended with 0 markers on release 1.0.1's GDS
-in 95 minutes. On release 1.1's GDS the same way, five of the six parts
-ended with 0 markers (the n-well part in 100 minutes); the part with LU.c and
-LU.c1 had not ended after 3.5 hours (`doc/release.rst`). The kit's antenna deck, run by hand on release 1.0.1's
-layout, found 0 markers (`doc/release.rst`).
+every run. Run by hand with KLayout in deep mode, with the rule files that
+sign-off writes, all six parts of the extra deck ended with 0 markers on
+release 1.1's GDS (the n-well part in 100 minutes, LU.c and LU.c1 in about
+5 hours each on 2 threads). They were not run on release 1.1.1's GDS, which
+differs from it in two cells, ten nets and the fill round them
+(`doc/release.rst`). The kit's antenna deck, run by hand on release 1.0.1's
+layout, found 0 markers.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Channel throughput (sustained workload) | at least 99.5 MS/s | 100.04 MS/s (`bench_channel_msps`) | bench `workload` in sign-off's bench group, run `pass9` (commit 230205b) |
-| Sample drops in the workload | 0 | 0 (the bench fails on a drop) | bench `workload` in sign-off's bench group, run `pass9` |
-| Bench runs | all pass | 18 of 18 items | sign-off bench group, run `pass9`; CI |
-| Line and branch coverage | 90% each | lines 99.6%, branches 98.0% | sign-off coverage group, run `pass9`; CI |
-| Mutants | 85% overall, 70% in control | 90% overall, 75% in control | sign-off mutants group, run `pass9`; CI, `runs/mutants.rst` |
-| Setup and hold, every mode, slow and fast, extracted | clean | sign-off: clean in every mode at slow, typical and fast; worst setup +0.345 ns (func, slow); worst hold +0.071 ns (shift and capture, fast), +0.094 ns at slow (func); the event outputs hold at every corner; the flow's own fresh reading after the ECO: setup +0.170 ns and hold +0.063 ns at slow, hold +0.050 ns at fast | run `pass9`, `runs/ninth_pass.rst` |
+| Channel throughput (sustained workload) | at least 99.5 MS/s | 100.04 MS/s (`bench_channel_msps`) | bench `workload` in sign-off's bench group, run `bist2` (release 1.1.1) |
+| Sample drops in the workload | 0 | 0 (the bench fails on a drop) | bench `workload`, run `bist2` |
+| Bench runs | all pass | 18 of 18 items on the patched RTL | sign-off bench group, run `bist2`; CI |
+| Line and branch coverage | 90% each | lines 99.6%, branches 98.0% | sign-off coverage group, run `bist2`; CI |
+| Mutants | 85% overall, 70% in control | 86.7% overall, 75% in control (release 1.1: 90%, see `runs/bist_eco.rst`) | sign-off mutants group, run `bist2`; CI, `runs/mutants.rst` |
+| Setup and hold, every mode, slow and fast, extracted | clean | sign-off: clean in every mode at slow, typical and fast; worst setup +0.345 ns (func, slow); worst hold +0.071 ns (shift and capture, fast), +0.094 ns at slow (func); the event outputs hold at every corner | run `bist2`, by mode and corner in `runs/bist_eco.rst` |
 | Global route overflow | 0 | 0 | run `pass9` (global route as trial `tree8`) |
-| Detailed route violations (router's count) | 0 | 0 after the whole design's routing and after the ECO's final rounds; antennas 0 after repair; sign-off's router check 0 markers | run `pass9` |
-| DRC, main rules, and LVS | the kit's rules, no waiver | 0 markers, metal density included; LVS 27 of 27 items; the kit's extra rule decks left out of sign-off (see above) | sign-off drc and lvs, run `pass9` |
-| Hold buffers | under 10% of cell area | 2.60% | `make checks` (hold_area), run `pass9` |
-| Power, sustained workload | none (sets the IR case) | 93.84 mW at typical in func, from the activity of bench `workload` (zero delay, so glitch power is left out); clock buffers 42.47 mW | sign-off power, run `pass9` |
-| Static IR drop, functional | 1.6% per rail at the workload's power | VDD 1.26%, VSS 1.31% (15.7 mV) at 93.84 mW | sign-off ir, run `pass9` |
-| Static IR drop, shift | 2% per rail | VDD 0.38%, VSS 0.52% | `make checks` (shift_ir), run `pass9` |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | 0 places too close | `make checks` (tm2_spacing), run `pass9` |
-| Stagger, 2 ns a group at typical | groups in order, each register within 1.5 ns of its group's mean | 1.91/1.85/2.02 ns at typical, 3.03/2.93/3.19 ns at slow, 1.31/1.27/1.39 ns at fast | `make checks` (stagger), run `pass9` |
-| Clock-pin slew | 0.15 ns at slow on every clock pin; 0.195 ns on each clock pad's output and its one buffer's input (the pad's own limit, `doc/specification.rst`) | passes: 0 pins over in func, shift and capture at slow, typical and fast; worst clock pin 0.136 ns at slow (a level-one buffer input of a gated tree), clock pad nets 0.182 ns; release 1.0.1: 0.227 ns and 0.261 ns | `make checks` (clock_slew), run `pass9`; by pin class in `runs/ninth_pass.rst` |
-| Scan shift, MBIST, four-state reset on the final netlist | pass | scan shift fails: 8 of 8 chains shift out after exactly their length (1,233 cycles), but 26 of the 189 SRAM enable and clock pins that it watches toggle in shift (the BIST write and read enables, `signoff/pending`); MBIST result 0; 0 unknown outputs | `make checks`, run `pass9` |
-| Scan chain balance | within 10% | 0.0% (1,233 flops a chain) | `make checks` (floorplan_final), run `pass9` |
+| Detailed route violations (router's count) | 0 | 0 after the whole design's routing, after the timing ECO's final rounds and after the functional ECO; antennas 0 after repair; sign-off's router check 0 markers | runs `pass9` and `bist2` |
+| DRC, main rules, and LVS | the kit's rules, no waiver | 0 markers, metal density included; LVS 27 of 27 items; the kit's extra rule decks left out of sign-off (see above) | sign-off drc and lvs, run `bist2` |
+| Hold buffers | under 10% of cell area | 2.60% | `make checks` (hold_area), run `bist2` |
+| Power, sustained workload | none (sets the IR case) | 93.84 mW at typical in func, from the activity of bench `workload` (zero delay, so glitch power is left out); clock buffers 42.47 mW on release 1.1 | sign-off power, runs `bist2` and `pass9` |
+| Static IR drop, functional | 1.6% per rail at the workload's power | VDD 1.26%, VSS 1.31% (15.7 mV) at 93.84 mW | sign-off ir, run `bist2` |
+| Static IR drop, shift | 2% per rail | VDD 0.38%, VSS 0.52% | `make checks` (shift_ir), run `bist2` |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | 0 places too close | `make checks` (tm2_spacing), run `bist2` |
+| Stagger, 2 ns a group at typical | groups in order, each register within 1.5 ns of its group's mean | 1.91/1.85/2.02 ns at typical, 3.03/2.93/3.19 ns at slow, 1.31/1.27/1.39 ns at fast | `make checks` (stagger), run `bist2` |
+| Clock-pin slew | 0.15 ns at slow on every clock pin; 0.195 ns on each clock pad's output and its one buffer's input (the pad's own limit, `doc/specification.rst`) | passes: 0 pins over in func, shift and capture at slow, typical and fast; worst clock pin 0.136 ns at slow (a level-one buffer input of a gated tree), clock pad nets 0.182 ns; release 1.0.1: 0.227 ns and 0.261 ns | `make checks` (clock_slew), run `bist2`; by pin class in `runs/ninth_pass.rst` |
+| Scan shift, MBIST, four-state reset on the final netlist | pass | 8 of 8 chains shift out after exactly their length (1,233 cycles), and all 189 SRAM enable and clock pins are held in shift; MBIST result 0; 0 unknown outputs. Release 1.1's own layout fails scan shift (26 BIST enable pins toggle, `signoff/pending`) | `make checks`, runs `bist2` and `pass9` |
+| Scan chain balance | within 10% | 0.0% (1,233 flops a chain) | `make checks` (floorplan_final), run `bist2` |
 | Core utilisation at RTL freeze | 52% | 51.3% on the stitched placement (cells 1.054 mm2, macros 1.120 mm2, core 4.237 mm2) | `make checks` (floorplan_placed), run `pass9` |
-| Cell count | 64,000 planned in the limits (twice the first estimate of 32,000), at most 96,000 | 49,019 cells of logic, buffers and ties aside (sign-off size group); 70,163 cells placed after the ECO (the ECO log's count; release 1.0.1: 70,359) | run `pass9` |
+| Cell count | 64,000 planned in the limits (twice the first estimate of 32,000), at most 96,000 | 49,014 cells of logic, buffers and ties aside (sign-off size group); 70,163 cells placed after the timing ECO (release 1.0.1: 70,359), and 2 more after the functional ECO | runs `bist2` and `pass9` |
 
 The functional IR limit of 1.6% at the workload's power stands for the
-specification's 2% at 1.25 times that power (117 mW on run `pass9`),
+specification's 2% at 1.25 times that power (117 mW on run `bist2`),
 because static drop scales with current.
 
 The die is 3441 x 2300 um. Its height follows from the measured area at RTL
@@ -134,6 +135,7 @@ the Makefile one by one (`make ci-steps` lists them):
 |---|---|
 | `make ci-proof` | proof on the kit's cell models that behind the shift constraints |
 | `make ci-bench` | `signoff run signoff/juazeiro.toml --only lock,design,bench,coverage,mutants` |
+| `make ci-bist` | the functional ECO's patch applied to a copy of the RTL, then `signoff run signoff/juazeiro_bist.toml --only lock,design,bench` on it |
 | `make ci-flow` | synthesis, floorplan, power grid, placement, region groups and scan stitching, failing on an unconstrained endpoint, an SDC name that matches nothing, an illegal macro or an unconnected supply |
 | `make ci-early` | `signoff run --early` on the stitched placement |
 | `make ci-check` | the floorplan and scan check: utilisation, halos, pad order, macro orientation, chains, routing layers |
@@ -142,18 +144,24 @@ Each flow stage writes a checkpoint under `build/juazeiro/<stage>/` and reruns
 only when the content of its inputs changes. `build/` is never committed.
 
 The full chip is built and judged by `make signoff`. It runs every stage from
-a clean checkout to the GDS, then `signoff run signoff/juazeiro.toml` and
-`make checks`, and fails if either fails; `make signoff
-SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`. The flow runs at 6
-threads (`THREADS` in `flow/settings.mk`; results repeat exactly at a fixed
-count). On this machine (15 cores) run ``pass9`` took 7 minutes to the
-stitched placement, then 34 minutes for the clock trees, 34 for global route,
-84 for detailed route, 247 for the ECO and its fresh reports and 61 for the
-final database and the fill; the sign-off run took 58 minutes and the checks
-71 (55 of them the clock slew check), about 10 hours in all, with other runs
-beside it. Run ``pass6`` came out bit for bit as run ``pass5``, and
-``pass9``'s stages up to global route as those of ``pass7`` and trial
-``tree8``, which shows that a build repeats at 6 threads.
+a clean checkout to release 1.1's GDS, then `signoff run
+signoff/juazeiro.toml` and `make checks` on it, then the functional ECO with
+its own sign-off and checks (`make bist-signoff`), and fails if any of them
+fails. `make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`.
+Because release 1.1's own layout fails the scan shift check, which the ECO
+repairs, `make signoff` exits with an error even when the ECO passes; its last
+line gives the three results. The flow runs at 6 threads (`THREADS` in
+`flow/settings.mk`; results repeat exactly at a fixed count). On this machine
+(15 cores) run ``pass9`` took 7 minutes to the stitched placement, then 34
+minutes for the clock trees, 34 for global route, 84 for detailed route, 247
+for the timing ECO and its fresh reports and 61 for the final database and the
+fill; the sign-off run took 58 minutes and the checks 71 (55 of them the clock
+slew check), about 10 hours in all, with other runs beside it. The functional
+ECO (run ``bist2``) adds about 2 hours: 13 minutes for the ECO, 57 for the
+fill, and sign-off and checks side by side in 62. Run ``pass6`` came out bit
+for bit as run ``pass5``, and ``pass9``'s stages up to global route as those
+of ``pass7`` and trial ``tree8``, which shows that a build repeats at 6
+threads.
 
 | Target | What it builds |
 |---|---|
@@ -165,19 +173,23 @@ beside it. Run ``pass6`` came out bit for bit as run ``pass5``, and
 | `make final` | final database and netlist, GDS with seal ring and fill (fine fill between the core's wires), the layout picture |
 | `make checks` | the project's own checks on the final layout (`build/juazeiro/checks/summary.txt`) |
 | `make handoff` | the hand-off views and reports, after a sign-off run (see `doc/integration.rst`) |
+| `make bist-signoff` | the functional ECO of release 1.1.1 on release 1.1's final database (`build/juazeiro_bist/`), its GDS, sign-off and project checks |
+| `make bist-handoff` | the hand-off of release 1.1.1, as `make handoff` does for release 1.1 |
 
-After `make signoff`, `make handoff` collects the hand-off in
-`build/juazeiro/handoff/`: the GDS with seal ring and fill, sign-off's
-netlist and SPEF at each corner, the SDC of each mode, the chip LEF, Liberty
-views at slow, typical and fast, timing and IR reports of the functional and
-shift modes, the scan shift and MBIST logs, and a manifest. It refuses a
-layout that sign-off did not judge or did not pass, and reads every view back
+After `make signoff`, `make bist-handoff` collects the hand-off of release
+1.1.1 in `build/juazeiro_bist/handoff/` (`make handoff` does the same for
+release 1.1's layout in `build/juazeiro/handoff/`): the GDS with seal ring and
+fill, sign-off's netlist and SPEF at each corner, the SDC of each mode, the
+chip LEF, Liberty views at slow, typical and fast, timing and IR reports of
+the functional and shift modes, the scan shift and MBIST logs, and a
+manifest. It refuses a layout that sign-off did not judge or did not pass, or
+whose scan shift, shift IR or MBIST check failed, and reads every view back
 before it writes the manifest. `HANDOFF_IGNORE_VERDICT=1` builds the views of
 a failed sign-off for trials only and marks them NOT A RELEASE. On run
-``pass6`` plain `make handoff` wrote and read back 39 files (512 MB) in about
-10 minutes; on run ``pass9`` (release 1.1) it refused the layout, since the
-project's scan shift check fails. See `doc/integration.rst` and
-`doc/release.rst`.
+``bist2`` plain `make bist-handoff` wrote and read back 39 files (512 MB) in
+about 7 minutes. On run ``pass9`` (release 1.1) `make handoff` refused the
+layout, since the project's scan shift check fails. See `doc/integration.rst`
+and `doc/release.rst`.
 
 ## Tools
 
@@ -190,9 +202,11 @@ IHP SG13G2 kit under `$PDK_ROOT` and the OpenROAD flow platform files under
 One sign-off item is open with a reason that starts with `tool:`: the routing
 check counts the signal ports' bond pad pins, which lie on TopMetal2 in the
 kit's pad cells, as nets above Metal5. It was tried again with signoff 1.6d
-on runs ``pass2`` to ``pass6``, on the rebuild ``runR`` of release 1.0.1 and on run ``pass9`` (release 1.1), and counted the same 41 nets. The project's
+on runs ``pass2`` to ``pass6``, on the rebuild ``runR`` of release 1.0.1, on
+run ``pass9`` (release 1.1), alone on ``pass9``'s build, and on run ``bist2``
+(release 1.1.1), and counted the same 41 nets each time. The project's
 floorplan and scan check stands in for it by counting signal wires above
-Metal5 on the final database (0 on runs ``pass6`` and ``pass9``).
+Metal5 on the final database (0 on runs ``pass6``, ``pass9`` and ``bist2``).
 
 ## Contents
 
