@@ -146,11 +146,12 @@ only when the content of its inputs changes. `build/` is never committed.
 The full chip is built and judged by `make signoff`. It runs every stage from
 a clean checkout to release 1.1's GDS, then `signoff run
 signoff/juazeiro.toml` and `make checks` on it, then the functional ECO with
-its own sign-off and checks (`make bist-signoff`), and fails if any of them
-fails. `make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`.
-Because release 1.1's own layout fails the scan shift check, which the ECO
-repairs, `make signoff` exits with an error even when the ECO passes; its last
-line gives the three results. The flow runs at 6 threads (`THREADS` in
+its own sign-off and checks (`make bist-signoff`). It fails if either
+sign-off run fails or the ECO's project checks fail. The project checks of
+release 1.1's own layout are run and printed but do not decide, because that
+layout fails the scan shift check on the two enables that the ECO gates
+(`signoff/pending`), and the ECO's checks are the same checks on the delivered
+layout. `make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`. The flow runs at 6 threads (`THREADS` in
 `flow/settings.mk`; results repeat exactly at a fixed count). On this machine
 (15 cores) run ``pass9`` took 7 minutes to the stitched placement, then 34
 minutes for the clock trees, 34 for global route, 84 for detailed route, 247
