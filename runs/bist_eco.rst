@@ -23,7 +23,7 @@ with the same limits, a ``[frozen]`` table on release 1.1's database that
 excepts only the 13 SRAM instances, and goals of at most two added cells and
 no removed, moved or resized cell. ``make bist-signoff`` builds it and runs
 sign-off and the project checks on it; ``make signoff`` runs it after the
-main flow. Since commit 8e8328d, ``make signoff`` decides by both sign-off
+main flow. Since commit 62dc7f3, ``make signoff`` decides by both sign-off
 runs and the ECO's checks, and prints the checks of release 1.1's own layout,
 which fail on the two enables, without letting them decide (``make
 signoff-verdict``, seen failing on a failed ECO status, a failed sign-off
