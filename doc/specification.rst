@@ -210,8 +210,11 @@ Memories
 The macros take 1.12 mm2. Read data leaves a macro 6.4 ns after its clock at
 the slow corner, so every ``DOUT`` pin feeds a flop directly. ``A_DLY`` and
 ``B_DLY`` are tied to 1. Outside an MBIST run, and in both test modes, the
-wrappers hold ``BIST_EN`` and the memory enables at 0. In shift they stop the
-macro clocks with a clock gate. The memory enables are low for one cycle on
+wrappers hold ``BIST_EN`` and the memory enables at 0, the BIST port's
+memory, write and read enables included. In shift they stop the macro clocks
+with a clock gate. Releases 1.0.1 and 1.1 leave the BIST write and read
+enables free in test modes; release 1.1.1 gates them by a functional ECO
+(``eco/bist_enables.patch``). The memory enables are low for one cycle on
 each side of every ``BIST_EN`` change, and the wrappers assert it.
 
 Clocks and modes
