@@ -194,5 +194,6 @@ Not done
 - The ECO ran on a build folder that was a copy of run ``pass9``'s, not from
   an empty build folder in one ``make signoff``; the stages up to the final
   database of release 1.1 were taken as they stood by their content stamps.
-- The kit's extra DRC decks were not run on the ECO's GDS. The ECO changes
-  two cells, ten nets and the fill round them.
+- The kit's extra DRC decks, run by hand in deep mode on the ECO's GDS (run
+  ``extra-deep-b2``): five parts 0 markers; LU.c and LU.c1 had not ended
+  after 4 hours 50 minutes. They are not sign-off results.
