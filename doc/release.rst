@@ -97,10 +97,9 @@ Checks not run
 The kit's extra DRC decks stay outside sign-off. Run by hand with KLayout in
 deep mode, with the rule files that sign-off writes, on release 1.1.1's GDS
 (3 threads a part, run ``extra-deep-b2``), the n-well part, the 88-rule part
-and LU.a, LU.d and LU.d1 ended with 0 markers. LU.c and LU.c1 had not ended
-after 4 hours 50 minutes when the session closed; on release 1.1's GDS, which
-differs in two cells, ten nets and the fill round them, they ended with 0
-markers (below). The
+LU.a, LU.d and LU.d1, and LU.c and LU.c1 (about 5 hours each) all ended with
+0 markers. These hand runs stand in for sign-off and are not sign-off
+results. The
 release 1.1.1 build started from run ``pass9``'s build folder, not from an
 empty one.
 

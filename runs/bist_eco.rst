@@ -195,5 +195,5 @@ Not done
   an empty build folder in one ``make signoff``; the stages up to the final
   database of release 1.1 were taken as they stood by their content stamps.
 - The kit's extra DRC decks, run by hand in deep mode on the ECO's GDS (run
-  ``extra-deep-b2``): five parts 0 markers; LU.c and LU.c1 had not ended
-  after 4 hours 50 minutes. They are not sign-off results.
+  ``extra-deep-b2``): all six parts 0 markers, LU.c and LU.c1 in about 5
+  hours each. They are not sign-off results.

@@ -77,5 +77,5 @@ bist2,2026-12-28,34542aa,2,signoff,0.345,0.000,0.071,0,0,1243160,55.8,make bist-
 handoff-bist2,2026-12-29,c0db200,2,handoff,,,,,,,,make bist-handoff on run bist2 without overrides: 39 files and manifest (512 MB) written and read back in about 7 minutes; the first attempt at 34542aa stopped in the gate because the ECO's report records two final databases (the start's and its own)
 release-bist2,2026-12-29,c0db200,2,signoff,0.345,0.000,0.071,,0,1243160,55.8,"signoff run signoff/juazeiro_bist.toml --release -j 6 on run bist2's build (50 minutes): SIGNOFF FAIL, 30 groups pass (record 16 of 16), routing fails on the top_layer tool row only"
 ci-c0db200,2026-12-29,c0db200,2,ci,,,,,,,,"bash .ci/run on a clean clone with an empty HOME: 8 steps passed, 0 failed, about 13 minutes (ci-bist added)"
-extra-deep-b2,2026-12-29,03e6c9f,2,drc,,,,,,,,"the kit's extra DRC parts (rule files as sign-off writes them) by hand with KLayout in deep mode on release 1.1.1's checked GDS (run bist2), 3 threads each: n-well part (179 rules) 0 markers in 79 minutes; 88-rule part from M1.c 0 markers in 16 minutes; LU.a, LU.d and LU.d1 0 markers in 62, 49 and 43 minutes; LU.c and LU.c1 each alone had not ended after 4 hours 50 minutes (session close)"
+extra-deep-b2,2026-12-29,03e6c9f,2,drc,,,,,,,,"the kit's extra DRC parts (rule files as sign-off writes them) by hand with KLayout in deep mode on release 1.1.1's checked GDS (run bist2), 3 threads each: n-well part (179 rules) 0 markers in 79 minutes; 88-rule part from M1.c 0 markers in 16 minutes; LU.a, LU.d and LU.d1 0 markers in 62, 49 and 43 minutes; LU.c and LU.c1 each alone 0 markers in 4 hours 56 minutes and 4 hours 51 minutes; all six parts 0 markers on release 1.1.1"
 pass10,2026-12-29,c0db200,2,eco,,,,,,,,"make signoff SIGNOFF_FLAGS=--record at 6 threads from an empty build folder (worktree at c0db200, whose stage inputs equal main's head): synthesis to detailed route and its reports done; in the timing ECO at the session's close; to be resumed from the same build folder"

@@ -90,9 +90,8 @@ not ended after 3 hours 8 minutes on run ``pass2``. Sign-off prints this on
 every run. Run by hand with KLayout in deep mode, with the rule files that
 sign-off writes, all six parts of the extra deck ended with 0 markers on
 release 1.1's GDS (the n-well part in 100 minutes, LU.c and LU.c1 in about
-5 hours each on 2 threads). On release 1.1.1's GDS the same way, five of
-the six parts ended with 0 markers, and LU.c and LU.c1 had not ended after
-4 hours 50 minutes (`doc/release.rst`). The kit's antenna deck, run by hand on release 1.0.1's
+5 hours each on 2 threads). On release 1.1.1's GDS the same way, all six
+parts ended with 0 markers (`doc/release.rst`). The kit's antenna deck, run by hand on release 1.0.1's
 layout, found 0 markers.
 
 | Target | Limit | Measured | Run |
