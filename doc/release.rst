@@ -96,12 +96,11 @@ Checks not run
 
 The kit's extra DRC decks stay outside sign-off. Run by hand with KLayout in
 deep mode, with the rule files that sign-off writes, on release 1.1.1's GDS
-(3 threads a part, run ``extra-deep-b2``), the n-well part, the 88-rule part
-LU.a, LU.d and LU.d1, and LU.c and LU.c1 (about 5 hours each) all ended with
-0 markers. These hand runs stand in for sign-off and are not sign-off
-results. The
-release 1.1.1 build started from run ``pass9``'s build folder, not from an
-empty one.
+(3 threads a part, run ``extra-deep-b2``), all six parts ended with 0
+markers: the n-well part, the 88-rule part, LU.a, LU.d and LU.d1, and LU.c
+and LU.c1 (about 5 hours each). These hand runs stand in for sign-off and are
+not sign-off results. The release 1.1.1 build started from run ``pass9``'s
+build folder, not from an empty one.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
