@@ -18,6 +18,8 @@ module sram_1p_256x64
   logic men;
   logic bist_en;
   logic bist_men;
+  logic bist_wen;
+  logic bist_ren;
 
   // stop the macro clock while shifting
   clock_gate u_clock_stop (
@@ -33,6 +35,8 @@ module sram_1p_256x64
 
   // the march covers 512 words, and this macro answers only the lower 256
   assign bist_men = bist.memory_enable & ~bist.address[8] & ~test_mode;
+  assign bist_wen = bist.write_enable & ~test_mode;
+  assign bist_ren = bist.read_enable & ~test_mode;
 
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
     .A_CLK(macro_clk),
@@ -47,8 +51,8 @@ module sram_1p_256x64
     .A_BIST_CLK(macro_clk),
     .A_BIST_EN(bist_en),
     .A_BIST_MEN(bist_men),
-    .A_BIST_WEN(bist.write_enable),
-    .A_BIST_REN(bist.read_enable),
+    .A_BIST_WEN(bist_wen),
+    .A_BIST_REN(bist_ren),
     .A_BIST_ADDR(bist.address[7:0]),
     .A_BIST_DIN({64{bist.data}}),
     .A_BIST_BM({64{1'b1}})

@@ -18,6 +18,8 @@ module sram_1p_512x32
   logic men;
   logic bist_en;
   logic bist_men;
+  logic bist_wen;
+  logic bist_ren;
 
   // stop the macro clock while shifting
   clock_gate u_clock_stop (
@@ -31,6 +33,8 @@ module sram_1p_512x32
   assign men = enable & ~test_mode;
   assign bist_en = bist.enable & ~test_mode;
   assign bist_men = bist.memory_enable & ~test_mode;
+  assign bist_wen = bist.write_enable & ~test_mode;
+  assign bist_ren = bist.read_enable & ~test_mode;
 
   RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
     .A_CLK(macro_clk),
@@ -45,8 +49,8 @@ module sram_1p_512x32
     .A_BIST_CLK(macro_clk),
     .A_BIST_EN(bist_en),
     .A_BIST_MEN(bist_men),
-    .A_BIST_WEN(bist.write_enable),
-    .A_BIST_REN(bist.read_enable),
+    .A_BIST_WEN(bist_wen),
+    .A_BIST_REN(bist_ren),
     .A_BIST_ADDR(bist.address),
     .A_BIST_DIN({32{bist.data}}),
     .A_BIST_BM({32{1'b1}})

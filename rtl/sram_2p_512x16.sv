@@ -21,6 +21,8 @@ module sram_2p_512x16
   logic read_men;
   logic bist_en;
   logic bist_men;
+  logic bist_wen;
+  logic bist_ren;
 
   // stop the macro clock while shifting
   clock_gate u_clock_stop (
@@ -35,6 +37,8 @@ module sram_2p_512x16
   assign read_men = read_enable & ~test_mode;
   assign bist_en = bist.enable & ~test_mode;
   assign bist_men = bist.memory_enable & ~test_mode;
+  assign bist_wen = bist.write_enable & ~test_mode;
+  assign bist_ren = bist.read_enable & ~test_mode;
 
   RM_IHPSG13_2P_512x16_c2_bm_bist u_macro (
     .A_CLK(macro_clk),
@@ -49,8 +53,8 @@ module sram_2p_512x16
     .A_BIST_CLK(macro_clk),
     .A_BIST_EN(bist_en),
     .A_BIST_MEN(bist_men),
-    .A_BIST_WEN(bist.write_enable),
-    .A_BIST_REN(bist.read_enable),
+    .A_BIST_WEN(bist_wen),
+    .A_BIST_REN(bist_ren),
     .A_BIST_ADDR(bist.address),
     .A_BIST_DIN({16{bist.data}}),
     .A_BIST_BM({16{1'b1}}),
