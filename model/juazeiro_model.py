@@ -135,13 +135,11 @@ class Config:
         else:
             raise ModelError(f"write to 0x{address:04x} has no meaning in a case")
 
-    def within_window(self, frames_apart, signed=False):
+    def within_window(self, frames_apart):
         """Decide dt <= W for peaks that many frames apart."""
         if frames_apart == 0:
             return True
-        cycles = frames_apart * FRAME_CYCLES
-        if not signed:
-            cycles = abs(cycles)
+        cycles = abs(frames_apart * FRAME_CYCLES)
         if abs(cycles - self.window) < JITTER_MARGIN:
             raise WindowAmbiguous(
                 f"{frames_apart} frames ({cycles:.1f} cycles) against "
@@ -263,7 +261,12 @@ class Channel:
 
 
 class Coincidence:
-    """Candidates and last peak times of one tube."""
+    """Candidates and last peak times of one tube.
+
+    Frame indices do not wrap, so every comparison is of real elapsed time.
+    The design forgets an entry once no later peak can pair with it or be
+    piled up by it, which changes no outcome, so the model keeps entries.
+    """
 
     def __init__(self, config, tube):
         self.config = config
@@ -278,7 +281,7 @@ class Coincidence:
         # flag pile-up
         for peak in peaks:
             last = self.last[peak.end]
-            if last is not None and config.within_window(peak.frame - last, signed=True):
+            if last is not None and config.within_window(peak.frame - last):
                 peak.pileup = True
             self.last[peak.end] = peak.frame
 

@@ -23,17 +23,40 @@ module coincidence
   // index 0 is end A (even channel), index 1 end B
   localparam int SIDES = 2;
 
+  // An end's last time and a candidate are forgotten at the second tick of
+  // the age counter after they were written, 513 to 1024 cycles on. A peak
+  // reaches this unit at most 37 cycles after its time, so an entry is kept
+  // while it can pair or pile up (W + 37 cycles at most), and the signed
+  // 32-bit differences below only ever span about a thousand cycles.
+  localparam int AGE_BITS = 9;
+
   // Data registers carry no reset. Every use of their content is qualified
   // by a valid bit that both resets clear.
 
   // keep the state of each end of each tube
   logic last_valid [SIDES][TUBES];
+  logic last_old [SIDES][TUBES];
   logic [31:0] last_time [SIDES][TUBES];
   logic candidate_valid [SIDES][TUBES];
+  logic candidate_old [SIDES][TUBES];
   logic [15:0] candidate_amplitude [SIDES][TUBES];
   logic [31:0] candidate_time [SIDES][TUBES];
   logic candidate_pileup [SIDES][TUBES];
   logic candidate_veto [SIDES][TUBES];
+
+  // count the age period
+  logic [AGE_BITS-1:0] age_count;
+  logic age_tick;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      age_count <= '0;
+    end else begin
+      age_count <= age_count + 1'b1;
+    end
+  end
+
+  assign age_tick = &age_count;
 
   // sort the lanes' peaks by end
   logic arrive_any;
@@ -97,13 +120,11 @@ module coincidence
 
   // measure the time since the last peak of each end
   logic [SIDES-1:0][31:0] since_last;
-  logic [SIDES-1:0] since_negative;
   logic [SIDES-1:0] since_small;
   logic [SIDES-1:0][6:0] since_low;
 
   for (genvar side = 0; side < SIDES; side++) begin : g_since_last
     assign since_last[side] = entry_time[side] - seen_time[side];
-    assign since_negative[side] = since_last[side][31];
     assign since_small[side] = since_last[side][31:7] == '0;
     assign since_low[side] = since_last[side][6:0];
   end
@@ -131,7 +152,6 @@ module coincidence
   logic [SIDES-1:0][15:0] decide_amplitude;
   logic [SIDES-1:0] decide_veto;
   logic [SIDES-1:0] decide_seen;
-  logic [SIDES-1:0] decide_since_negative;
   logic [SIDES-1:0] decide_since_small;
   logic [SIDES-1:0][6:0] decide_since_low;
   logic decide_partner;
@@ -146,7 +166,6 @@ module coincidence
     decide_amplitude <= entry_amplitude;
     decide_veto <= entry_veto;
     decide_seen <= entry_side & seen_valid;
-    decide_since_negative <= since_negative;
     decide_since_small <= since_small;
     decide_since_low <= since_low;
     decide_partner <= partner;
@@ -160,7 +179,7 @@ module coincidence
   logic [SIDES-1:0] piled;
 
   for (genvar side = 0; side < SIDES; side++) begin : g_pileup
-    assign piled[side] = decide_seen[side] && (decide_since_negative[side] || (decide_since_small[side] && decide_since_low[side] <= coinc_window));
+    assign piled[side] = decide_seen[side] && decide_since_small[side] && decide_since_low[side] <= coinc_window;
   end
 
   // pair when the two times differ by at most W
@@ -251,6 +270,12 @@ module coincidence
           last_valid[side][tube] <= 1'b0;
           candidate_valid[side][tube] <= 1'b0;
         end else begin
+          if (age_tick && last_old[side][tube]) begin
+            last_valid[side][tube] <= 1'b0;
+          end
+          if (age_tick && candidate_old[side][tube]) begin
+            candidate_valid[side][tube] <= 1'b0;
+          end
           if (record) begin
             last_valid[side][tube] <= 1'b1;
           end
@@ -267,10 +292,16 @@ module coincidence
       // this peak's time one cycle earlier. That saves a stage of time
       // registers and relies on a tube never arriving in consecutive cycles.
       always_ff @(posedge clk) begin
+        if (age_tick) begin
+          last_old[side][tube] <= 1'b1;
+          candidate_old[side][tube] <= 1'b1;
+        end
         if (record) begin
           last_time[side][tube] <= entry_time[side];
+          last_old[side][tube] <= 1'b0;
         end
         if (take) begin
+          candidate_old[side][tube] <= 1'b0;
           candidate_amplitude[side][tube] <= decide_amplitude[side];
           candidate_time[side][tube] <= last_time[side][tube];
           candidate_pileup[side][tube] <= piled[side];
@@ -293,9 +324,37 @@ module coincidence
   assert property (@(posedge clk)
     !rst_n || !(entry_valid && decide_valid) || entry_tube != decide_tube);
 
+  // check that the peaks of an end come in time order
+  for (genvar side = 0; side < SIDES; side++) begin : g_check_order
+    assert property (@(posedge clk)
+      !rst_n || !(entry_valid && entry_side[side] && seen_valid[side]) || !since_last[side][31]);
+  end
+
+  // The checks below compare with history registers that rst_n clears, in
+  // place of $past, because in test mode rst_n can come and go with no clock
+  // edge.
+  logic [LATENCY-1:0] arrive_history;
+  logic entry_expected;
+  logic decide_expected;
+  logic output_expected;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrive_history <= '0;
+      entry_expected <= 1'b0;
+      decide_expected <= 1'b0;
+      output_expected <= 1'b0;
+    end else begin
+      arrive_history <= {arrive_history[LATENCY-2:0], arrive_any};
+      entry_expected <= arrive_any && !core_reset;
+      decide_expected <= entry_valid && !core_reset;
+      output_expected <= closing && !core_reset;
+    end
+  end
+
   // check the fixed latency from the closing peak, unless core_reset intervened
   assert property (@(posedge clk)
-    !rst_n || !$past(rst_n, LATENCY) || !(pair_valid || veto_drop) || $past(arrive_any, LATENCY));
+    !rst_n || !(pair_valid || veto_drop) || arrive_history[LATENCY-1]);
 
   for (genvar back = 1; back <= LATENCY; back++) begin : g_check_reset
     assert property (@(posedge clk)
@@ -303,13 +362,13 @@ module coincidence
   end
 
   assert property (@(posedge clk)
-    !rst_n || !$past(rst_n) || entry_valid == $past(arrive_any && !core_reset));
+    !rst_n || entry_valid == entry_expected);
 
   assert property (@(posedge clk)
-    !rst_n || !$past(rst_n) || decide_valid == $past(entry_valid && !core_reset));
+    !rst_n || decide_valid == decide_expected);
 
   assert property (@(posedge clk)
-    !rst_n || !$past(rst_n) || (pair_valid || veto_drop) == $past(closing && !core_reset));
+    !rst_n || (pair_valid || veto_drop) == output_expected);
 
   // stay inside the pairing share of the latency budget
   assert property (@(posedge clk)
