@@ -199,10 +199,23 @@ module adc_capture
     end
   end
 
+  // count the clock edges since rst_n for the look-back checks
+  // In test mode rst_n can come and go with no clock edge, and $past would then reach back
+  // to before the reset, so each check waits until its look-back lies after it.
+  logic [MIN_FRAME_SPACING-1:0] history;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history <= '0;
+    end else begin
+      history <= {history[MIN_FRAME_SPACING-2:0], 1'b1};
+    end
+  end
+
   // check the frame spacing
   for (genvar distance = 1; distance <= MIN_FRAME_SPACING; distance++) begin : g_spacing_check
     assert property (@(posedge clk) disable iff (!rst_n)
-      frame_valid |-> !$past(frame_valid, distance));
+      frame_valid && history[distance - 1] |-> !$past(frame_valid, distance));
   end
 
 endmodule

@@ -36,6 +36,9 @@ module mbist
   } phase_t;
 
   phase_t phase;
+  bist_t bus;
+  logic enable_held;
+  logic core_reset_before;
   logic accept;
   logic [2:0] element;
   logic second_op;
@@ -47,8 +50,19 @@ module mbist
   logic next_second_op;
   logic next_write;
 
+  // The start strobe comes in the cycle after the write, so a write that sets CORE_RESET
+  // and MBIST_START together would be judged on a core that has not stopped yet. Judge
+  // CORE_RESET as it stood before the write.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_reset_before <= 1'b1;
+    end else begin
+      core_reset_before <= core_reset;
+    end
+  end
+
   // start only with the core held in reset and the event port quiet
-  assign accept = start & core_reset & port_idle & (phase == IDLE);
+  assign accept = start & core_reset & core_reset_before & port_idle & (phase == IDLE);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -62,7 +76,7 @@ module mbist
   assign element_down = element == 3'd3 || element == 3'd4;
   assign next_element_down = element == 3'd2 || element == 3'd3;
   assign single_op = element == 3'd0 || element == ELEMENT_LAST;
-  assign address_done = element_down ? bist.address == '0 : bist.address == LAST_ADDRESS;
+  assign address_done = element_down ? bus.address == '0 : bus.address == LAST_ADDRESS;
 
   always_comb begin
     next_element = element;
@@ -85,13 +99,12 @@ module mbist
       phase <= IDLE;
       element <= '0;
       second_op <= 1'b0;
-      bist <= '0;
+      bus <= '0;
     end else begin
       unique case (phase)
         IDLE: begin
           if (accept) begin
             phase <= ENTER;
-            bist.enable <= 1'b1;
           end
         end
         ENTER: begin
@@ -101,38 +114,37 @@ module mbist
           phase <= MARCH;
           element <= '0;
           second_op <= 1'b0;
-          bist.memory_enable <= 1'b1;
-          bist.write_enable <= 1'b1;
-          bist.read_enable <= 1'b0;
-          bist.address <= '0;
-          bist.data <= 1'b0;
+          bus.memory_enable <= 1'b1;
+          bus.write_enable <= 1'b1;
+          bus.read_enable <= 1'b0;
+          bus.address <= '0;
+          bus.data <= 1'b0;
         end
         MARCH: begin
           if (element == ELEMENT_LAST && address_done) begin
             phase <= LEAVE;
-            bist.memory_enable <= 1'b0;
-            bist.write_enable <= 1'b0;
-            bist.read_enable <= 1'b0;
+            bus.memory_enable <= 1'b0;
+            bus.write_enable <= 1'b0;
+            bus.read_enable <= 1'b0;
           end else begin
             element <= next_element;
             second_op <= next_second_op;
-            bist.write_enable <= next_write;
-            bist.read_enable <= ~next_write;
-            bist.data <= next_element[0];
+            bus.write_enable <= next_write;
+            bus.read_enable <= ~next_write;
+            bus.data <= next_element[0];
             if (!next_second_op) begin
               if (next_element != element) begin
-                bist.address <= next_element_down ? LAST_ADDRESS : '0;
+                bus.address <= next_element_down ? LAST_ADDRESS : '0;
               end else if (element_down) begin
-                bist.address <= bist.address - 9'd1;
+                bus.address <= bus.address - 9'd1;
               end else begin
-                bist.address <= bist.address + 9'd1;
+                bus.address <= bus.address + 9'd1;
               end
             end
           end
         end
         LEAVE: begin
           phase <= DRAIN;
-          bist.enable <= 1'b0;
         end
         DRAIN: begin
           phase <= FINISH;
@@ -145,6 +157,24 @@ module mbist
         end
       endcase
     end
+  end
+
+  // BIST_EN has no asynchronous reset. A reset that cuts a run clears the memory enables at
+  // once and BIST_EN at the next clock edge, so the enables are low for a cycle before
+  // BIST_EN falls, as the SRAMs need.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable_held <= 1'b0;
+    end else if (accept) begin
+      enable_held <= 1'b1;
+    end else if (phase == LEAVE) begin
+      enable_held <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    bist = bus;
+    bist.enable = enable_held;
   end
 
   assign busy = phase != IDLE;
@@ -162,7 +192,7 @@ module mbist
   logic [63:0] buffer_word;
   logic [12:0] mismatch;
 
-  assign read_access = bist.memory_enable & bist.read_enable;
+  assign read_access = bus.memory_enable & bus.read_enable;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -171,8 +201,8 @@ module mbist
       buffer_valid <= '0;
     end else begin
       compare_valid <= {compare_valid[0], read_access};
-      expected <= {expected[0], ~bist.data};
-      buffer_valid <= {buffer_valid[0], ~bist.address[8]};
+      expected <= {expected[0], ~bus.data};
+      buffer_valid <= {buffer_valid[0], ~bus.address[8]};
     end
   end
 
@@ -217,6 +247,6 @@ module mbist
 
   // check that a read and a write never meet
   assert property (@(posedge clk) disable iff (!rst_n)
-    !(bist.write_enable && bist.read_enable));
+    !(bus.write_enable && bus.read_enable));
 
 endmodule

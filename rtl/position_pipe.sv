@@ -328,22 +328,36 @@ module position_pipe
   assert property (@(posedge clk)
     !rst_n || !table_request || core_reset);
 
+  // count the clock edges since rst_n for the look-back checks
+  // In test mode rst_n can come and go with no clock edge, and $past would then reach back
+  // to before the reset, so each check waits until its look-back lies after it.
+  logic [LATENCY-1:0] history;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history <= '0;
+    end else begin
+      history <= {history[LATENCY-2:0], 1'b1};
+    end
+  end
+
   // Every stage passes its valid on unless core_reset is set, so a pair
   // leaves exactly LATENCY cycles after it came in.
   assert property (@(posedge clk)
-    !rst_n || !$past(rst_n) || stage_valid[1] == $past(pair_valid && !core_reset));
+    !rst_n || !history[0] || stage_valid[1] == $past(pair_valid && !core_reset));
 
   for (genvar stage = 2; stage <= LATENCY; stage++) begin : g_check_stage
     assert property (@(posedge clk)
-      !rst_n || !$past(rst_n) || stage_valid[stage] == $past(stage_valid[stage - 1] && !core_reset));
+      !rst_n || !history[0] || stage_valid[stage] == $past(stage_valid[stage - 1] && !core_reset));
   end
 
   // check the whole distance in two halves to keep each look-back short
   assert property (@(posedge clk)
-    !rst_n || !$past(rst_n, LATENCY / 2) || !stage_valid[LATENCY / 2] || $past(pair_valid, LATENCY / 2));
+    !rst_n || !history[LATENCY / 2 - 1] || !stage_valid[LATENCY / 2] || $past(pair_valid, LATENCY / 2));
 
   assert property (@(posedge clk)
-    !rst_n || !$past(rst_n, LATENCY - LATENCY / 2) || !event_valid || $past(stage_valid[LATENCY / 2], LATENCY - LATENCY / 2));
+    !rst_n || !history[LATENCY - LATENCY / 2 - 1] || !event_valid
+    || $past(stage_valid[LATENCY / 2], LATENCY - LATENCY / 2));
 
   // keep the peak-to-ordering path inside PAIR_TO_ORDER_MAX
   assert property (@(posedge clk)

@@ -319,10 +319,23 @@ module regs
     end
   end
 
+  // count the clock edges since rst_n for the look-back checks
+  // In test mode rst_n can come and go with no clock edge, and $past would then reach back
+  // to before the reset, so each check waits until its look-back lies after it.
+  logic [5:0] history;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history <= '0;
+    end else begin
+      history <= {history[4:0], 1'b1};
+    end
+  end
+
   // The ring frame takes the response four ring_clk edges after ring_load,
   // which leaves a table access at most six core cycles.
   assert property (@(posedge clk) disable iff (!rst_n)
-    $past(table_request, 6) |-> table_done || $past(table_done, 1) || $past(table_done, 2)
+    history[5] && $past(table_request, 6) |-> table_done || $past(table_done, 1) || $past(table_done, 2)
                                 || $past(table_done, 3) || $past(table_done, 4) || $past(table_done, 5));
 
 endmodule

@@ -174,8 +174,9 @@ module shaper_lane
     end
   end
 
-  // count the lane's samples of a frame at once, in its first slot
-  assign sample_taken = schedule_step == STEP_BITS'(START + 1);
+  // Count the lane's samples of a frame in the frame's first step, which is the same cycle in
+  // every lane, so that SAMPLE_COUNT adds a whole frame at once when lanes start apart.
+  assign sample_taken = schedule_step == STEP_BITS'(1);
   assign slot_active = schedule_step > STEP_BITS'(START);
   assign issue_valid = slot_active && !core_reset;
   assign issue_slot = SLOT_BITS'(schedule_step - STEP_BITS'(START + 1));
@@ -713,9 +714,22 @@ module shaper_lane
   assert property (@(posedge clk) disable iff (!rst_n)
     !frame_valid || core_reset || schedule_step == '0);
 
+  // count the clock edges since rst_n for the look-back checks
+  // In test mode rst_n can come and go with no clock edge, and $past would then reach back
+  // to before the reset, so each check waits until its look-back lies after it.
+  logic history;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history <= 1'b0;
+    end else begin
+      history <= 1'b1;
+    end
+  end
+
   // a core reset lasts past the end of the schedule that it cuts
   assert property (@(posedge clk) disable iff (!rst_n)
-    !$past(core_reset) || core_reset || schedule_step == '0);
+    !history || !$past(core_reset) || core_reset || schedule_step == '0);
 
   // no channel is issued again while its previous sample is in the pipeline
   for (genvar stage = 1; stage < LATENCY; stage++) begin : g_revisit_check
@@ -737,13 +751,13 @@ module shaper_lane
 
   // the sample count stays at 128 or more until a reset
   assert property (@(posedge clk) disable iff (!rst_n)
-    !$past(sample_count[7]) || $past(core_reset) || sample_count[7]);
+    !history || !$past(sample_count[7]) || $past(core_reset) || sample_count[7]);
 
   // K and L are nonzero and change only in core reset
   assert property (@(posedge clk) disable iff (!rst_n)
     core_reset || (cfg.shaper_k != '0 && cfg.shaper_l != '0));
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    core_reset || $past(core_reset) || ($stable(cfg.shaper_k) && $stable(cfg.shaper_l)));
+    !history || core_reset || $past(core_reset) || ($stable(cfg.shaper_k) && $stable(cfg.shaper_l)));
 
 endmodule
