@@ -43,13 +43,25 @@ module clock_reset
   end
 
   // align the groups again for capture
+  // Each select is held in a latch that opens only while test_clk and the group's delayed
+  // clock are both low, so a scan_en change between shift and capture never cuts a pulse
+  // short or adds one.
   assign test_group[0] = test_clk;
 
   for (genvar group = 1; group < GROUPS; group++) begin : g_shift_select
-    clock_mux u_mux (
+    logic select_held;
+
+    clock_select_latch u_hold (
       .clk0(test_clk),
       .clk1(test_delayed[group]),
       .select(scan_en),
+      .select_held(select_held)
+    );
+
+    clock_mux u_mux (
+      .clk0(test_clk),
+      .clk1(test_delayed[group]),
+      .select(select_held),
       .clk_out(test_group[group])
     );
   end

@@ -6,7 +6,8 @@ import re
 import sys
 
 FLOP_DELAY_NS = 0.1
-DELAY_CELL_NS = 0.4
+# the stagger delay cell at typical, 2 ns for five cells; DELAY_CELL_NS sets another corner's
+DELAY_CELL_NS = float(os.environ.get("DELAY_CELL_NS", "0.4"))
 PHYSICAL_CELLS = ("bondpad_",)
 
 
@@ -43,7 +44,7 @@ def main():
     cells, flop_outputs = re.subn(r"^(\s*)buf \((Q|Q_N), (int_fwire_IQN?)\);",
                                   rf"\1buf #({FLOP_DELAY_NS}) (\2, \3);", cells, flags=re.M)
 
-    # give the stagger delay cell its typical delay, 2 ns for five cells
+    # give the stagger delay cell its delay
     def delay(match):
         return match.group(0).replace("buf (X, A);", f"buf #({DELAY_CELL_NS}) (X, A);")
     cells, delay_cells = re.subn(r"^module sg13g2_dlygate4sd3_1 .*?^endmodule", delay,

@@ -12,6 +12,10 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # Select test_clk at every clock mux, through the stagger delay lines, and shift the chains.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
+# Each group's shift select holds scan_en in a latch that opens only while both inputs of its
+# clock mux are low, and static timing carries no constant through a latch, so the held
+# select gets the same case.
+set_case_analysis 1 [get_pins {u_core.u_clock_reset.g_shift_select*.u_hold.u_latch/Q}]
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
