@@ -6,7 +6,7 @@ include flow/checks.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place groups scan ci-flow ci ci-steps ci-bench ci-early ci-check ci-proof FORCE
+.PHONY: synth floorplan pdn place groups scan ci-flow ci ci-steps ci-bench ci-units ci-early ci-check ci-proof FORCE
 
 SCRIPTS := flow/scripts
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -153,26 +153,16 @@ $(BUILD)/final/$(DESIGN).png: $(BUILD)/final/$(DESIGN).gds $(SCRIPTS)/picture.py
 # Sign-off and the project's own checks both run whatever the other gives, and the target
 # fails after them if either failed (an open sign-off exits 0). The sign-off run stands on a
 # line without $(MAKE), which make -n would run.
-# The functional ECO of release 1.1.1 (flow/bist.mk) is built and judged after the main flow,
-# from its final database.
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); echo $$? > $(BUILD)/final/signoff.status
 	$(MAKE) --no-print-directory checks; echo $$? > $(BUILD)/final/checks.status
-	$(MAKE) --no-print-directory bist-signoff; echo $$? > $(BUILD)/final/bist.status
 	$(MAKE) --no-print-directory signoff-verdict
 
-# The delivered layout is the functional ECO's, whose project checks are the same checks on
-# release 1.1's layout with two gates more. Release 1.1's own layout fails scan_shift on the
-# BIST enables that the ECO gates, so its checks are reported here but do not decide.
 .PHONY: signoff-verdict
 signoff-verdict:
 	@verdict=$$(cat $(BUILD)/final/signoff.status); checks=$$(cat $(BUILD)/final/checks.status); \
-	  eco=$$(cat $(BUILD)/final/bist.status); \
-	  echo "Sign-off of release 1.1's layout exited with $$verdict, its project checks with $$checks,"; \
-	  echo "the ECO's sign-off and project checks (release 1.1.1, the delivered layout) with $$eco"; \
-	  if [ "$$checks" != 0 ]; then \
-	    echo "NOTE: release 1.1's own layout fails project checks (see $(BUILD)/checks/summary.txt and signoff/pending)"; fi; \
-	  test "$$verdict" = 0 -a "$$eco" = 0
+	  echo "Sign-off exited with $$verdict, the project checks with $$checks"; \
+	  test "$$verdict" = 0 -a "$$checks" = 0
 
 # hand-off views and reports
 # The hand-off builds nothing of the layout. It takes the final database, GDS and netlist that
@@ -279,7 +269,7 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS) $(HANDOFF_READBACK)
 
 # continuous integration
 SIGNOFF_CONFIG := signoff/juazeiro.toml
-CI_STEPS := ci-proof ci-bench ci-bist ci-flow ci-early ci-check
+CI_STEPS := ci-proof ci-bench ci-units ci-flow ci-early ci-check
 
 ci-steps:
 	@echo $(CI_STEPS)
@@ -289,6 +279,13 @@ ci: $(CI_STEPS)
 # bench on the RTL, with its coverage and mutants
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/bench
+
+# the coincidence unit's bench, the clock block's shift select at each corner's stagger, and the
+# chip bench's lane-sensitive runs at four lanes
+ci-units:
+	bash scripts/coincidence_unit.sh build/ci/coincidence
+	bash scripts/clock_select_unit.sh build/ci/clock_select
+	bash scripts/bench_lanes.sh 4 build/ci/lanes4 sample_count scan_rst_n bist_core_reset
 
 # constraints and taps of every mode on the stitched placement
 ci-early: $(BUILD)/scan/$(DESIGN).odb
@@ -301,6 +298,3 @@ ci-check: $(BUILD)/scan/$(DESIGN).odb
 # the cell functions behind the shift constraints
 ci-proof:
 	tclsh scripts/prove_scan_cells.tcl
-
-# functional ECO of release 1.1.1 on the final database
-include flow/bist.mk

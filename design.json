@@ -4,6 +4,7 @@
     "rtl/juazeiro_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
+    "rtl/clock_select_latch.sv",
     "rtl/clock_inverter.sv",
     "rtl/delay_line.sv",
     "rtl/sync_2ff.sv",
@@ -49,7 +50,7 @@
     },
     {
       "port": "test_clk",
-      "period_ns": null,
+      "period_ns": 50.0,
       "target_ns": 50.0
     }
   ],
@@ -81,9 +82,9 @@
       "+test=kl_max",
       "+test=kl_min",
       "+test=resets +verilator+rand+reset+2",
-      "+test=crossings",
-      "+test=backpressure",
-      "+test=mbist_regs"
+      "+test=crossings,scan_rst_n",
+      "+test=backpressure,sample_count",
+      "+test=mbist_regs,bist_core_reset,bist_rst_n"
     ]
   },
   "spec": "doc/interface.rst",

@@ -15,6 +15,9 @@ module event_sink (
   int errors = 0;
   realtime clock_period_ns = 16.666;
 
+  // cleared in test mode, where evt_clk and evt_data carry scan
+  bit watching = 1;
+
   // received events in arrival order
   logic [63:0] events [$];
   realtime event_times [$];
@@ -122,7 +125,9 @@ module event_sink (
   end
 
   // sample half a period before the receiving edge
-  always @(negedge evt_clk) begin
+  always @(negedge evt_clk) begin : sample
+    if (!watching)
+      disable sample;
     if (rst_n && rise_seen && reset_rise < last_rise && last_change > last_rise)
       error($sformatf("evt_data or evt_valid changed %0.3f ns after the rising edge of evt_clk", last_change - last_rise));
     last_fall = $realtime;
@@ -131,8 +136,10 @@ module event_sink (
     sample_fresh = 1;
   end
 
-  always @(posedge evt_clk) begin
+  always @(posedge evt_clk) begin : receive
     logic ready_pin;
+    if (!watching)
+      disable receive;
     ready_pin = evt_ready;
     if (!rst_n)
       error("evt_clk rose while rst_n is low");

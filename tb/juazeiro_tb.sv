@@ -79,6 +79,10 @@ module juazeiro_tb;
   realtime core_period_ns = 8.333;
   longint core_cycles = 0;
 
+  // functional clocks stop low when cleared
+  bit core_clock_on = 1;
+  bit adc_clock_on = 1;
+
   juazeiro_chip dut (
     .core_clk(core_clk),
     .rst_n(rst_n),
@@ -138,6 +142,7 @@ module juazeiro_tb;
     u_sink.clock_period_ns = 2.0 * period;
     #1.3;
     forever begin
+      wait (core_clock_on);
       core_cycles++;
       core_clk = 1'b1;
       #(high_ns);
@@ -150,6 +155,7 @@ module juazeiro_tb;
   initial begin
     #(ADC_PHASE_NS);
     forever begin
+      wait (adc_clock_on);
       adc_clk = 1'b1;
       #10.0;
       adc_clk = 1'b0;
@@ -258,14 +264,18 @@ module juazeiro_tb;
     end
   end
 
-  // Watchdog in simulated time
+  // Watchdog in simulated time, from the start of each test
   realtime watchdog_ns = 3.0e6;
+  realtime test_start_ns = 0.0;
   initial begin
-    #1;
-    #(watchdog_ns);
-    $display("FAIL watchdog after %0.1f us in step '%s'", $realtime / 1000.0, step);
-    $display("BENCH FAIL %s: watchdog", test_name);
-    $finish;
+    forever begin
+      #10000;
+      if ($realtime - test_start_ns > watchdog_ns) begin
+        $display("FAIL watchdog after %0.1f us in step '%s'", $realtime / 1000.0, step);
+        $display("BENCH FAIL %s: watchdog", test_name);
+        $finish;
+      end
+    end
   end
 
   // Register knowledge
@@ -1711,21 +1721,353 @@ module juazeiro_tb;
     return value;
   endfunction
 
-  // Test selection
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("cases=%s", case_dir));
-    note("start");
-    case (test_name)
+  // Single pulses
+  //
+  // With SHAPER_K 2, SHAPER_L 4 and a zero baseline, a one-sample step of
+  // height h shapes to h, 2h, 2h, 2h, h, 0. The peak of 2h takes the time of
+  // the third frame after the pulse, and the detector is idle again after
+  // the fifth. After a memory BIST the tables are 0, so the position is 0.
+  localparam int PULSE_K = 2;
+  localparam int PULSE_L = 4;
+  localparam int PEAK_FRAME = 3;
+  localparam int PULSE_TAIL = 5;
+
+  int pulse_id = 4000000;
+
+  function automatic logic [191:0] pulse_frame(int channel_a, int height_a, int channel_b, int height_b);
+    logic [191:0] samples;
+    samples = '0;
+    if (channel_a >= 0)
+      samples[12 * channel_a +: 12] = 12'(height_a);
+    if (channel_b >= 0)
+      samples[12 * channel_b +: 12] = 12'(height_b);
+    return samples;
+  endfunction
+
+  // low half of the event that a pair of pulses gives
+  function automatic logic [31:0] pulse_event(int tube, int height_a, int height_b, bit pileup);
+    int sum;
+    sum = 2 * height_a + 2 * height_b;
+    return {16'h0000, 12'(sum >> 5), pileup, 3'(tube)};
+  endfunction
+
+  // Queue the pulse frame from the given time (0 for at once) and its tail.
+  // Returns the id of the pulse frame; the peak frame is PEAK_FRAME later.
+  task automatic send_pulse(logic [191:0] samples, realtime start, output int id);
+    pulse_id += 10;
+    id = pulse_id;
+    u_adc.push(samples, 1'b0, -1, id, start > 0.0 ? start - 0.5 : 0.0);
+    for (int f = 1; f <= PULSE_TAIL; f++)
+      u_adc.push('0, 1'b0, -1, id + f, 0.0);
+  endtask
+
+  task automatic send_quiet(int count);
+    for (int f = 0; f < count; f++)
+      u_adc.push('0, 1'b0, -1, -1, 0.0);
+  endtask
+
+  task automatic setup_pulses();
+    run_mbist();
+    begin_step("pulse configuration");
+    u_ring.write(SHAPER_K, PULSE_K);
+    u_ring.write(SHAPER_L, PULSE_L);
+    u_ring.flush();
+  endtask
+
+  // first rising edge of evt_clk that carried a byte of received event r
+  function automatic realtime first_byte_time(int r);
+    return u_sink.event_times[r] - 16.0 * core_period_ns;
+  endfunction
+
+  // Memory BIST start written with CORE_RESET while an event leaves ordering.
+  // Each try places the CONTROL write's first load edge from 2 cycles after
+  // to 30 cycles before the moment the event's first byte would leave the
+  // port, as measured with no write.
+  task automatic test_bist_core_reset();
+    int tries;
+    int id;
+    int rx_start;
+    int calibration;
+    realtime lead_ns;
+    string outcomes;
+    int delivered;
+    int cleared;
+    logic [31:0] status;
+    if (!$value$plusargs("tries=%d", tries))
+      tries = 100;
+    watchdog_ns = 1.0e3 * (200.0 + 25.0 * tries);
+    bring_up(300.0);
+    setup_pulses();
+    sync_cycles.delete();
+    sync_times.delete();
+    pulse_sync();
+    rx_start = u_sink.events.size();
+
+    begin_step("event latency with no write");
+    u_ring.write(CONTROL, 32'h0);
+    u_ring.flush();
+    send_quiet(5);
+    send_pulse(pulse_frame(0, 400, 1, 400), 0.0, id);
+    u_adc.wait_idle();
+    u_sink.wait_quiet(3000.0, 20000.0);
+    calibration = u_sink.events.size() - rx_start;
+    if (calibration != 1) begin
+      fail($sformatf("%0d events from one pulse pair, 1 expected", calibration));
+      finish_bench();
+    end
+    lead_ns = first_byte_time(rx_start) - u_adc.start_time[id];
+    check_pulse_event(rx_start, 0, 400, 400, id);
+    note($sformatf("first byte leaves the port %0.1f ns after the pulse frame starts", lead_ns));
+
+    begin_step("CONTROL = 0x5 around an event leaving ordering");
+    outcomes = "";
+    delivered = 0;
+    cleared = 0;
+    for (int t = 0; t < tries; t++) begin
+      realtime offset;
+      realtime nominal;
+      realtime start;
+      realtime load_time;
+      int tube;
+      int height;
+      int rx_before;
+      int received;
+      offset = (-2.0 + 32.0 * t / (tries - 1)) * core_period_ns;
+      tube = t % 8;
+      height = 480 + 8 * t;
+      u_ring.write(CONTROL, 32'h0);
+      send_quiet(5);
+
+      // put the load edge offset ahead of the first byte
+      u_ring.align();
+      nominal = u_ring.next_load_time();
+      start = nominal + offset - lead_ns - ADC_PHASE_NS;
+      start = ADC_PHASE_NS + 20.0 * $ceil(start / 20.0);
+      load_time = start + lead_ns - offset;
+      u_ring.pause_ns = $floor((load_time - nominal) * 1000.0 + 0.5) / 1000.0;
+      send_pulse(pulse_frame(2 * tube, height, 2 * tube + 1, height), start, id);
+      rx_before = u_sink.events.size();
+      u_ring.write(CONTROL, 32'h5);
+      if (!near(u_ring.last_load_time, load_time) || !near(u_adc.start_time[id], start))
+        fail($sformatf("bench: try %0d missed its planned times", t));
+
+      // read and clear MBIST_REFUSED, which leaves the event time to come out
+      u_ring.command({2'b01, STATUS, 32'h0}, DONE_READ);
+      u_ring.write(STATUS, 32'h8);
+      status = u_ring.last_response[31:0];
+      if (status[3:0] != 4'b1000)
+        fail($sformatf("try %0d, write %0.1f cycles before the first byte: STATUS %h, only MBIST_REFUSED expected",
+                       t, offset / core_period_ns, status));
+
+      received = u_sink.events.size() - rx_before;
+      if (received == 0) begin
+        outcomes = {outcomes, "c"};
+        cleared++;
+      end else begin
+        outcomes = {outcomes, "d"};
+        delivered++;
+        check_pulse_event(rx_before, tube, height, height, id);
+        if (received > 1)
+          fail($sformatf("try %0d: %0d events from one pulse pair", t, received));
+      end
+    end
+    u_ring.write(CONTROL, 32'h0);
+    u_ring.flush();
+    note($sformatf("delivered (d) or cleared in ordering (c), write from 2 cycles after to 30 before the first byte: %s",
+                   outcomes));
+
+    begin_step("counters after the tries");
+    u_sink.wait_quiet(3000.0, 20000.0);
+    read_many('{EVENT_COUNT, EVENT_DROP, BUFFER_LEVEL, STATUS, CONTROL});
+    note($sformatf("%0d events delivered, %0d cleared, EVENT_COUNT %0d", delivered, cleared, read_values[0]));
+    expect_value("EVENT_COUNT against events received", read_values[0], 32'(u_sink.events.size() - rx_start));
+    expect_value("EVENT_DROP", read_values[1], 32'h0);
+    expect_value("BUFFER_LEVEL", read_values[2], 32'h0);
+    expect_value("STATUS", read_values[3], 32'h0);
+    expect_value("CONTROL", read_values[4], 32'h0);
+    if (delivered == 0 || cleared == 0)
+      fail("the offsets did not cross the point at which the core reset catches the event");
+  endtask
+
+  // Received event r against a pulse pair whose pulse frame had the given id
+  task automatic check_pulse_event(int r, int tube, int height_a, int height_b, int id);
+    logic [63:0] value;
+    longint expected;
+    int difference;
+    value = u_sink.events[r];
+    if (value[31:0] !== pulse_event(tube, height_a, height_b, 1'b0)) begin
+      fail($sformatf("event %s, %s expected", event_text(value), event_text({32'h0, pulse_event(tube, height_a, height_b, 1'b0)})));
+      return;
+    end
+    expected = u_adc.end_cycle[id + PEAK_FRAME] - sync_cycles[sync_cycles.size() - 1];
+    difference = int'(value[63:32] - expected[31:0]);
+    if (difference < -TIME_TOLERANCE || difference > TIME_TOLERANCE + 1)
+      fail($sformatf("event %s: time off by %0d cycles", event_text(value), difference));
+  endtask
+
+  // rst_n at a random cycle of a memory BIST run, then a full run and traffic
+  task automatic test_bist_rst_n();
+    logic [31:0] value;
+    bit first;
+    watchdog_ns = 3.0e6;
+    bring_up(300.0);
+    for (int cut = 0; cut < 3; cut++) begin
+      realtime started;
+      realtime at;
+      realtime low_ns;
+      begin_step($sformatf("rst_n in memory BIST run %0d", cut + 1));
+      u_ring.write(CONTROL, 32'h5);
+      started = u_ring.last_load_time;
+      u_ring.flush();
+      at = started + 6000.0 + $urandom_range(0, 35000) + $urandom_range(0, 999) / 1000.0;
+      low_ns = 200.0 + $urandom_range(0, 200) + $urandom_range(0, 999) / 1000.0;
+      #(at - $realtime);
+      note($sformatf("rst_n low for %0.1f ns, %0.0f core cycles after the start", low_ns, (at - started) / core_period_ns));
+      if (busy !== 1'b1)
+        fail("busy low while the memory BIST runs");
+      pulse_rst(low_ns);
+      u_ring.align_after_reset(first);
+      read_many('{CONTROL, STATUS, MBIST_RESULT});
+      expect_value("CONTROL after rst_n", read_values[0], 32'h1);
+      expect_value("STATUS after rst_n", read_values[1], 32'h0);
+      expect_value("MBIST_RESULT after rst_n", read_values[2], 32'h0);
+    end
+    shadow_defaults();
+    table_shadow.delete();
+    run_case("all_tubes");
+  endtask
+
+  // rst_n in test mode with test_clk stopped, after a functional run
+  task automatic test_scan_rst_n();
+    realtime low_ns;
+    logic [31:0] value;
+    watchdog_ns = 2.0e6;
+    bring_up(300.0);
+    load_case("workload");
+
+    begin_step("frames for 25 us");
+    u_ring.write(CONTROL, 32'h0);
+    u_ring.flush();
+    for (int f = 0; f < 160; f++)
+      u_adc.push(frames_file[f][191:0], 1'b0, -1, -1, 0.0);
+    u_adc.wait_idle();
+    u_ring.flush();
+
+    begin_step("functional clocks stopped, shift for 3000 test_clk periods");
+    u_sink.watching = 0;
+    core_clock_on = 0;
+    adc_clock_on = 0;
+    u_ring.running = 0;
+    #200.3;
+    test_mode = 1'b1;
+    #100;
+    scan_en = 1'b1;
+    #100;
+    repeat (3000) begin
+      test_clk = 1'b1;
+      #25;
+      test_clk = 1'b0;
+      #25;
+    end
+
+    begin_step("rst_n with test_clk stopped");
+    #100;
+    low_ns = 200.0 + $urandom_range(0, 200) + $urandom_range(0, 999) / 1000.0;
+    note($sformatf("rst_n low for %0.1f ns", low_ns));
+    pulse_rst(low_ns);
+    #30;
+    repeat (20) begin
+      test_clk = 1'b1;
+      #25;
+      test_clk = 1'b0;
+      #25;
+    end
+
+    begin_step("back to functional mode");
+    #25;
+    scan_en = 1'b0;
+    #100;
+    test_mode = 1'b0;
+    core_clock_on = 1;
+    adc_clock_on = 1;
+    u_ring.running = 1;
+    u_sink.watching = 1;
+    bring_up(300.0);
+    read_many('{CONTROL, SAMPLE_COUNT, EVENT_COUNT});
+    expect_value("CONTROL after test mode and rst_n", read_values[0], 32'h1);
+    expect_value("SAMPLE_COUNT after test mode and rst_n", read_values[1], 32'h0);
+    expect_value("EVENT_COUNT after test mode and rst_n", read_values[2], 32'h0);
+  endtask
+
+  // SAMPLE_COUNT read back to back at a random phase, frames at the full rate
+  task automatic test_sample_count();
+    logic [31:0] value;
+    logic [31:0] previous;
+    int odd;
+    watchdog_ns = 2.0e6;
+    flat_frame = {16{12'hA5A}};
+    bring_up(300.0);
+    begin_step("SAMPLE_COUNT reads during frames");
+    u_ring.write(CONTROL, 32'h0);
+    u_ring.flush();
+    for (int f = 0; f < 1400; f++)
+      u_adc.push(flat_frame, 1'b0, -1, -1, 0.0);
+    #2000;
+    odd = 0;
+    previous = 0;
+    u_ring.command({2'b01, SAMPLE_COUNT, 32'h0}, DONE_READ);
+    for (int i = 0; i < 40; i++) begin
+      u_ring.pause_ns = $urandom_range(0, 159) + $urandom_range(0, 999) / 1000.0;
+      u_ring.command({2'b01, SAMPLE_COUNT, 32'h0}, DONE_READ);
+      value = u_ring.last_response[31:0];
+      if (value % 16 != 0) begin
+        odd++;
+        fail($sformatf("SAMPLE_COUNT read %0d during frames, not a multiple of 16", value));
+      end
+      if (value < previous)
+        fail($sformatf("SAMPLE_COUNT went back from %0d to %0d", previous, value));
+      previous = value;
+    end
+    u_ring.flush();
+    note($sformatf("40 reads, last %0d, %0d not whole frames", previous, odd));
+    u_adc.wait_idle();
+    read_register(SAMPLE_COUNT, value);
+    expect_value("SAMPLE_COUNT after 1400 frames", value, 32'd22400);
+  endtask
+
+  // Test selection: one name, or several run in turn, separated by commas
+  task automatic run_test(string name);
+    test_start_ns = $realtime;
+    case (name)
       "workload": test_workload();
-      "ends", "pileup", "all_tubes", "veto_zero", "kl_max", "kl_min": test_case(test_name);
+      "ends", "pileup", "all_tubes", "veto_zero", "kl_max", "kl_min": test_case(name);
       "veto": test_veto();
       "backpressure": test_backpressure();
       "resets": test_resets();
       "crossings": test_crossings();
       "mbist_regs": test_mbist_regs();
-      default: fail($sformatf("unknown test %s", test_name));
+      "bist_core_reset": test_bist_core_reset();
+      "bist_rst_n": test_bist_rst_n();
+      "scan_rst_n": test_scan_rst_n();
+      "sample_count": test_sample_count();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  initial begin
+    string names;
+    int from;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_dir));
+    note("start");
+    names = test_name;
+    from = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        run_test(names.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
     begin_step("end");
     finish_bench();
   end

@@ -27,6 +27,9 @@ module ring_master (
   int commands = 0;
   bit verbose = 0;
 
+  // the clock stops low when cleared
+  bit running = 1;
+
   // response waiting in the ring register
   bit have_response = 0;
   logic [47:0] last_command = '0;
@@ -55,6 +58,7 @@ module ring_master (
     ring_load = 1'b0;
     #17.9;
     forever begin
+      wait (running);
       last_rise = $realtime;
       rises++;
       if (rst_n)
