@@ -57,7 +57,9 @@ set_output_delay -clock evt_clk -min -1.0 $event_outputs
 # control ring
 set_input_delay -clock ring_clk -max 40.0 [get_ports {ring_din ring_load}]
 set_input_delay -clock ring_clk -min 0.0 [get_ports {ring_din ring_load}]
-set_output_delay -clock ring_clk -max 40.0 [get_ports ring_dout]
+# ring_dout must be valid 40 ns after the edge, the next chip's ring_din budget, so the
+# output delay is the other 60 ns of the period.
+set_output_delay -clock ring_clk -max 60.0 [get_ports ring_dout]
 set_output_delay -clock ring_clk -min 0.0 [get_ports ring_dout]
 
 # scan inputs of the flops
