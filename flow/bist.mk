@@ -1,5 +1,9 @@
 # Release 1.1.1: functional ECO on release 1.1's final database
 #
+# From release 1.2 the RTL holds these gates and the Makefile no longer includes this file.
+# It runs at commit 8e8328d (tag release-1.1.1), with eco/bist_enables.patch,
+# flow/scripts/eco_bist.tcl and signoff/juazeiro_bist.toml of that commit.
+#
 # The frozen RTL leaves the SRAMs' BIST write and read enables free in the test modes. The
 # change stands as a patch (eco/bist_enables.patch) that make applies to a copy of rtl/, and as
 # a script (flow/scripts/eco_bist.tcl) on the final database of the main flow, which stays as

@@ -3,9 +3,9 @@
 DESIGN := juazeiro
 TOP := juazeiro_chip
 BUILD := build/$(DESIGN)
-# Results repeat exactly at a fixed thread count. Six leave room for a second run beside a
-# sign-off run on 15 cores.
-THREADS := 6
+# Results repeat exactly at a fixed thread count. Twelve of the 15 cores go to the flow, which
+# runs its stages, sign-off and the checks one after another.
+THREADS := 12
 
 # kit views
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
