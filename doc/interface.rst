@@ -271,10 +271,11 @@ processed.
 Coincidence and pile-up
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``W`` is ``COINC_WINDOW`` in core cycles (0 to 127). Times are compared
-modulo 2^32, as signed differences. For each tube the coincidence unit keeps
-the last unpaired peak of each end (the candidate) and the time of the last
-peak of each end.
+``W`` is ``COINC_WINDOW`` in core cycles (0 to 127). Times are compared by
+the real time that has passed between them, so the wrap of the internal time
+never makes two peaks close. For each tube the coincidence unit keeps the last
+unpaired peak of each end (the candidate) and the time of the last peak of
+each end.
 
 When a peak arrives on end E:
 
@@ -294,7 +295,14 @@ event is dropped and counted in ``VETO_COUNT``.
 
 No event waits for its window. A same-end peak that arrives after its pair
 has left becomes a new candidate and carries its own pile-up flag. A candidate
-stays until it pairs or is replaced, with no time limit.
+stays until it pairs or is replaced, or until it expires.
+
+A candidate and the last time of an end expire 513 to 1024 core cycles after
+their peak reaches the coincidence unit, and an end with an expired last time
+counts as having had no earlier peak. A peak reaches the unit at most 37
+cycles after its time while frames arrive at their rate, so an entry expires
+only once no later peak can pair with it or be piled up by it, and expiry
+never changes an outcome of the rules above.
 
 Position
 ~~~~~~~~
@@ -338,7 +346,8 @@ was high in any core cycle since the previous frame was taken.
 sample of frame F uses the bit of frame F - ``VETO_DELAY``. Set it to the
 number of samples between the pulse edge and its shaped peak, so that a veto
 raised at the pulse applies to the peak that the pulse produces. The
-coincidence unit drops every event with a vetoed end.
+coincidence unit drops every event with a vetoed end. After ``rst_n``, frames
+before the first one taken count as not vetoed.
 
 Ordering
 ~~~~~~~~
@@ -411,7 +420,8 @@ The ring register of each chip holds one 48-bit frame. At each rising edge of
 ``ring_clk`` at which ``ring_load`` is low, the frame shifts by one bit toward
 its most significant end, taking ``ring_din`` at bit 0. ``ring_dout`` is bit
 47, so each chip adds 48 bits to the ring. You shift a frame in most
-significant bit first.
+significant bit first. ``ring_clk`` may stop at either level between frames
+and while a frame shifts in.
 
 .. list-table::
    :header-rows: 1
@@ -434,6 +444,10 @@ The first rising edge with ``ring_load`` high executes the frame. Hold
 the frame at the fourth of them, and no bit shifts while ``ring_load`` is
 high. A response that comes after ``ring_load`` has fallen is dropped, and the
 frame then reads 00 (pending). Then shift the response out while the next frames go in.
+
+A no-operation frame (00 or 11) reads back with code 00. Bits 45:0 of a
+response are the frame as shifted in, except the read data of a done read.
+This holds for a refused command and for a frame whose response was dropped.
 
 A command is refused, and nothing changes, when its address is not mapped, a
 read-only register is written, a table or ``SHAPER_K`` or ``SHAPER_L`` access
@@ -483,7 +497,7 @@ Registers are 32 bits wide. Unused bits read 0 and ignore writes.
      - ``SHAPER_M``
      - RW
      - 0
-     - bits 9:0, pole-zero factor
+     - bits 9:0, pole-zero factor, unsigned
    * - 0x0006
      - ``AMP_SHIFT``
      - RW
@@ -626,18 +640,26 @@ Memory BIST
 -----------
 
 Writing 1 to ``CONTROL.MBIST_START`` starts a March C- test of all 13 memories
-at ``core_clk``. It starts only while ``CORE_RESET`` is 1, the event buffer is
-empty and the event port is idle. Otherwise it sets ``STATUS.MBIST_REFUSED``
-and does nothing. While it runs ``STATUS.MBIST_BUSY`` and ``busy`` are high.
+at ``core_clk``. It starts only while ``CORE_RESET`` is 1, and was 1 before
+the write, the event buffer is empty and the event port is idle. Otherwise the
+test does not start and ``MBIST_REFUSED`` is set; the other ``CONTROL`` bits
+of the write take effect. A write that sets ``CORE_RESET`` and
+``MBIST_START`` together while ``CORE_RESET`` is 0 therefore resets the core
+and refuses the start. Write ``MBIST_START`` again in a later frame. While it
+runs ``STATUS.MBIST_BUSY`` and ``busy`` are high.
 At the end it sets ``MBIST_DONE``, sets ``MBIST_FAIL`` if any memory failed,
 and gives one bit a memory in ``MBIST_RESULT``: bits 0 to 7 the shaper delay
 lines (bit 2m the raw line and bit 2m+1 the difference line of bank m, where
 banks 0 and 1 belong to lane 0 and banks 2 and 3 to lane 1), bits 8 to 11 the
 position tables of tubes 0-1 to 6-7, bit 12 the event buffer. The test takes
 5,126 core cycles from the ``CONTROL`` write and leaves every memory word at 0.
-It overwrites the position tables, which you must load again. While it runs, a
-start, a table access and a ``CONTROL`` write that clears ``CORE_RESET`` are
-refused.
+It overwrites the position tables, which you must load again. While it runs,
+a table access and a ``CONTROL`` write that clears ``CORE_RESET`` are refused
+(code 11), and a start is written (code 10) but sets ``MBIST_REFUSED``.
+``MBIST_DONE`` and ``MBIST_FAIL`` stay set until written with 1, also when a
+new run starts. ``MBIST_RESULT`` is cleared when a run starts. ``rst_n``
+stops a run, and the memories then hold no defined contents until the next
+full run or table load.
 
 Test mode
 ---------

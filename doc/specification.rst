@@ -212,10 +212,13 @@ the slow corner, so every ``DOUT`` pin feeds a flop directly. ``A_DLY`` and
 ``B_DLY`` are tied to 1. Outside an MBIST run, and in both test modes, the
 wrappers hold ``BIST_EN`` and the memory enables at 0, the BIST port's
 memory, write and read enables included. In shift they stop the macro clocks
-with a clock gate. Releases 1.0.1 and 1.1 leave the BIST write and read
-enables free in test modes; release 1.1.1 gates them by a functional ECO
-(``eco/bist_enables.patch``). The memory enables are low for one cycle on
-each side of every ``BIST_EN`` change, and the wrappers assert it.
+with a clock gate. The memory enables are low for one cycle on each side of
+every ``BIST_EN`` change, and the wrappers assert it. The BIST controller's
+``BIST_EN`` register has no asynchronous reset, so a reset that cuts a run
+clears the memory enables at once and ``BIST_EN`` at the next core clock
+edge. The controller judges a start on ``CORE_RESET`` as it stood before the
+write, because the lanes, the position pipeline and the ordering unit are
+still running in the cycle after a write that sets it.
 
 Clocks and modes
 ----------------
@@ -270,6 +273,12 @@ each group has its own core clock mux. In shift (``scan_en`` high) the clock of 
 delay lines of about 2 ns each at the typical corner. The delays scale with
 the corner, to about 3 ns a step at the slow corner and 1.4 ns at the fast
 one. In capture the delay lines are bypassed and the groups are aligned.
+The mux that picks the delayed or the direct clock of groups 1 to 3 takes its
+select from a latch that is open only while both of its inputs are low, so a
+change of ``scan_en`` anywhere in its window between shift and capture (20 to
+30 ns after the edge) reaches the mux only between pulses and never cuts a
+pulse short or adds one. The shift and capture constraints hold the latch
+outputs by case analysis, as they hold ``scan_en``.
 
 The groups are the four vertical slices of the core, west to east, that hold
 a quarter of the flops each. The RTL gives each unit a first group, and after
