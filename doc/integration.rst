@@ -84,8 +84,8 @@ holds:
   anything but the pad cells.
 
 Release 1.1.1, the functional ECO on release 1.1, has its hand-off in
-``build/juazeiro_bist/handoff/``, which ``make bist-handoff`` fills in the same
-way from the ECO's sign-off run and checks (run ``bist2``, written without
+``build/juazeiro_bist/handoff/``, which ``make bist-handoff`` at commit
+8e8328d fills in the same way from the ECO's sign-off run and checks (run ``bist2``, written without
 overrides in about 7 minutes: 39 files, 512 MB). Release 1.1 (run ``pass9``)
 has no hand-off: ``make handoff`` refused it, since the scan shift check fails
 on the SRAMs' BIST write and read enables (``doc/release.rst``), which the ECO

@@ -4,6 +4,42 @@ Releases
 Release 1.1.1 is the current release; releases 1.1 and 1.0.1 follow it
 below. Releases 1.1 and 1.0.1 are layout releases of the RTL frozen at commit
 455ee88, and release 1.1.1 is a functional ECO on release 1.1's layout.
+Release 1.2, on the main branch, has new RTL and constraints but no layout
+yet.
+
+Release 1.2 (no layout yet)
+---------------------------
+
+Release 1.2 repairs seven faults of release 1.1.1 in the RTL and the
+constraints, and is to be laid out anew from them (``runs/repairs_1_2.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault in release 1.1.1
+     - Effect
+   * - Pile-up and pairing compared 32-bit time differences
+     - a peak 2^31 to 2^32 cycles after its end's last peak was flagged as
+       piled up, and lone ends 2^32 + d cycles apart paired
+   * - A BIST start written with ``CORE_RESET`` while the core ran
+     - delay-line accesses next to a ``BIST_EN`` change, and now and then an
+       event lost under the march and a false event sent
+   * - ``rst_n`` during a BIST run
+     - ``BIST_EN`` fell in the cycle after a BIST access
+   * - Assertions that looked back across ``rst_n``
+     - false assertion failures after an ``rst_n`` with no clock edge
+   * - ``SAMPLE_COUNT`` at four lanes
+     - a frame added in two halves of 8
+   * - The shift select of stagger groups 1 to 3
+     - a ``scan_en`` change in its window gave extra or short clock pulses
+   * - The ``ring_dout`` output delay
+     - 60 ns checked, 40 ns promised
+
+The BIST enable gates of release 1.1.1 are part of the RTL from release 1.2,
+so its make file ``flow/bist.mk`` is no longer included and runs at commit
+8e8328d. The first layout run of release 1.2, ``pass11`` (``make signoff
+SIGNOFF_FLAGS=--record`` at 12 threads from an empty build folder), had not
+reached the final database when its session closed.
 
 Release 1.1.1
 -------------

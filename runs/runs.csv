@@ -78,4 +78,8 @@ handoff-bist2,2026-12-29,c0db200,2,handoff,,,,,,,,make bist-handoff on run bist2
 release-bist2,2026-12-29,c0db200,2,signoff,0.345,0.000,0.071,,0,1243160,55.8,"signoff run signoff/juazeiro_bist.toml --release -j 6 on run bist2's build (50 minutes): SIGNOFF FAIL, 30 groups pass (record 16 of 16), routing fails on the top_layer tool row only"
 ci-c0db200,2026-12-29,c0db200,2,ci,,,,,,,,"bash .ci/run on a clean clone with an empty HOME: 8 steps passed, 0 failed, about 13 minutes (ci-bist added)"
 extra-deep-b2,2026-12-29,03e6c9f,2,drc,,,,,,,,"the kit's extra DRC parts (rule files as sign-off writes them) by hand with KLayout in deep mode on release 1.1.1's checked GDS (run bist2), 3 threads each: n-well part (179 rules) 0 markers in 79 minutes; 88-rule part from M1.c 0 markers in 16 minutes; LU.a, LU.d and LU.d1 0 markers in 62, 49 and 43 minutes; LU.c and LU.c1 each alone 0 markers in 4 hours 56 minutes and 4 hours 51 minutes; all six parts 0 markers on release 1.1.1"
-pass10,2026-12-29,c0db200,2,eco,,,,,,,,"make signoff SIGNOFF_FLAGS=--record at 6 threads from an empty build folder (worktree at c0db200, whose stage inputs equal main's head): synthesis to detailed route and its reports done; in the timing ECO at the session's close; to be resumed from the same build folder"
+pass10,2026-12-29,c0db200,2,eco,,,,,,,,"make signoff SIGNOFF_FLAGS=--record at 6 threads from an empty build folder (worktree at c0db200, whose stage inputs equal main's head): synthesis to detailed route and its reports done; in the timing ECO at the session's close, which stopped it; its build folder was not kept, so it never ended"
+bench-1.2,2026-12-30,93a0650,2,rtl,,,,,,,,"signoff run --only lock,design,bench,coverage,mutants -j 3 on release 1.2's RTL with the new tests: bench 18 of 18 (26.8 s of simulation), lines 99.6%, branches 98.4%, mutants 90.0% / 75.0%; runs/repairs_1_2.rst"
+units-1.2,2026-12-30,93a0650,4,rtl,,,,,,,,"make ci-units: coincidence unit bench 5 of 5, clock select bench 0 faults at slow, typical and fast, chip bench at four lanes 3 of 3 (sample_count, scan_rst_n, bist_core_reset); 5 of 5, faults at every corner and 1 of 1 failing on release 1.1.1's RTL"
+ciflow-1.2,2026-12-30,93a0650,2,scan,,,,,,1062000,51.5,"make ci-flow, ci-early, ci-check at 12 threads: chains 8 x 1,238 flops, 0.0% apart; signoff run --early sdc 32 of 32, exceptions 3 of 3, constrained 26 of 26; ring_dout estimate at slow with ideal clocks 5.205 ns arrival, +34.5 ns slack"
+pass11,2026-12-30,93a0650,2,synth,,,,,,,,"make signoff SIGNOFF_FLAGS=--record at 12 threads from an empty build folder (worktree at 93a0650), started 02:10; release 1.2's first layout; had not reached the final database at the session's close"

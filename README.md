@@ -20,10 +20,26 @@ and the event buffer sits in the south-east under the event pads.
 
 ## Status
 
-The design is **not signed off**: sign-off's verdict on release 1.1.1 is
-SIGNOFF OPEN, and its one open item is a `tool:` row (below). The project's
-checks pass 11 of 11 on that layout, and `make bist-handoff` wrote its
-hand-off without overrides. The RTL was frozen at commit 455ee88.
+The design is **not signed off**. The main branch holds release 1.2's RTL
+and constraints, which repair seven faults of release 1.1.1
+(`runs/repairs_1_2.rst`): pile-up and pairing across the wrap of the 32-bit
+internal time, a BIST start written together with `CORE_RESET`, `rst_n`
+during a BIST run, assertions that looked back across an `rst_n` with no clock
+edge, `SAMPLE_COUNT` at four lanes, extra clock pulses when `scan_en` changes
+between shift and capture, and a `ring_dout` constraint weaker than the
+interface's 40 ns. Release 1.2 has no layout yet. Its first `make signoff`
+(run ``pass11``, 12 threads, from an empty build folder) had not reached the
+final database at the close of the session that started it, so sign-off, the
+project checks and the hand-off have no figures on it (`signoff/pending`).
+Its RTL passes the bench (18 of 18), coverage and mutants, and its stitched
+placement passes the CI flow checks.
+
+The last complete layout is release 1.1.1 (tag `release-1.1.1`, commit
+8e8328d), which has the faults above. Sign-off's verdict on it is SIGNOFF
+OPEN, with one `tool:` row (below); the project's checks pass 11 of 11 on it,
+and its hand-off was written without overrides. The rest of this section and
+the layout rows of the targets table describe it. Its RTL was frozen at
+commit 455ee88.
 
 Release 1.1.1 (tag `release-1.1.1`) is a functional ECO on release 1.1's
 final database. The frozen RTL holds the SRAMs' BIST chip enables at 0 in
@@ -36,7 +52,9 @@ configuration (`signoff/juazeiro_bist.toml`) with the same limits, a frozen
 table on release 1.1's database and goals of at most two added cells. Its run
 is ``bist2`` (`runs/bist_eco.rst`): `make bist-signoff SIGNOFF_FLAGS=--record`
 at 6 threads on run ``pass9``'s build folder, about 2 hours with fill,
-sign-off and checks. `make signoff` runs it after the main flow.
+sign-off and checks. From release 1.2 the RTL holds the two gates, and the
+ECO's make file (`flow/bist.mk`), patch, script and configuration run at
+commit 8e8328d; the Makefile no longer includes them.
 
 Release 1.1 (commit 230205b, tag `release-1.1`, run ``pass9``,
 `runs/ninth_pass.rst`) rebuilt the clock trees: each clock pad drives one
@@ -50,12 +68,10 @@ insertion delay at slow fell from about 3.1 to 2.4 ns, the clock buffers from
 thinnest hold at slow from +0.036 to +0.094 ns, and the clock slew check
 passes (worst clock pin 0.136 ns at slow against 0.15 ns). Its own layout
 fails the scan shift check on the BIST enables, so `make handoff` refused it.
-The main flow's `make checks` still fails that way, because the ECO leaves
-release 1.1's database as it is. `doc/release.rst` gives the three releases
-side by side.
+`doc/release.rst` gives the releases side by side.
 
 Items that stay open are listed in `signoff/pending` with their figures. The
-run records are `runs/bist_eco.rst`, `runs/ninth_pass.rst`,
+run records are `runs/repairs_1_2.rst`, `runs/bist_eco.rst`, `runs/ninth_pass.rst`,
 `runs/seventh_pass.rst`, `runs/clock_rebuild.rst`, `runs/sixth_pass.rst`,
 `runs/clock_slew_trial.rst`, `runs/fifth_pass.rst`, `runs/fourth_pass.rst`,
 `runs/third_pass.rst`, `runs/second_pass.rst` and `runs/clock_tree_route.rst`
@@ -94,13 +110,18 @@ release 1.1's GDS (the n-well part in 100 minutes, LU.c and LU.c1 in about
 parts ended with 0 markers (`doc/release.rst`). The kit's antenna deck, run by hand on release 1.0.1's
 layout, found 0 markers.
 
+The targets below give release 1.1.1's layout figures (run ``bist2``) and
+release 1.2's RTL figures (runs ``bench-1.2`` and ``units-1.2``), each row
+naming its run.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Channel throughput (sustained workload) | at least 99.5 MS/s | 100.04 MS/s (`bench_channel_msps`) | bench `workload` in sign-off's bench group, run `bist2` (release 1.1.1) |
+| Channel throughput (sustained workload) | at least 99.5 MS/s | 100.04 MS/s (`bench_channel_msps`) | bench `workload`, runs `bist2` (release 1.1.1) and `bench-1.2` |
 | Sample drops in the workload | 0 | 0 (the bench fails on a drop) | bench `workload`, run `bist2` |
-| Bench runs | all pass | 18 of 18 items on the patched RTL | sign-off bench group, run `bist2`; CI |
-| Line and branch coverage | 90% each | lines 99.6%, branches 98.0% | sign-off coverage group, run `bist2`; CI |
-| Mutants | 85% overall, 70% in control | 86.7% overall, 75% in control (release 1.1: 90%, see `runs/bist_eco.rst`) | sign-off mutants group, run `bist2`; CI, `runs/mutants.rst` |
+| Bench runs | all pass | 18 of 18 items on release 1.2's RTL, with the new tests; the coincidence and clock select unit benches and the four-lane runs pass (`runs/repairs_1_2.rst`) | `signoff run --only ...,bench`, runs `bench-1.2` and `units-1.2`; CI |
+| Line and branch coverage | 90% each | lines 99.6%, branches 98.4% | run `bench-1.2`; CI |
+| Mutants | 85% overall, 70% in control | 90.0% overall, 75.0% in control (release 1.1.1: 86.7% and 75%) | run `bench-1.2`; CI, `runs/mutants.rst` |
+| Ring output | valid 40 ns after the `ring_clk` edge | release 1.2 constrains it (output delay 60 ns); estimate on its stitched placement, ideal clocks, slow: arrival 5.2 ns; no layout figure yet | run `ciflow-1.2` |
 | Setup and hold, every mode, slow and fast, extracted | clean | sign-off: clean in every mode at slow, typical and fast; worst setup +0.345 ns (func, slow); worst hold +0.071 ns (shift and capture, fast), +0.094 ns at slow (func); the event outputs hold at every corner | run `bist2`, by mode and corner in `runs/bist_eco.rst` |
 | Global route overflow | 0 | 0 | run `pass9` (global route as trial `tree8`) |
 | Detailed route violations (router's count) | 0 | 0 after the whole design's routing, after the timing ECO's final rounds and after the functional ECO; antennas 0 after repair; sign-off's router check 0 markers | runs `pass9` and `bist2` |
@@ -134,7 +155,7 @@ the Makefile one by one (`make ci-steps` lists them):
 |---|---|
 | `make ci-proof` | proof on the kit's cell models that behind the shift constraints |
 | `make ci-bench` | `signoff run signoff/juazeiro.toml --only lock,design,bench,coverage,mutants` |
-| `make ci-bist` | the functional ECO's patch applied to a copy of the RTL, then `signoff run signoff/juazeiro_bist.toml --only lock,design,bench` on it |
+| `make ci-units` | the coincidence unit bench, the clock block's shift select bench at each corner's stagger, and the chip bench's lane-sensitive runs at four lanes |
 | `make ci-flow` | synthesis, floorplan, power grid, placement, region groups and scan stitching, failing on an unconstrained endpoint, an SDC name that matches nothing, an illegal macro or an unconnected supply |
 | `make ci-early` | `signoff run --early` on the stitched placement |
 | `make ci-check` | the floorplan and scan check: utilisation, halos, pad order, macro orientation, chains, routing layers |
@@ -143,25 +164,17 @@ Each flow stage writes a checkpoint under `build/juazeiro/<stage>/` and reruns
 only when the content of its inputs changes. `build/` is never committed.
 
 The full chip is built and judged by `make signoff`. It runs every stage from
-a clean checkout to release 1.1's GDS, then `signoff run
-signoff/juazeiro.toml` and `make checks` on it, then the functional ECO with
-its own sign-off and checks (`make bist-signoff`). It fails if either
-sign-off run fails or the ECO's project checks fail. The project checks of
-release 1.1's own layout are run and printed but do not decide, because that
-layout fails the scan shift check on the two enables that the ECO gates
-(`signoff/pending`), and the ECO's checks are the same checks on the delivered
-layout. `make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`. The flow runs at 6 threads (`THREADS` in
-`flow/settings.mk`; results repeat exactly at a fixed count). On this machine
-(15 cores) run ``pass9`` took 7 minutes to the stitched placement, then 34
-minutes for the clock trees, 34 for global route, 84 for detailed route, 247
-for the timing ECO and its fresh reports and 61 for the final database and the
-fill; the sign-off run took 58 minutes and the checks 71 (55 of them the clock
-slew check), about 10 hours in all, with other runs beside it. The functional
-ECO (run ``bist2``) adds about 2 hours: 13 minutes for the ECO, 57 for the
-fill, and sign-off and checks side by side in 62. Run ``pass6`` came out bit
-for bit as run ``pass5``, and ``pass9``'s stages up to global route as those
-of ``pass7`` and trial ``tree8``, which shows that a build repeats at 6
-threads.
+a clean checkout to the GDS, then `signoff run signoff/juazeiro.toml` and
+`make checks` on it, and fails if either fails (an open sign-off passes).
+`make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`. The
+flow runs at 12 threads (`THREADS` in `flow/settings.mk`; results repeat
+exactly at a fixed count). At 6 threads on this machine (15 cores) run
+``pass9`` took 7 minutes to the stitched placement, then 34 minutes for the
+clock trees, 34 for global route, 84 for detailed route, 247 for the timing
+ECO and its fresh reports and 61 for the final database and the fill; the
+sign-off run took 58 minutes and the checks 71 (55 of them the clock slew
+check), about 10 hours in all. Run ``pass6`` came out bit for bit as run
+``pass5``, which shows that a build repeats at a fixed thread count.
 
 | Target | What it builds |
 |---|---|
@@ -173,22 +186,18 @@ threads.
 | `make final` | final database and netlist, GDS with seal ring and fill (fine fill between the core's wires), the layout picture |
 | `make checks` | the project's own checks on the final layout (`build/juazeiro/checks/summary.txt`) |
 | `make handoff` | the hand-off views and reports, after a sign-off run (see `doc/integration.rst`) |
-| `make bist-signoff` | the functional ECO of release 1.1.1 on release 1.1's final database (`build/juazeiro_bist/`), its GDS, sign-off and project checks |
-| `make bist-handoff` | the hand-off of release 1.1.1, as `make handoff` does for release 1.1 |
 
-After `make signoff`, `make bist-handoff` collects the hand-off of release
-1.1.1 in `build/juazeiro_bist/handoff/` (`make handoff` does the same for
-release 1.1's layout in `build/juazeiro/handoff/`): the GDS with seal ring and
-fill, sign-off's netlist and SPEF at each corner, the SDC of each mode, the
-chip LEF, Liberty views at slow, typical and fast, timing and IR reports of
-the functional and shift modes, the scan shift and MBIST logs, and a
-manifest. It refuses a layout that sign-off did not judge or did not pass, or
-whose scan shift, shift IR or MBIST check failed, and reads every view back
-before it writes the manifest. `HANDOFF_IGNORE_VERDICT=1` builds the views of
-a failed sign-off for trials only and marks them NOT A RELEASE. On run
-``bist2`` plain `make bist-handoff` wrote and read back 39 files (512 MB) in
-about 7 minutes. On run ``pass9`` (release 1.1) `make handoff` refused the
-layout, since the project's scan shift check fails. See `doc/integration.rst`
+After `make signoff`, `make handoff` collects the hand-off in
+`build/juazeiro/handoff/`: the GDS with seal ring and fill, sign-off's
+netlist and SPEF at each corner, the SDC of each mode, the chip LEF, Liberty
+views at slow, typical and fast, timing and IR reports of the functional and
+shift modes, the scan shift and MBIST logs, and a manifest. It refuses a
+layout that sign-off did not judge or did not pass, or whose scan shift,
+shift IR or MBIST check failed, and reads every view back before it writes
+the manifest. `HANDOFF_IGNORE_VERDICT=1` builds the views of a failed
+sign-off for trials only and marks them NOT A RELEASE. Release 1.1.1's
+hand-off was written by `make bist-handoff` at commit 8e8328d's make files on
+run ``bist2`` (39 files, 512 MB, about 7 minutes). See `doc/integration.rst`
 and `doc/release.rst`.
 
 ## Tools
