@@ -56,6 +56,13 @@ Faults and tests
      - faults at all three corners (0.25 ns low and 1.05 ns high pulses at
        fast, 19.3 ns pulses at typical)
      - 0 faults at slow, typical and fast
+   * - (the same)
+     - (the same)
+     - ``scan_shift`` on the stitched placement's netlist: 42 scan_en changes,
+       pulses counted at the five clock muxes
+     - 90 faults on release 1.1.1's RTL (group 3 and the event clock rose
+       twice in a period, with 1 to 1.5 ns pulses)
+     - 0 faults; 8 chains of 1,238 flops shift out, 189 SRAM pins held
    * - ring_dout checked at 60 ns, promised at 40 ns
      - output delay 60 ns
      - sign-off slack on the layout (not yet run)
@@ -88,7 +95,9 @@ constrained (26 of 26), with the shift select latches' case analysis matched.
 Not done
 --------
 
-- The netlist shift simulation does not yet change scan_en between shift and
-  capture with gate delays (``signoff/pending``, row ``scan_en_netlist``).
+- The netlist shift simulation changes scan_en between shift and capture with
+  the cell models' delays (stagger delay cells 0.4 ns, flop outputs 0.1 ns),
+  not with an SDF of the layout at each corner (``signoff/pending``, row
+  ``scan_en_netlist``).
 - No layout, sign-off run, project check or hand-off of this RTL has ended
   yet (row ``layout_1_2``).

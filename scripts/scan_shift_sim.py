@@ -15,6 +15,9 @@ STAGGER_CELL = "sg13g2_dlygate4sd3_1"
 SRAMS = 13
 SRAM_ENABLE = re.compile(r"[AB]_(BIST_)?(MEN|WEN|REN)|[AB]_BIST_EN")
 SRAM_CLOCK = re.compile(r"[AB]_(BIST_)?CLK")
+# the output of each group's core clock mux and of the event clock mux
+CLOCK_ROOTS = [rf"u_core\.u_clock_reset\.g_core\[{group}\]\.u_mux\.u_cell" for group in range(4)] \
+              + [r"u_core\.u_clock_reset\.u_evt\.u_cell"]
 
 
 def fail(message):
@@ -203,6 +206,24 @@ def main():
             file.write(f"    {index}: return \"{plain(name)}/{pin}\";\n")
         file.write("    default: return \"none\";\n  endcase\nendfunction\n")
 
+    # write the clock root watch for the scan_en changes
+    roots = []
+    for pattern in CLOCK_ROOTS:
+        found = [name for cell, name in instances if cell.startswith("sg13g2_mux2") and re.fullmatch(pattern, plain(name))]
+        if len(found) != 1:
+            fail(f"clock mux {pattern} found {len(found)} times in the netlist")
+        roots.append(found[0])
+    with open(f"{BUILD}/clock_roots.svh", "w") as file:
+        file.write(f"localparam int CLOCK_ROOTS = {len(roots)};\n")
+        file.write("wire [CLOCK_ROOTS-1:0] clock_root;\n")
+        for index, name in enumerate(roots):
+            path = f"dut.{name} .X" if name.startswith("\\") else f"dut.{name}.X"
+            file.write(f"assign clock_root[{index}] = {path};\n")
+        file.write("function automatic string clock_root_name(int index);\n  case (index)\n")
+        for index, name in enumerate(roots):
+            file.write(f"    {index}: return \"{plain(name)}/X\";\n")
+        file.write("    default: return \"none\";\n  endcase\nendfunction\n")
+
     # compile the bench with delayed cell models
     step("building cell models with flop output and delay cell delays")
     models = subprocess.run([sys.executable, "scripts/sim_cells.py", f"{BUILD}/cells", netlist_path],
@@ -261,7 +282,15 @@ def main():
         figure += f"; {len(offending)} of {len(watch)} SRAM enable and clock pins not held: " + " ".join(offending)
     else:
         figure += f"; {len(macro_instances)} SRAMs, {len(watch)} enable and clock pins held"
-    if failed or offending:
+    select = re.search(r"select_changes=(\d+) select_faults=(\d+)", result)
+    if not select or int(select.group(1)) == 0:
+        fail(f"{figure}; no scan_en change result in '{result.strip()}'")
+    if int(select.group(2)):
+        figure += (f"; {select.group(2)} extra, missing or short clock pulses over {select.group(1)} scan_en changes "
+                   "between shift and capture")
+    else:
+        figure += f"; {select.group(1)} scan_en changes between shift and capture with one clean pulse a period in each group"
+    if failed or offending or int(select.group(2)):
         fail(figure)
     print(f"PASS scan_shift: {figure}", flush=True)
 

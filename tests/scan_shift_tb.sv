@@ -45,8 +45,9 @@ module scan_shift_tb;
     .scan_en(scan_en)
   );
 
-  // SRAM enable and clock pins of the netlist, written by the script
+  // SRAM enable and clock pins, and clock mux outputs, of the netlist, written by the script
   `include "sram_pins.svh"
+  `include "clock_roots.svh"
 
   bit watching = 1'b0;
   logic [SRAM_PINS-1:0] pin_last;
@@ -70,6 +71,63 @@ module scan_shift_tb;
   always @(sram_pin)
     if (watching)
       check_pins(1);
+
+  // count each clock root's rising edges and its pulse widths while scan_en changes
+  localparam realtime MIN_PULSE_NS = 15.0;
+  bit select_watch = 1'b0;
+  int select_faults = 0;
+  int root_edges [CLOCK_ROOTS];
+  realtime root_rose [CLOCK_ROOTS];
+  realtime root_fell [CLOCK_ROOTS];
+
+  for (genvar root = 0; root < CLOCK_ROOTS; root++) begin : g_root_watch
+    always @(clock_root[root]) begin
+      if (select_watch) begin
+        if (clock_root[root] === 1'b1) begin
+          root_edges[root]++;
+          if ($realtime - root_fell[root] < MIN_PULSE_NS) begin
+            select_faults++;
+            $display("scan_shift: %s low for %0.2f ns before %0.2f ns", clock_root_name(root),
+                     $realtime - root_fell[root], $realtime);
+          end
+          root_rose[root] = $realtime;
+        end else if (clock_root[root] === 1'b0) begin
+          if ($realtime - root_rose[root] < MIN_PULSE_NS) begin
+            select_faults++;
+            $display("scan_shift: %s high for %0.2f ns before %0.2f ns", clock_root_name(root),
+                     $realtime - root_rose[root], $realtime);
+          end
+          root_fell[root] = $realtime;
+        end else begin
+          select_faults++;
+          $display("scan_shift: %s unknown at %0.2f ns", clock_root_name(root), $realtime);
+        end
+      end
+    end
+  end
+
+  // one test_clk period with scan_en set at an offset after the rising edge, then one rising edge a root
+  task automatic select_period(realtime offset, logic value);
+    for (int root = 0; root < CLOCK_ROOTS; root++)
+      root_edges[root] = 0;
+    fork
+      begin
+        #(offset);
+        scan_en = value;
+      end
+    join_none
+    test_clk = 1'b1;
+    #(PERIOD_NS / 2.0);
+    test_clk = 1'b0;
+    #(PERIOD_NS / 2.0);
+    for (int root = 0; root < CLOCK_ROOTS; root++) begin
+      if (root_edges[root] != 1) begin
+        select_faults++;
+        $display("scan_shift: %s rose %0d times in the period before %0.2f ns", clock_root_name(root),
+                 root_edges[root], $realtime);
+      end
+    end
+  endtask
 
   int chain_length [CHAINS];
   int cycles;
@@ -205,7 +263,23 @@ module scan_shift_tb;
                    chain, chain_length[chain], errors, compared);
       end
     end
-    $display("RESULT failed=%0d sram_pins=%0d sram_faults=%0d", failed, SRAM_PINS, sram_faults);
+
+    // change scan_en between shift and capture across its window, 20 to 30 ns after the edge
+    for (int root = 0; root < CLOCK_ROOTS; root++) begin
+      root_rose[root] = -100.0;
+      root_fell[root] = -100.0;
+    end
+    select_watch = 1'b1;
+    for (int step = 0; step <= 20; step++) begin
+      select_period(20.0 + 0.5 * step, 1'b0);
+      select_period(20.0 + 0.5 * step, 1'b1);
+      select_period(PERIOD_NS, 1'b1);
+    end
+    select_watch = 1'b0;
+    $display("scan_shift: 42 scan_en changes between shift and capture, %0d clock faults at %0d clock muxes",
+             select_faults, CLOCK_ROOTS);
+    $display("RESULT failed=%0d sram_pins=%0d sram_faults=%0d select_changes=42 select_faults=%0d", failed, SRAM_PINS,
+             sram_faults, select_faults);
     $finish;
   end
 
