@@ -135,7 +135,7 @@ naming its run.
 | Clock-pin slew | 0.15 ns at slow on every clock pin; 0.195 ns on each clock pad's output and its one buffer's input (the pad's own limit, `doc/specification.rst`) | passes: 0 pins over in func, shift and capture at slow, typical and fast; worst clock pin 0.136 ns at slow (a level-one buffer input of a gated tree), clock pad nets 0.182 ns; release 1.0.1: 0.227 ns and 0.261 ns | `make checks` (clock_slew), run `bist2`; by pin class in `runs/ninth_pass.rst` |
 | Scan shift, MBIST, four-state reset on the final netlist | pass | 8 of 8 chains shift out after exactly their length (1,233 cycles), and all 189 SRAM enable and clock pins are held in shift; MBIST result 0; 0 unknown outputs. Release 1.1's own layout fails scan shift (26 BIST enable pins toggle, `signoff/pending`) | `make checks`, runs `bist2` and `pass9` |
 | Scan chain balance | within 10% | 0.0% (1,233 flops a chain) | `make checks` (floorplan_final), run `bist2` |
-| Core utilisation at RTL freeze | 52% | 51.3% on the stitched placement (cells 1.054 mm2, macros 1.120 mm2, core 4.237 mm2) | `make checks` (floorplan_placed), run `pass9` |
+| Core utilisation at RTL freeze | 52% | 51.3% on the stitched placement (cells 1.054 mm2, macros 1.120 mm2, core 4.237 mm2); release 1.2's RTL 51.5% (cells 1.062 mm2) in the same core | `make checks` (floorplan_placed), run `pass9`; `make ci-check`, run `ciflow-1.2` |
 | Cell count | 64,000 planned in the limits (twice the first estimate of 32,000), at most 96,000 | 49,014 cells of logic, buffers and ties aside (sign-off size group); 70,163 cells placed after the timing ECO (release 1.0.1: 70,359), and 2 more after the functional ECO | runs `bist2` and `pass9` |
 
 The functional IR limit of 1.6% at the workload's power stands for the
