@@ -297,12 +297,15 @@ No event waits for its window. A same-end peak that arrives after its pair
 has left becomes a new candidate and carries its own pile-up flag. A candidate
 stays until it pairs or is replaced, or until it expires.
 
-A candidate and the last time of an end expire 513 to 1024 core cycles after
-their peak reaches the coincidence unit, and an end with an expired last time
-counts as having had no earlier peak. A peak reaches the unit at most 37
-cycles after its time while frames arrive at their rate, so an entry expires
-only once no later peak can pair with it or be piled up by it, and expiry
-never changes an outcome of the rules above.
+The last time of an end expires 513 to 1024 core cycles after its peak
+reaches the coincidence unit, and a candidate 514 to 1025 cycles after. An
+end with an expired last time counts as having had no earlier peak. A peak
+reaches the unit at most 37 cycles after its time while frames arrive at
+their rate, so an entry expires only once no later peak can pair with it or
+be piled up by it, and expiry changes no outcome of the rules above. A peak
+that reaches the unit after a pause in the frames (an ADC reset, or
+``adc_clk`` stopped) can find the entries of peaks before the pause expired or
+not: whether it pairs with them or is piled up by them is then free.
 
 Position
 ~~~~~~~~

@@ -38,6 +38,7 @@ module mbist
   phase_t phase;
   bist_t bus;
   logic enable_held;
+  logic reset_seen;
   logic core_reset_before;
   logic accept;
   logic [2:0] element;
@@ -61,8 +62,8 @@ module mbist
     end
   end
 
-  // start only with the core held in reset and the event port quiet
-  assign accept = start & core_reset & core_reset_before & port_idle & (phase == IDLE);
+  // start only with the core held in reset and the event port quiet, and BIST_EN cleared
+  assign accept = start & core_reset & core_reset_before & port_idle & ~reset_seen & (phase == IDLE);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -94,7 +95,10 @@ module mbist
   // The bus leaves on flops: BIST_EN rises two cycles before the first
   // access and falls one cycle after the last, with every memory enable low
   // in between, as the wrappers check.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The march and its enables have no asynchronous reset either. An rst_n at any time would
+  // clear an enable just ahead of a clock edge at which BIST_EN could change too, so the core
+  // reset clears them at its first edge, and BIST_EN a clock edge later.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= IDLE;
       element <= '0;
@@ -159,11 +163,13 @@ module mbist
     end
   end
 
-  // BIST_EN has no asynchronous reset. A reset that cuts a run clears the memory enables at
-  // once and BIST_EN at the next clock edge, so the enables are low for a cycle before
-  // BIST_EN falls, as the SRAMs need.
+  // clear BIST_EN one edge after the march's enables
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    reset_seen <= ~rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen) begin
       enable_held <= 1'b0;
     end else if (accept) begin
       enable_held <= 1'b1;
