@@ -215,3 +215,64 @@ so.
        bit a peak uses, so a veto at the pulse applies to its shaped peak.
        Coincidence drops vetoed events and counts them.
      - Bench run ``veto`` (delay 0 and the peaking time, one end only).
+
+Review of release 1.2
+---------------------
+
+Release 1.2 changes the coincidence unit's state (entries that expire), the
+shift select of the stagger groups (a latch on each select) and the BIST
+controller's reset. A reviewer who had no part in these changes worked cases
+through them with the specification, the interface and the RTL, and
+simulated the failing ones. Each row below gives the case and what release
+1.2 carries for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - Frames stop for over about 512 core cycles (an ADC reset over the
+       ring, ``adc_clk`` stopped) between two ends' peaks of one tube. The
+       later peak reaches the unit after the first one's candidate has
+       expired, so a pair that the rules give is lost, or kept, depending on
+       the phase of the age counter.
+     - medium
+     - No change to the RTL: a pause in the frames already stops the data.
+       The interface now says that the outcome for peaks across a pause is
+       free.
+     - Missing: no bench run pauses the frames between two ends' peaks.
+   * - R3-2
+     - A candidate expires one cycle later than an end's last time, while
+       the interface gave one range for both.
+     - low
+     - The interface gives 513 to 1024 cycles for a last time and 514 to
+       1025 for a candidate.
+     - The reviewer's bench of the unit over all 512 counter phases.
+   * - R3-3
+     - ``rst_n`` falls just before a core clock edge in a BIST run. The
+       enables clear at once and ``BIST_EN`` at that edge, 0.3 ns later, not
+       a cycle later.
+     - high
+     - The march, its enables and ``BIST_EN`` have no asynchronous reset.
+       The core reset clears the enables at its first edge and ``BIST_EN``
+       at the next.
+     - Bench run ``bist_rst_n``; a bench of the reset synchroniser and the
+       controller: the enables fall one cycle (8.33 ns) before ``BIST_EN``,
+       and nothing changes while the clock is stopped.
+   * - R3-4
+     - The select latch of a group opens on the NOR of ``test_clk`` and the
+       delayed clock. If the NOR sees the delayed clock fall more than about
+       0.3 ns before the mux does, a ``scan_en`` change gives short or extra
+       pulses. Static timing does not see it, since the latch outputs are
+       held by case analysis.
+     - medium
+     - Not yet mended. On the stitched placement each group's NOR, latch and
+       mux stand within about 10 um, with no buffer on the delayed clock's
+       net.
+     - Missing: a measure of that skew on the final layout
+       (``signoff/pending``, row ``scan_en_netlist``).

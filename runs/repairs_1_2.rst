@@ -82,6 +82,18 @@ A chip-level version of the wrap test, which forced the timebase counter, was
 written and left out, because a sign-off bench may not reach inside the
 design. The unit bench stands in for it.
 
+Review
+------
+
+A review of the changed units (``doc/design_review.rst``, R3-1 to R3-4) found
+that an ``rst_n`` falling 0.3 ns before a core clock edge still let
+``BIST_EN`` fall 0.3 ns after the enables, not a cycle. Commit d42169a takes
+the asynchronous reset off the BIST march, its enables and ``BIST_EN``: on a
+bench of the reset synchroniser and the controller the enables then fall
+8.33 ns (one cycle) before ``BIST_EN``, and the chip bench passes 18 of 18.
+The review's other findings changed the interface's expiry wording, and one
+(the select latch's skew, R3-4) waits for a layout.
+
 CI flow on this RTL
 -------------------
 

@@ -27,12 +27,16 @@ internal time, a BIST start written together with `CORE_RESET`, `rst_n`
 during a BIST run, assertions that looked back across an `rst_n` with no clock
 edge, `SAMPLE_COUNT` at four lanes, extra clock pulses when `scan_en` changes
 between shift and capture, and a `ring_dout` constraint weaker than the
-interface's 40 ns. Release 1.2 has no layout yet. Its first `make signoff`
-(run ``pass11``, 12 threads, from an empty build folder) had not reached the
-final database at the close of the session that started it, so sign-off, the
+interface's 40 ns. Release 1.2 has no layout yet. Its `make signoff` runs
+(``pass11``, then ``pass11b`` on the RTL with the review's fix; 12 threads,
+from an empty build folder) had not reached the final database at the close
+of the session that started them, so sign-off, the
 project checks and the hand-off have no figures on it (`signoff/pending`).
 Its RTL passes the bench (18 of 18), coverage and mutants, and its stitched
-placement passes the CI flow checks.
+placement passes the CI flow checks. A review of the changed units
+(`doc/design_review.rst`, R3-1 to R3-4) led to one more RTL fix, in the BIST
+controller's reset, and leaves one item for the layout (the select latch's
+skew).
 
 The last complete layout is release 1.1.1 (tag `release-1.1.1`, commit
 8e8328d), which has the faults above. Sign-off's verdict on it is SIGNOFF
