@@ -84,4 +84,5 @@ units-1.2,2026-12-30,93a0650,4,rtl,,,,,,,,"make ci-units: coincidence unit bench
 ciflow-1.2,2026-12-30,93a0650,2,scan,,,,,,1062000,51.5,"make ci-flow, ci-early, ci-check at 12 threads: chains 8 x 1,238 flops, 0.0% apart; signoff run --early sdc 32 of 32, exceptions 3 of 3, constrained 26 of 26; ring_dout estimate at slow with ideal clocks 5.205 ns arrival, +34.5 ns slack"
 pass11,2026-12-30,93a0650,2,cts,-0.161,-0.234,0.049,,,1230548,55.5,"make signoff SIGNOFF_FLAGS=--record at 12 threads from an empty build folder (worktree at 93a0650), started 02:10; release 1.2's first layout. Synthesis to scan stitching 5 minutes, clock trees 15 minutes (tree stage at slow in func: setup -0.161 ns, hold +0.088 ns; fast hold +0.049 ns in shift and capture; 67,060 cells, 1,862 hold cells, 2.47% of cell area); stopped in global route at 02:48 after the review's BIST fix changed the RTL"
 ci-c464ae8,2026-12-30,c464ae8,2,ci,,,,,,,,"bash .ci/run on a clean clone with an empty HOME: 8 steps passed, 0 failed, 9 minutes 52 seconds (ci-units added, ci-bist gone); the clone of 9a785a2 before it also 8 of 8 in 11 minutes"
-pass11b,2026-12-30,d42169a,2,synth,,,,,,,,"the same command in the same worktree and build folder at d42169a (BIST controller without asynchronous reset), started 02:49; synthesis onward rerun since the RTL changed; had not reached the final database at the landing, and the session's end stops it"
+pass11b,2026-12-30,d42169a,2,cts,-0.906,-3.137,0.045,,,1233442,55.5,"the same command in the same worktree and build folder at d42169a (BIST controller without asynchronous reset), started 02:49; synthesis onward rerun since the RTL changed. Tree stage 15 minutes: at the slow corner alone func setup -0.906 ns (TNS -3.137), hold +0.045 ns; at the fast corner alone hold +0.050 ns or more in every mode; 67,479 cells, 2,729 hold cells (3.62% of cell area). Global route before repair: func slow -4.396 ns. In global route repair at the landing; the session's end stops it"
+ci-c5cd4b6,2026-12-30,c5cd4b6,2,ci,,,,,,,,"bash .ci/run on a clean clone with an empty HOME: 8 steps passed, 0 failed, 10 minutes 30 seconds; mutants 90.0% / 75.0% on d42169a's RTL (signoff run --only lock,design,bench,coverage,mutants, bench 18 of 18)"
