@@ -342,4 +342,22 @@ module juazeiro_core
 
   assign evt_valid = evt_valid_functional;
 
+  // The event port copies the evt_clk divider in evt_phase and steps its sequencer only in
+  // the core cycles where evt_phase is 1, which end where evt_clk falls; so the sequencer
+  // never changes where evt_clk rises. The functional constraints' hold multicycle from the
+  // sequencer to the event output registers rests on this check. Scan shifting loads both
+  // registers freely, so after test mode the check waits for the next reset.
+  logic phase_checked;
+
+  always_ff @(posedge clk_core[GROUP_CONTROL] or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      phase_checked <= 1'b1;
+    end else if (test_mode) begin
+      phase_checked <= 1'b0;
+    end
+  end
+
+  assert property (@(posedge clk_core[GROUP_CONTROL]) disable iff (!rst_core_n)
+    !phase_checked || test_mode || u_event_port.evt_phase == u_clock_reset.evt_divider);
+
 endmodule
