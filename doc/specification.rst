@@ -269,6 +269,15 @@ chain of delay cells ahead of every event pad for the rest (four cells a pad
 on run ``pass4``), so the nine outputs keep equal delays to the forwarded
 clock.
 
+The event port's sequencer (byte index, slot and sending flag) runs on
+``core_clk`` and steps only in the core cycles where ``evt_clk`` falls, so the
+output registers see it stable for one core period on each side of every
+``evt_clk`` rise. The functional constraints check the hold of these paths
+against the sequencer's next change, one core period after the rise, and an
+assertion in the core checks that the port's phase register follows the
+divider. The two-event store, written at any core edge, keeps the default
+hold check.
+
 ``test_mode`` high replaces every functional clock by ``test_clk``. The flops
 fall into four groups, one a floorplan region with a quarter of the flops, and
 each group has its own core clock mux. In shift (``scan_en`` high) the clock of group g passes g

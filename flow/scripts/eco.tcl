@@ -104,6 +104,11 @@ proc event_hold {database} {
     if {![regexp {EVENT_HOLD_COUNT (\d+)} $text -> count]} {
       fail "no event hold list in $log"
     }
+    if {![regexp -line {^EVENT_SETUP (\S+) (\S+)$} $text -> setup_endpoint setup_slack]} {
+      fail "no event setup line in $log"
+    }
+    puts [format "ECO: setup into evt_divided at the %s corner alone %.3f ns (%s)" $corner \
+      $setup_slack $setup_endpoint]
     set step [dict get $::env(EVENT_HOLD_STEP) $corner]
     foreach {- endpoint slack} [regexp -all -inline -line {^EVENT_HOLD (\S+) (\S+)$} $text] {
       set cells [expr {int(ceil(($::env(HOLD_MARGIN) - $slack) / $step))}]

@@ -36,3 +36,13 @@ foreach path [find_timing_paths -path_delay min -scenes func_$corner -group_path
   incr count
 }
 puts "EVENT_HOLD_COUNT $count"
+
+# setup into the divided clock at this corner alone, which the two-corner session leaves out
+set setup_paths [find_timing_paths -path_delay max -scenes func_$corner -to [get_clocks evt_divided] \
+  -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+if {![llength $setup_paths]} {
+  fail "no setup path into evt_divided"
+}
+set path [lindex $setup_paths 0]
+puts [format "EVENT_SETUP %s %.4f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+

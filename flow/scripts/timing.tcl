@@ -27,10 +27,16 @@ proc read_corners {} {
 # the two-corner session read evt_data[5] at -0.667 ns against the forwarded clock, setup
 # repair took out the delay chains ahead of the event pads, and each corner alone read the
 # port with room. Setup to the forwarded clock is therefore read in single-corner sessions.
+# The same holds for setup to the divided clock: a two-corner session on run pass12's tree
+# stage timed the event output registers' clock at slow with the fast corner's delays up to
+# the divider (2.5 ns early), and read -2.47 ns into g_data_hold where the slow corner alone
+# read +0.003 ns over the whole design. At global route it read -4.1 ns there, and setup
+# repair worked on these paths. Setup to the divided clock is read, and not repaired, in
+# single-corner sessions.
 proc event_clock_exceptions {} {
   set_false_path -hold -to [get_clocks {evt_divided evt_clk}]
   set_false_path -hold -from [get_clocks evt_divided]
-  set_false_path -setup -to [get_clocks evt_clk]
+  set_false_path -setup -to [get_clocks {evt_divided evt_clk}]
 }
 
 # keep repair off the delay lines' cells
