@@ -401,6 +401,7 @@ it is low. The port leaves reset through a synchroniser on its own clock, so
 the receiver takes no byte at the first two rising edges of ``evt_clk`` after
 ``rst_n`` rises. ``evt_data`` and ``evt_valid`` change just after each rising edge
 of ``evt_clk`` and the receiver samples them at the next rising edge.
+``evt_data`` has no meaning while ``evt_valid`` is low.
 
 Every rising edge of ``evt_clk`` at which ``evt_valid`` is high transfers one
 byte, whatever ``evt_ready`` is. The eight bytes of an event go out on eight

@@ -272,11 +272,13 @@ clock.
 The event port's sequencer (byte index, slot and sending flag) runs on
 ``core_clk`` and steps only in the core cycles where ``evt_clk`` falls, so the
 output registers see it stable for one core period on each side of every
-``evt_clk`` rise. The functional constraints check the hold of these paths
-against the sequencer's next change, one core period after the rise, and an
-assertion in the core checks that the port's phase register follows the
-divider. The two-event store, written at any core edge, keeps the default
-hold check.
+``evt_clk`` rise. The two-event store is written at any core edge, but never
+in the slot that is being sent, and ``evt_data`` has no meaning while
+``evt_valid`` is low. The functional constraints therefore check the hold of
+the paths from the sequencer and the store into the output registers against
+the next core edge after the rise. An assertion in the core checks that the
+port's phase register follows the divider, and two in the port check that the
+slot being sent stays filled and is not written.
 
 ``test_mode`` high replaces every functional clock by ``test_clk``. The flops
 fall into four groups, one a floorplan region with a quarter of the flops, and

@@ -13,7 +13,7 @@ CHECKS_DIR ?= $(BUILD)/checks
 # stop a script after this many seconds and count it as failed
 CHECKS_TIMEOUT ?= 3600
 
-CHECK_NAMES := hold_area floorplan_placed floorplan_final offset_registers tm2_spacing clock_slew stagger shift_ir \
+CHECK_NAMES := hold_area floorplan_placed floorplan_final offset_registers tm2_spacing clock_slew stagger select_latch shift_ir \
                reset_x scan_shift mbist
 CHECK_TARGETS := $(addprefix check-,$(subst _,-,$(CHECK_NAMES)))
 RUN_CHECKS := python3 scripts/run_checks.py --database $(CHECKS_ODB) --gds $(CHECKS_GDS) \

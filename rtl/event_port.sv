@@ -167,4 +167,10 @@ module event_port
   assert property (@(posedge clk) disable iff (!rst_n)
     read_valid |-> !store_valid[fill_slot]);
 
+  // the slot being sent stays filled until its last byte
+  // With the check above, the selected store bits never change while a byte is sent, which
+  // the functional constraints' hold multicycle into the output registers rests on.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !sending || store_valid[send_slot]);
+
 endmodule

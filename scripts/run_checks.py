@@ -10,7 +10,7 @@ import threading
 import time
 
 ORDER = ("hold_area", "floorplan_placed", "floorplan_final", "offset_registers", "tm2_spacing", "clock_slew",
-         "stagger", "shift_ir", "reset_x", "scan_shift", "mbist")
+         "stagger", "select_latch", "shift_ir", "reset_x", "scan_shift", "mbist")
 
 LIMITS = {
     "hold_area": "under 10% of cell area",
@@ -20,6 +20,7 @@ LIMITS = {
     "tm2_spacing": "5 um beside a line over 5 um wide",
     "clock_slew": "CLOCK_SLEW_LIMIT, clock pad nets CLOCK_PAD_SLEW_LIMIT, every corner and mode",
     "stagger": "groups in order, 1 ns steps at fast, 1.5 ns about each group mean",
+    "select_latch": "NOR of each shift select at most 0.3 ns early on a fall or late on a rise, every corner",
     "shift_ir": "2% a rail",
     "reset_x": "no unknown output after reset",
     "scan_shift": "8 chains shift their length, SRAM enables and clocks held",
@@ -45,6 +46,7 @@ def commands(args):
         "tm2_spacing": ([os.environ.get("PYTHON_EXE", python), "scripts/tm2_spacing.py", args.gds], {}),
         "clock_slew": ([python, "scripts/clock_slew.py", args.database], {}),
         "stagger": ([python, "scripts/stagger.py", args.database], {}),
+        "select_latch": ([python, "scripts/select_latch.py", args.database], {}),
         "shift_ir": ([python, "scripts/shift_ir.py", args.database], {}),
         "reset_x": (["bash", "scripts/reset_x_sim.sh", args.netlist], {}),
         "scan_shift": ([python, "scripts/scan_shift_sim.py", args.netlist, args.chains], {}),
@@ -86,6 +88,8 @@ def figure_of(name, message, log):
                 f"clock pad nets {pads[3]} ns ({pads[0]}) against {pads[4]} ns")
     if name == "stagger":
         return first(r"^steps (.*? ns)", message)
+    if name == "select_latch":
+        return first(r"^(worst margin \S+ ns \(.*?\))", message)
     if name == "shift_ir":
         drops = re.findall(r"(VDD|VSS) [\d.]+ mV \(([\d.]+%)\)", message)
         return ", ".join(f"{rail} {drop}" for rail, drop in drops) or None

@@ -54,14 +54,16 @@ set event_outputs [get_ports {evt_data[*] evt_valid}]
 set_output_delay -clock evt_clk -max 7.0 $event_outputs
 set_output_delay -clock evt_clk -min -1.0 $event_outputs
 
-# event port sequencer into the event output registers
+# event port sequencer and store into the event output registers
 # byte_index, send_slot and sending step only in the core cycles where evt_clk falls (the
 # port's evt_phase copies the divider, and an assertion in the core checks that it does),
-# so they never change at an evt_clk rise. The output registers there take values set one
-# core period earlier, and the next change comes one core period after the rise: the hold
-# check is made against that next launch edge. Setup keeps its one core period.
+# so they never change at an evt_clk rise. The slot being sent is never written while it is
+# sent (two assertions in the port), and evt_data has no meaning while evt_valid is low. So
+# no bit that the output registers take with evt_valid high changes at the rise, and the
+# hold check is made against the next core edge. Setup keeps its one core period.
 set_multicycle_path -hold 1 -start \
-  -from [get_cells {u_core.u_event_port.byte_index* u_core.u_event_port.send_slot* u_core.u_event_port.sending*}] \
+  -from [get_cells {u_core.u_event_port.byte_index* u_core.u_event_port.send_slot* u_core.u_event_port.sending*
+    u_core.u_event_port.store[*}] \
   -to [get_clocks evt_divided]
 
 # control ring
