@@ -271,8 +271,12 @@ simulated the failing ones. Each row below gives the case and what release
        pulses. Static timing does not see it, since the latch outputs are
        held by case analysis.
      - medium
-     - Not yet mended. On the stitched placement each group's NOR, latch and
-       mux stand within about 10 um, with no buffer on the delayed clock's
-       net.
-     - Missing: a measure of that skew on the final layout
-       (``signoff/pending``, row ``scan_en_netlist``).
+     - Measured. The project check ``select_latch`` (``make checks``) reads
+       each group's clock arrivals at the NOR and at the mux at slow, typical
+       and fast, and fails beyond 0.3 ns in the unsafe direction. The NOR and
+       the mux share each clock net.
+     - ``select_latch`` on run ``pass12``'s global route: worst margin
+       -0.083 ns against -0.3 ns (min against max arrival, group 3, delayed
+       clock, rise, slow), pass; with a delay cell put before group 2's NOR
+       (a test copy), -0.666 ns, fail. The final layout's figure comes from
+       its ``make checks``.

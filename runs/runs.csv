@@ -86,3 +86,8 @@ pass11,2026-12-30,93a0650,2,cts,-0.161,-0.234,0.049,,,1230548,55.5,"make signoff
 ci-c464ae8,2026-12-30,c464ae8,2,ci,,,,,,,,"bash .ci/run on a clean clone with an empty HOME: 8 steps passed, 0 failed, 9 minutes 52 seconds (ci-units added, ci-bist gone); the clone of 9a785a2 before it also 8 of 8 in 11 minutes"
 pass11b,2026-12-30,d42169a,2,cts,-0.906,-3.137,0.045,,,1233442,55.5,"the same command in the same worktree and build folder at d42169a (BIST controller without asynchronous reset), started 02:49; synthesis onward rerun since the RTL changed. Tree stage 15 minutes: at the slow corner alone func setup -0.906 ns (TNS -3.137), hold +0.045 ns; at the fast corner alone hold +0.050 ns or more in every mode; 67,479 cells, 2,729 hold cells (3.62% of cell area). Global route before repair: func slow -4.396 ns. In global route repair at the landing; the session's end stops it"
 ci-c5cd4b6,2026-12-30,c5cd4b6,2,ci,,,,,,,,"bash .ci/run on a clean clone with an empty HOME: 8 steps passed, 0 failed, 10 minutes 30 seconds; mutants 90.0% / 75.0% on d42169a's RTL (signoff run --only lock,design,bench,coverage,mutants, bench 18 of 18)"
+pass11b-end,2026-12-30,d42169a,2,groute,,,,,,,,"run pass11b was stopped by the session's end in global route repair, before the global route database was written; not resumed, since its tree stage's worst path (byte_index to g_data_hold[3], -0.906 ns at slow) carried about 6 ns of delay cells from a hold check that the event port's timing does not need (run pass12)"
+rtl-1d1a357,2026-12-30,1d1a357,2,rtl,,,,,,,,"signoff run --only lock,design,bench -j 4: 18 of 18 with the core assertion that evt_phase follows the evt_clk divider; the same bench with evt_phase reset to 1 (copy of the RTL, +test=workload): FAIL on that assertion; coverage and mutants -j 2: lines 99.6%, branches 98.4%, mutants 90.0% / 75.0%"
+pass12a,2026-12-30,1d1a357,2,groute,0.036,0.000,-0.184,0,,1244637,55.8,"make signoff SIGNOFF_FLAGS=--record at 12 threads in pass11's build folder, worktree at 1d1a357 (hold multicycle from the event port's sequencer), synthesis onward rerun. Tree stage at slow alone setup +0.003 ns, hold +0.081 ns; fast alone hold +0.050 ns; 1,861 hold cells. Global route: the two-corner session read -4.235 ns (setup into evt_divided, timed with the fast corner's delays up to the divider) and repair worked on it; at each corner alone afterwards slow setup +0.036 ns, hold -0.121 ns and fast hold -0.184 ns on store to g_data_hold. Stopped in detailed route"
+pass12b,2026-12-30,1738884,2,groute,-2.077,,0.055,0,,1244842,55.8,"the same from the tree stage at 1738884 (two-corner sessions leave setup into evt_divided out): tree stage equal to pass12a; global route two-corner -1.672 ns before repair, +0.038 ns after; slow corner alone -2.077 ns into g_data_hold[6] (byte_index path carrying 8 delay cells of the fast corner's hold repair for the store paths, which share its last gates); stopped in detailed route"
+rtl-44531a5,2026-12-30,44531a5,2,rtl,,,,,,,,"signoff run --only lock,design,bench -j 4: 18 of 18 with the port assertion that the slot being sent stays filled; with store_valid cleared at every byte (copy of the RTL, +test=workload): FAIL on that assertion; --only lock,design,bench,coverage,mutants -j 2: lines 99.6%, branches 98.4%, mutants 90.0% / 75.0% (same survivors as on d42169a)"
