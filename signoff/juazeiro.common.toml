@@ -73,24 +73,24 @@ reason = "10 pF board load on the output pads, inside the range of their delay t
 # it. Sign-off holds a port register to the mean arrival of all the clock's registers, which lies
 # between groups 1 and 2, so every group's chain ends are listed, with the busy, ring and event
 # output registers. The block below is written by scripts/offset_registers.py from the scan
-# chains report of the build (run pass4), since the chain ends follow the stitched placement. The
+# chains report of the build (run pass12), since the chain ends follow the stitched placement. The
 # listed registers are not held to the mean in the functional mode either, where the ring and
 # event port registers among them lie within 0.4 ns of their clocks' means on run pass3.
 # begin shift port registers (scripts/offset_registers.py)
 [[timing.offset]]
-name = ["u_core.u_position_pipe.stage_time[263]$_DFF_P_", "u_core.g_lane[0].u_lane.g_second_sum[7].value[16]$_DFF_PN0_", "u_core.g_lane[0].u_lane.g_second_sum[6].value[21]$_DFF_PN0_", "u_core.u_mbist.raw_word[23]$_DFF_PN0_"]
+name = ["u_core.u_position_pipe.stage_time[180]$_DFF_P_", "u_core.g_lane[1].u_lane.first_sum_bank[230]$_DFF_PN0_", "u_core.g_lane[1].u_lane.first_sum_bank[2]$_DFF_PN0_", "u_core.u_mbist.raw_word[23]$_DFF_PN0_"]
 reason = "scan chain ends of stagger group 0, on the undelayed test clock in shift mode"
 
 [[timing.offset]]
-name = ["u_core.u_event_order.entry[993]$_DFF_PN0_", "u_core.g_lane[0].u_lane.g_channel[2].amplitude_held[4]$_DFF_PN0_", "u_core.u_coincidence.entry_amplitude[10]$_SDFF_PN0_", "u_core.u_mbist.raw_word[31]$_DFF_PN0_"]
+name = ["u_core.u_position_pipe.stage_time[4]$_DFF_P_", "u_core.g_lane[1].u_lane.g_second_sum[0].value[28]$_DFF_PN0_", "u_core.g_lane[1].u_lane.baseline_bank[93]$_DFF_PN0_", "u_core.u_mbist.raw_word[30]$_DFF_PN0_"]
 reason = "scan chain ends of stagger group 1, clocked about 2 ns after group 0 in shift mode"
 
 [[timing.offset]]
-name = ["u_core.u_event_port.store[23]$_DFFE_PN0P_", "u_core.u_coincidence.last_time[0][128]$_DFFE_PP_", "u_core.u_coincidence.candidate_valid[13]$_DFFE_PN0P_", "u_core.u_position_pipe.divide_quotient[33]$_SDFF_PN1_"]
+name = ["u_core.u_event_port.store[88]$_DFFE_PN0P_", "u_core.u_coincidence.candidate_time[0][37]$_DFFE_PP_", "u_core.u_coincidence.candidate_time[0][133]$_DFFE_PP_", "u_core.u_mbist.raw_word[63]$_DFF_PN0_"]
 reason = "scan chain ends of stagger group 2, clocked about 4 ns after group 0 in shift mode"
 
 [[timing.offset]]
-name = ["u_core.u_event_port.store[42]$_DFFE_PN0P_", "u_core.u_coincidence.last_time[1][87]$_DFFE_PP_", "u_core.u_coincidence.last_time[1][52]$_DFFE_PP_", "u_core.u_position_pipe.entry_data[72]$_DFF_P_"]
+name = ["u_core.u_event_port.u_valid_hold.in$_DFF_PN0_", "u_core.u_coincidence.candidate_time[1][137]$_DFFE_PP_", "u_core.u_coincidence.candidate_time[1][136]$_DFFE_PP_", "u_core.u_mbist.table_word[72]$_DFF_PN0_"]
 reason = "scan chain ends of stagger group 3, clocked about 6 ns after group 0 in shift mode"
 
 [[timing.offset]]
