@@ -214,11 +214,16 @@ wrappers hold ``BIST_EN`` and the memory enables at 0, the BIST port's
 memory, write and read enables included. In shift they stop the macro clocks
 with a clock gate. The memory enables are low for one cycle on each side of
 every ``BIST_EN`` change, and the wrappers assert it. The BIST controller's
-march, its memory enables and ``BIST_EN`` have no asynchronous reset. The
-core reset clears the enables at its first core clock edge and ``BIST_EN`` at
-the next, so a reset that cuts a run, at any time, keeps the enables low for
-a cycle before ``BIST_EN`` falls. While the core clock is stopped nothing
-changes, and the SRAMs, which act only at a clock edge, stay idle. The controller judges a start on ``CORE_RESET`` as it stood before the
+memory, write and read enables have an asynchronous reset, so ``rst_n`` stops
+every BIST access at once, also while the core clock is stopped and whatever
+a scan shift left in these flops when ``test_mode`` falls. Its march (phase,
+element, address and data) and ``BIST_EN`` have none: the core reset, which
+the reset synchroniser holds over at least one core clock edge, clears the
+march at its first edge and ``BIST_EN`` at the next, so a reset that cuts a
+run, at any time, keeps the enables low for a cycle before ``BIST_EN``
+falls. The functional memory enables come from registers that ``rst_n``
+clears at once, so no memory is read or written at an edge while ``rst_n``
+is low. The controller judges a start on ``CORE_RESET`` as it stood before the
 write, because the lanes, the position pipeline and the ordering unit are
 still running in the cycle after a write that sets it.
 

@@ -37,6 +37,11 @@ module mbist
 
   phase_t phase;
   bist_t bus;
+  logic bus_memory_enable;
+  logic bus_write_enable;
+  logic bus_read_enable;
+  logic [8:0] bus_address;
+  logic bus_data;
   logic enable_held;
   logic reset_seen;
   logic core_reset_before;
@@ -95,15 +100,46 @@ module mbist
   // The bus leaves on flops: BIST_EN rises two cycles before the first
   // access and falls one cycle after the last, with every memory enable low
   // in between, as the wrappers check.
-  // The march and its enables have no asynchronous reset either. An rst_n at any time would
-  // clear an enable just ahead of a clock edge at which BIST_EN could change too, so the core
-  // reset clears them at its first edge, and BIST_EN a clock edge later.
+  // The BIST port's memory, write and read enables have an asynchronous reset, so rst_n stops
+  // every BIST access at once, also while the clock is stopped and whatever a scan shift left in
+  // them. The march's phase, element, address and data have none: the core reset clears them at
+  // its first clock edge (the reset synchroniser holds the core reset over at least one edge),
+  // and BIST_EN a clock edge later, so the enables are low for a cycle before BIST_EN falls.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_memory_enable <= 1'b0;
+      bus_write_enable <= 1'b0;
+      bus_read_enable <= 1'b0;
+    end else begin
+      unique case (phase)
+        SETTLE: begin
+          bus_memory_enable <= 1'b1;
+          bus_write_enable <= 1'b1;
+          bus_read_enable <= 1'b0;
+        end
+        MARCH: begin
+          if (element == ELEMENT_LAST && address_done) begin
+            bus_memory_enable <= 1'b0;
+            bus_write_enable <= 1'b0;
+            bus_read_enable <= 1'b0;
+          end else begin
+            bus_write_enable <= next_write;
+            bus_read_enable <= ~next_write;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= IDLE;
       element <= '0;
       second_op <= 1'b0;
-      bus <= '0;
+      bus_address <= '0;
+      bus_data <= 1'b0;
     end else begin
       unique case (phase)
         IDLE: begin
@@ -118,31 +154,23 @@ module mbist
           phase <= MARCH;
           element <= '0;
           second_op <= 1'b0;
-          bus.memory_enable <= 1'b1;
-          bus.write_enable <= 1'b1;
-          bus.read_enable <= 1'b0;
-          bus.address <= '0;
-          bus.data <= 1'b0;
+          bus_address <= '0;
+          bus_data <= 1'b0;
         end
         MARCH: begin
           if (element == ELEMENT_LAST && address_done) begin
             phase <= LEAVE;
-            bus.memory_enable <= 1'b0;
-            bus.write_enable <= 1'b0;
-            bus.read_enable <= 1'b0;
           end else begin
             element <= next_element;
             second_op <= next_second_op;
-            bus.write_enable <= next_write;
-            bus.read_enable <= ~next_write;
-            bus.data <= next_element[0];
+            bus_data <= next_element[0];
             if (!next_second_op) begin
               if (next_element != element) begin
-                bus.address <= next_element_down ? LAST_ADDRESS : '0;
+                bus_address <= next_element_down ? LAST_ADDRESS : '0;
               end else if (element_down) begin
-                bus.address <= bus.address - 9'd1;
+                bus_address <= bus_address - 9'd1;
               end else begin
-                bus.address <= bus.address + 9'd1;
+                bus_address <= bus_address + 9'd1;
               end
             end
           end
@@ -179,9 +207,15 @@ module mbist
   end
 
   always_comb begin
-    bist = bus;
-    bist.enable = enable_held;
+    bus.enable = enable_held;
+    bus.memory_enable = bus_memory_enable;
+    bus.write_enable = bus_write_enable;
+    bus.read_enable = bus_read_enable;
+    bus.address = bus_address;
+    bus.data = bus_data;
   end
+
+  assign bist = bus;
 
   assign busy = phase != IDLE;
   assign done = phase == FINISH;
