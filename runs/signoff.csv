@@ -1,18 +1,19 @@
 name,figure,value
 juazeiro,bench_channel_msps,100.04
-juazeiro,cell_area_um2,1.24314e+06
+juazeiro,cell_area_um2,1.24754e+06
 juazeiro,core_area_um2,4.23702e+06
 juazeiro,die_area_um2,7.9143e+06
-juazeiro,excepted_endpoints,56676
-juazeiro,exceptions,33
-juazeiro,hold_slack_ns,0.070777
+juazeiro,excepted_endpoints,56796
+juazeiro,exceptions,36
+juazeiro,hold_slack_ns,0.072464
 juazeiro,max_delays_ns,28.333
+juazeiro,multicycles,1
 juazeiro,period_ns,8.333
-juazeiro,power_mw,93.8367
-juazeiro,setup_slack_ns,0.345413
-juazeiro,synth_cells,63469
-juazeiro,timed_endpoints,70628
-juazeiro,wire_length_um,4.34896e+06
+juazeiro,power_mw,95.0209
+juazeiro,setup_slack_ns,0.272524
+juazeiro,synth_cells,63865
+juazeiro,timed_endpoints,70772
+juazeiro,wire_length_um,4.35359e+06
 juazeiro_bist,bench_channel_msps,100.04
 juazeiro_bist,cell_area_um2,1.24316e+06
 juazeiro_bist,core_area_um2,4.23702e+06

@@ -99,3 +99,64 @@ Stages
      - 12
      - overflow 0; slow alone: setup +0.012 ns, hold +0.093 ns; fast alone:
        hold +0.034 ns (capture)
+   * - detailed route and its reports
+     - 21
+     - 0 violations; slow alone: setup -1.140 ns, hold -0.090 ns; fast alone:
+       hold -0.039 ns
+   * - timing ECO and its fresh reports
+     - 46
+     - 453 cells changed and the design routed again; final rounds of 220
+       and 26 cells (350 and 35 nets routed again); 0 router and antenna
+       violations; slow alone: setup +0.135 ns, hold +0.073 ns; fast alone:
+       hold +0.061 ns (func), +0.050 ns (shift, capture); setup into
+       ``evt_divided`` +1.413 ns at slow alone
+   * - final database, stream, fill and picture
+     - 17 (fill 16)
+     - 70,502 cells, 1,860 hold cells (2.45% of cell area), utilisation
+       55.9%
+
+Sign-off
+--------
+
+The first sign-off of the final database failed two items on the
+configuration of the time: ``structure``, because the four shift select
+latches were not yet listed as allowed latches, and ``clocks``, because the
+list of shift port registers still named run ``pass11``'s chain ends. Commit
+09dace1 lists the latches with their reason and writes the port registers
+again from this run's chains (``scripts/offset_registers.py``). The second
+sign-off, ``signoff run signoff/juazeiro.toml -j 10 --record``, gave:
+
+.. code-block:: text
+
+   SIGNOFF OPEN juazeiro: 28 passed; open: routing
+   structure 7/7, clocks 18/18, slack 57/57, drc 3/3, lvs 27/27, gatesim 24/24
+   setup_slack_ns 0.272524   hold_slack_ns 0.072464   power_mw 95.0209
+   synth_cells 63865   cell_area_um2 1.24754e+06   exceptions 36   multicycles 1
+
+The open item is the same ``tool:`` row as on release 1.1.1 (the top routing
+layer, 41 bond pad nets). ``ring_dout`` left the chip 9.364 ns after
+``ring_clk`` at the slow corner, 5.744 ns at typical and 3.874 ns at fast,
+against the interface's 40 ns (slack +30.386 ns at slow).
+
+Project checks
+--------------
+
+``make checks`` on the final database passed ``hold_area`` (2.54%),
+``floorplan_placed`` (51.5%, chains 0.6% over their share),
+``floorplan_final``, ``offset_registers``, ``tm2_spacing`` (0 spacing
+faults) and ``clock_slew`` (worst clock pin 0.130 ns, pads 0.182 ns).
+``stagger`` failed with "slow 29.31/3.14/3.52": its own script held
+``test_mode`` and ``scan_en`` by case analysis but not the new select
+latches' outputs, so static timing took the mux select from the latch and
+read the wrong arrival. The script now holds them as the shift constraints
+do. ``select_latch``, ``shift_ir``, ``reset_x``, ``scan_shift`` and ``mbist``
+had not finished when the session ended, and the hand-off was not written.
+
+What followed
+-------------
+
+The database was lost with the machine before the checks were run again.
+Release 1.2's RTL was then found to write one word of every SRAM when test
+mode ends with ``rst_n`` low (the BIST controller's enables had no
+asynchronous reset), and the mended RTL was laid out in run ``pass13``
+(``runs/thirteenth_pass.rst``). No figure of this run describes the release.

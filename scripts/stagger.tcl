@@ -16,6 +16,10 @@ if {[string match *.odb $design]} {
 create_clock -name test_clk -period 50.0 [get_ports test_clk]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
+
+# Hold each group's latched shift select too, since no constant passes through a latch and the
+# select would otherwise be timed from the latch's open edge.
+set_case_analysis 1 [get_pins {u_core.u_clock_reset.g_shift_select*.u_hold.u_latch/Q}]
 set_propagated_clock [all_clocks]
 
 # wire parasitics, where the database is placed or routed
