@@ -23,7 +23,7 @@ LIMITS = {
     "select_latch": "NOR of each shift select at most 0.3 ns early on a fall or late on a rise, every corner",
     "shift_ir": "2% a rail",
     "reset_x": "no unknown output after reset",
-    "scan_shift": "8 chains shift their length, SRAM enables and clocks held",
+    "scan_shift": "8 chains shift their length, SRAM enables and clocks held, no SRAM enable under rst_n after test mode",
     "mbist": "done, no failing memory",
 }
 
@@ -98,7 +98,8 @@ def figure_of(name, message, log):
     if name == "scan_shift":
         chains = first(r"(\d+ of \d+ chains)", message)
         pins = first(r"(\d+ SRAMs, \d+ enable and clock pins held|\d+ of \d+ SRAM enable and clock pins not held)", message)
-        return None if chains is None else ", ".join(item for item in (chains, pins) if item)
+        exit_pins = first(r"(no SRAM enable set while rst_n held the chip after test mode|SRAM enables set or unknown \d+ times)", message)
+        return None if chains is None else ", ".join(item for item in (chains, pins, exit_pins) if item)
     if name == "mbist":
         fields = dict(re.findall(r"MBIST_(\w+)=(\S+?),? ", message + " "))
         if not fields:

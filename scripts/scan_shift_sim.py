@@ -197,6 +197,8 @@ def main():
         file.write(f"localparam int SRAM_PINS = {len(watch)};\n")
         file.write(f"localparam bit [SRAM_PINS-1:0] SRAM_CLOCK = {len(watch)}'b"
                    + "".join("1" if clock else "0" for cell, name, pin, clock in reversed(watch)) + ";\n")
+        file.write(f"localparam bit [SRAM_PINS-1:0] SRAM_BIST_EN = {len(watch)}'b"
+                   + "".join("1" if pin.endswith("BIST_EN") else "0" for cell, name, pin, clock in reversed(watch)) + ";\n")
         file.write("wire [SRAM_PINS-1:0] sram_pin;\n")
         for index, (cell, name, pin, clock) in enumerate(watch):
             path = f"dut.{name} .{pin}" if name.startswith("\\") else f"dut.{name}.{pin}"
@@ -290,7 +292,14 @@ def main():
                    "between shift and capture")
     else:
         figure += f"; {select.group(1)} scan_en changes between shift and capture with one clean pulse a period in each group"
-    if failed or offending or int(select.group(2)):
+    exit_pins = re.search(r"exit_faults=(\d+)", result)
+    if not exit_pins:
+        fail(f"{figure}; no test mode exit result in '{result.strip()}'")
+    if int(exit_pins.group(1)):
+        figure += f"; SRAM enables set or unknown {exit_pins.group(1)} times while rst_n held the chip after test mode"
+    else:
+        figure += "; no SRAM enable set while rst_n held the chip after test mode"
+    if failed or offending or int(select.group(2)) or int(exit_pins.group(1)):
         fail(figure)
     print(f"PASS scan_shift: {figure}", flush=True)
 

@@ -10,8 +10,10 @@ module scan_shift_tb;
   localparam realtime PERIOD_NS = 50.0;
   localparam realtime INPUT_DELAY_NS = 10.0;
   localparam realtime SAMPLE_NS = 40.0;
+  localparam realtime CORE_PERIOD_NS = 8.333;
 
   logic test_clk = 1'b0;
+  logic core_clk = 1'b0;
   logic rst_n = 1'b1;
   logic test_mode = 1'b1;
   logic scan_en = 1'b1;
@@ -24,7 +26,7 @@ module scan_shift_tb;
   wire ring_dout;
 
   juazeiro_chip dut (
-    .core_clk(1'b0),
+    .core_clk(core_clk),
     .rst_n(rst_n),
     .veto(1'b0),
     .ts_sync(1'b0),
@@ -128,6 +130,24 @@ module scan_shift_tb;
       end
     end
   endtask
+
+  // count SRAM memory, write and read enables that are set or unknown while rst_n holds the chip after test mode
+  bit exit_watch = 1'b0;
+  int exit_faults = 0;
+
+  task automatic check_exit_pins();
+    for (int pin = 0; pin < SRAM_PINS; pin++) begin
+      if (!SRAM_CLOCK[pin] && !SRAM_BIST_EN[pin] && sram_pin[pin] !== 1'b0) begin
+        exit_faults++;
+        $display("scan_shift: after test mode, %s is %b at %0.2f ns with rst_n low", sram_pin_name(pin),
+                 sram_pin[pin], $realtime);
+      end
+    end
+  endtask
+
+  always @(sram_pin)
+    if (exit_watch)
+      check_exit_pins();
 
   int chain_length [CHAINS];
   int cycles;
@@ -278,8 +298,43 @@ module scan_shift_tb;
     select_watch = 1'b0;
     $display("scan_shift: 42 scan_en changes between shift and capture, %0d clock faults at %0d clock muxes",
              select_faults, CLOCK_ROOTS);
-    $display("RESULT failed=%0d sram_pins=%0d sram_faults=%0d select_changes=42 select_faults=%0d", failed, SRAM_PINS,
-             sram_faults, select_faults);
+
+    // Fill every scan flop with 1, the worst state a shift can leave the BIST controller in
+    adc_data[CHAINS-1:0] = '1;
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      test_clk = 1'b1;
+      #(PERIOD_NS / 2.0);
+      test_clk = 1'b0;
+      #(PERIOD_NS / 2.0);
+    end
+    adc_data = '0;
+    $display("scan_shift: %0d cycles of ones shifted, leaving test mode with rst_n low", cycles);
+
+    // leave test mode as a tester does: scan_en, rst_n, test_mode, then the core clock
+    #30 scan_en = 1'b0;
+    #100 rst_n = 1'b0;
+    #100;
+    check_exit_pins();
+    exit_watch = 1'b1;
+    test_mode = 1'b0;
+    #100;
+    fork
+      begin
+        while (exit_watch) begin
+          core_clk = 1'b1;
+          #(CORE_PERIOD_NS / 2.0);
+          core_clk = 1'b0;
+          #(CORE_PERIOD_NS / 2.0);
+        end
+      end
+    join_none
+    #300;
+    exit_watch = 1'b0;
+    rst_n = 1'b1;
+    $display("scan_shift: SRAM enables set or unknown %0d times from the fall of test_mode to the rise of rst_n",
+             exit_faults);
+    $display("RESULT failed=%0d sram_pins=%0d sram_faults=%0d select_changes=42 select_faults=%0d exit_faults=%0d", failed,
+             SRAM_PINS, sram_faults, select_faults, exit_faults);
     $finish;
   end
 
