@@ -285,7 +285,7 @@ ci-bench:
 ci-units:
 	bash scripts/coincidence_unit.sh build/ci/coincidence
 	bash scripts/clock_select_unit.sh build/ci/clock_select
-	bash scripts/bench_lanes.sh 4 build/ci/lanes4 sample_count scan_rst_n bist_core_reset
+	bash scripts/bench_lanes.sh 4 build/ci/lanes4 sample_count scan_rst_n bist_core_reset test_mode_exit
 
 # constraints and taps of every mode on the stitched placement
 ci-early: $(BUILD)/scan/$(DESIGN).odb

@@ -82,7 +82,7 @@
       "+test=kl_max",
       "+test=kl_min",
       "+test=resets +verilator+rand+reset+2",
-      "+test=crossings,scan_rst_n",
+      "+test=crossings,scan_rst_n,test_mode_exit",
       "+test=backpressure,sample_count",
       "+test=mbist_regs,bist_core_reset,bist_rst_n"
     ]

@@ -43,6 +43,12 @@ foreach clock_pin [all_registers -clock_pins] {
   if {![string match sg13g2_* $cell]} {
     continue
   }
+
+  # Skip the shift select latches, which open on the test clock's fall and are part of the
+  # clock structure, not of a group's chain.
+  if {[string match *g_shift_select*u_hold.u_latch* [get_full_name [get_cells -of_objects $clock_pin]]]} {
+    continue
+  }
   set path [sta::vertex_worst_arrival_path_rf [lindex [$clock_pin vertices] 0] rise max]
   if {$path == "NULL"} {
     incr unclocked

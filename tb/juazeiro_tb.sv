@@ -1999,6 +1999,211 @@ module juazeiro_tb;
     expect_value("EVENT_COUNT after test mode and rst_n", read_values[2], 32'h0);
   endtask
 
+  // Test mode exit with rst_n low
+  //
+  // RTL has no scan chains, so each visit ends in a capture stretch that stands for a shift's
+  // leftover state: rst_n over four edges clears the chip, a ring command starts a memory
+  // access, and test_clk stops at a fixed edge after the command's load edge with the access's
+  // enables set. The bench stays outside the design, so the edge counts come from the ring and
+  // register latencies with every clock on test_clk.
+  localparam logic [13:0] EXIT_ENTRY = TABLE + 14'h0141;
+  localparam logic [31:0] EXIT_VALUE = 32'hCC68_EB60;
+  localparam logic [13:0] EXIT_TUBE = TABLE + 14'h0100;
+  localparam logic [31:0] STRAY_VALUE = 32'h0BAD_0BAD;
+  localparam int EXIT_PERIODS = 3000;
+  localparam int SECOND_VISIT_RANDOM = 200;
+  localparam int RESET_EDGES = 4;
+  localparam int LOAD_EDGES = 16;
+
+  // Seven edges from the CONTROL write's load edge to the march's first access, then 512
+  // through up(w0) and 643 into up(r0,w1), to the write of 1 at 0x141 (tube 1, entry 0x41).
+  localparam int MARCH_STOP = 1162;
+
+  // Five edges from a table write's load edge to the lookup stage, where the macro is enabled
+  localparam int TABLE_STOP = 5;
+
+  int scan_seed = 1;
+  longint test_rises = 0;
+
+  // One test_clk period; the inputs change 22 ns after the rise
+  task automatic test_cycle(logic shift, logic ring_data, logic ring_frame_load, output logic ring_out);
+    test_clk = 1'b1;
+    test_rises++;
+    #22;
+    ring_out = ring_dout;
+    scan_en = shift;
+    u_ring.ring_din = ring_data;
+    u_ring.ring_load = ring_frame_load;
+    u_adc.adc_data = 16'($random(scan_seed));
+    u_adc.adc_frame = 1'($random(scan_seed));
+    u_adc.veto = 1'($random(scan_seed));
+    ts_sync = 1'($random(scan_seed));
+    u_sink.ready_level = 1'($random(scan_seed));
+    #3;
+    test_clk = 1'b0;
+    #25;
+  endtask
+
+  // Random periods, scan_en high in seven of eight
+  task automatic random_cycles(int count);
+    logic ring_out;
+    repeat (count)
+      test_cycle($random(scan_seed) % 8 != 0, 1'($random(scan_seed)), 1'($random(scan_seed)), ring_out);
+  endtask
+
+  // Capture periods with the ring quiet
+  task automatic quiet_cycles(int count);
+    logic ring_out;
+    repeat (count)
+      test_cycle(1'b0, 1'b0, 1'b0, ring_out);
+  endtask
+
+  // rst_n low over four capture edges, which also clears the synchronous resets
+  task automatic test_reset();
+    #12.5;
+    rst_n = 1'b0;
+    #37.5;
+    quiet_cycles(RESET_EDGES);
+    #12.5;
+    rst_n = 1'b1;
+    #37.5;
+  endtask
+
+  // Shift a ring frame in on test_clk, then hold ring_load. The first load edge is one period
+  // after the last bit. Every clock is test_clk here, so the response takes more load edges
+  // than the four of functional mode.
+  task automatic test_frame(logic [47:0] frame_in, int load_edges, output logic [47:0] frame_out);
+    logic ring_out;
+    for (int i = 47; i >= 0; i--)
+      test_cycle(1'b0, frame_in[i], 1'b0, frame_out[i]);
+    repeat (load_edges)
+      test_cycle(1'b0, 1'b0, 1'b1, ring_out);
+  endtask
+
+  // Stop the functional clocks, then raise test_mode
+  task automatic enter_test_mode();
+    u_ring.flush();
+    u_sink.watching = 0;
+    core_clock_on = 0;
+    adc_clock_on = 0;
+    u_ring.running = 0;
+    #400;
+    test_mode = 1'b1;
+    #100;
+  endtask
+
+  // Stop test_clk with scan_en high, leave test mode with rst_n low, start the clocks
+  task automatic leave_test_mode(logic ring_frame_load);
+    logic ring_out;
+    bit first;
+    test_cycle(1'b1, 1'b0, ring_frame_load, ring_out);
+    #30;
+    scan_en = 1'b0;
+    #100;
+    rst_n = 1'b0;
+    #100;
+    test_mode = 1'b0;
+    u_ring.ring_din = 1'b0;
+    u_ring.ring_load = 1'b0;
+    u_adc.adc_data = '0;
+    u_adc.adc_frame = 1'b0;
+    u_adc.veto = 1'b0;
+    ts_sync = 1'b0;
+    u_sink.ready_level = 1'b1;
+    #100;
+    core_clock_on = 1;
+    adc_clock_on = 1;
+    u_ring.running = 1;
+    #300;
+    rst_n = 1'b1;
+    u_sink.watching = 1;
+    u_ring.align_after_reset(first);
+  endtask
+
+  // Read the loaded table words, then the control registers that rst_n clears
+  task automatic check_tables(logic [13:0] addresses [$], logic [31:0] values [$], string after);
+    read_many(addresses);
+    foreach (addresses[i])
+      expect_value($sformatf("table word %h after %s", addresses[i], after), read_values[i], values[i]);
+    read_many('{CONTROL, STATUS, MBIST_RESULT});
+    expect_value($sformatf("CONTROL after %s", after), read_values[0], 32'h1);
+    expect_value($sformatf("STATUS after %s", after), read_values[1], 32'h0);
+    expect_value($sformatf("MBIST_RESULT after %s", after), read_values[2], 32'h0);
+  endtask
+
+  task automatic test_test_mode_exit();
+    logic [13:0] addresses [$];
+    logic [31:0] values [$];
+    logic [47:0] response;
+    longint first_rise;
+    longint load_rise;
+    int seed;
+    watchdog_ns = 3.0e6;
+    if ($value$plusargs("seed=%d", seed))
+      scan_seed = seed;
+    bring_up(300.0);
+
+    begin_step("load tube 1 and word 0x141 of every table macro");
+    for (int entry = 0; entry < 256; entry++)
+      u_ring.write(EXIT_TUBE + 14'(entry), EXIT_TUBE + 14'(entry) == EXIT_ENTRY ? EXIT_VALUE : pattern(EXIT_TUBE + 14'(entry)));
+    for (int tube = 3; tube < 8; tube += 2)
+      u_ring.write(TABLE + 14'(256 * tube + 'h41), pattern(TABLE + 14'(256 * tube + 'h41)));
+    addresses = '{EXIT_ENTRY, EXIT_ENTRY - 14'd1, EXIT_ENTRY + 14'd1, EXIT_TUBE, EXIT_TUBE + 14'd255,
+                  TABLE + 14'h0341, TABLE + 14'h0541, TABLE + 14'h0741};
+    foreach (addresses[i])
+      values.push_back(addresses[i] == EXIT_ENTRY ? EXIT_VALUE : pattern(addresses[i]));
+    read_many(addresses);
+    foreach (addresses[i])
+      expect_value($sformatf("table word %h as loaded", addresses[i]), read_values[i], values[i]);
+
+    begin_step("functional clocks stopped, test mode");
+    enter_test_mode();
+    first_rise = test_rises;
+
+    // Keep the visit at EXIT_PERIODS: the random part, the reset, three idle edges, the
+    // CONTROL frame up to its first load edge, and the march.
+    begin_step("random shift and capture");
+    random_cycles(EXIT_PERIODS - RESET_EDGES - 3 - 50 - MARCH_STOP);
+
+    begin_step("memory BIST started in capture");
+    test_reset();
+    quiet_cycles(3);
+    test_frame({2'b10, CONTROL, 32'h5}, LOAD_EDGES, response);
+    load_rise = test_rises - LOAD_EDGES + 2;
+    test_frame({2'b01, STATUS, 32'h0}, LOAD_EDGES, response);
+    if (response !== {2'b10, CONTROL, 32'h5})
+      fail($sformatf("CONTROL write in test mode answered %h", response));
+    test_frame(48'h0, 0, response);
+    if (response !== {2'b01, STATUS, 32'h1})
+      fail($sformatf("STATUS read in test mode answered %h, MBIST_BUSY alone expected", response));
+
+    // stop on the write of 1 at 0x141, with BIST_EN and the enables set
+    quiet_cycles(int'(load_rise + MARCH_STOP - test_rises) - 1);
+    begin_step("test_clk stopped in the march, test mode left with rst_n low");
+    leave_test_mode(1'b0);
+    note($sformatf("test_clk stopped after %0d periods, %0d edges after the CONTROL write's load edge",
+                   test_rises - first_rise, test_rises - load_rise));
+
+    begin_step("tables after leaving a memory BIST run");
+    check_tables(addresses, values, "a memory BIST run cut by test mode");
+
+    begin_step("functional clocks stopped, test mode again");
+    enter_test_mode();
+    random_cycles(SECOND_VISIT_RANDOM);
+
+    begin_step("table write stopped in the position pipeline");
+    test_reset();
+    quiet_cycles(3);
+    test_frame({2'b10, EXIT_ENTRY + 14'd1, STRAY_VALUE}, TABLE_STOP + 1, response);
+    load_rise = test_rises - TABLE_STOP + 1;
+    begin_step("test_clk stopped in the table write, test mode left with rst_n low");
+    leave_test_mode(1'b1);
+    note($sformatf("test_clk stopped %0d edges after the table write's load edge", test_rises - load_rise));
+
+    begin_step("tables after leaving a table write");
+    check_tables(addresses, values, "a table write cut by test mode");
+  endtask
+
   // SAMPLE_COUNT read back to back at a random phase, frames at the full rate
   task automatic test_sample_count();
     logic [31:0] value;
@@ -2049,6 +2254,7 @@ module juazeiro_tb;
       "bist_core_reset": test_bist_core_reset();
       "bist_rst_n": test_bist_rst_n();
       "scan_rst_n": test_scan_rst_n();
+      "test_mode_exit": test_test_mode_exit();
       "sample_count": test_sample_count();
       default: fail($sformatf("unknown test %s", name));
     endcase
