@@ -57,3 +57,13 @@ bench:
      - valid bits stuck at 1 in the lane pipeline
      - the affected registers are overwritten before they are used in the
        cases run; a core reset in mid-frame with a peak due may reach them
+
+On release 1.2 at commit 601356f (CI run ``ci-601356f``) the draw caught 26
+of 30 overall (86.7%) and 15 of 20 in control logic (75.0%). Its survivors
+are those above in the lane pipeline, the ADC capture, the two clock muxes
+of the shift select and the event buffer's test-mode gate, plus the shift
+select latch's both-low input stuck at 0 (only a ``scan_en`` change between
+shift and capture shows it, which the clock select unit bench and the netlist
+shift simulation cover), a lane's sample counter without its reset, and bit 2
+of the March element in ``element == 3`` (``mbist.sv`` line 83), whose codes
+above 5 are never reached.

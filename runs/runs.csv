@@ -91,3 +91,7 @@ rtl-1d1a357,2026-12-30,1d1a357,2,rtl,,,,,,,,"signoff run --only lock,design,benc
 pass12a,2026-12-30,1d1a357,2,groute,0.036,0.000,-0.184,0,,1244637,55.8,"make signoff SIGNOFF_FLAGS=--record at 12 threads in pass11's build folder, worktree at 1d1a357 (hold multicycle from the event port's sequencer), synthesis onward rerun. Tree stage at slow alone setup +0.003 ns, hold +0.081 ns; fast alone hold +0.050 ns; 1,861 hold cells. Global route: the two-corner session read -4.235 ns (setup into evt_divided, timed with the fast corner's delays up to the divider) and repair worked on it; at each corner alone afterwards slow setup +0.036 ns, hold -0.121 ns and fast hold -0.184 ns on store to g_data_hold. Stopped in detailed route"
 pass12b,2026-12-30,1738884,2,groute,-2.077,,0.055,0,,1244842,55.8,"the same from the tree stage at 1738884 (two-corner sessions leave setup into evt_divided out): tree stage equal to pass12a; global route two-corner -1.672 ns before repair, +0.038 ns after; slow corner alone -2.077 ns into g_data_hold[6] (byte_index path carrying 8 delay cells of the fast corner's hold repair for the store paths, which share its last gates); stopped in detailed route"
 rtl-44531a5,2026-12-30,44531a5,2,rtl,,,,,,,,"signoff run --only lock,design,bench -j 4: 18 of 18 with the port assertion that the slot being sent stays filled; with store_valid cleared at every byte (copy of the RTL, +test=workload): FAIL on that assertion; --only lock,design,bench,coverage,mutants -j 2: lines 99.6%, branches 98.4%, mutants 90.0% / 75.0% (same survivors as on d42169a)"
+pass12,2026-12-30,44531a5,2,final,0.273,0.000,0.072,0,0,1247540,55.9,"make final at 12 threads in pass11's build folder (worktree at 44531a5), then sign-off from 09dace1's configuration: signoff run -j 10 --record SIGNOFF OPEN, 28 passed, open routing (top_layer tool row, 41 bond pad nets); power 95.02 mW; ring_dout 9.364 ns after ring_clk at slow, 5.744 typ, 3.874 fast (40 ns budget). make checks: hold_area 2.54%, floorplan_placed, floorplan_final, offset_registers, tm2_spacing, clock_slew (0.130 ns, pads 0.182 ns) pass; stagger FAIL from its own script (select latch outputs not held by case analysis); the rest unfinished when the session ended; database lost with the machine; superseded by pass13 (runs/twelfth_pass.rst)"
+ci-09dace1,2026-12-30,09dace1,2,ci,,,,,,,,"bash .ci/run on a clean clone with an empty HOME: 8 passed, 0 failed, about 11 minutes"
+old-scan-09dace1,2026-12-30,09dace1,2,scan,,,,,,,,"make scan THREADS=3 on 09dace1 (release 1.2 before the BIST enable reset), then the netlist shift simulation of 9b99e0f on it: FAIL, 38 BIST enable pins of the 13 SRAMs set when test_mode falls with rst_n low and again at the first core clock edge (190 changes); the same on pass13's stitched placement (9a03aa2): PASS, none"
+ci-601356f,2026-12-30,601356f,2,ci,,,,,,,,"bash .ci/run on a clean clone with an empty HOME, beside the pass13 layout run: 8 passed, 0 failed, about 22 minutes; bench 18 of 18 (43 s of simulation), lines 99.6%, branches 98.5%, mutants 86.7% overall and 75.0% in control (new survivor 10: mbist element bit 2 in element == 3, codes above 5 never reached); test_mode_exit passes at 4 lanes"
