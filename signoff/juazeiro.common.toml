@@ -73,24 +73,24 @@ reason = "10 pF board load on the output pads, inside the range of their delay t
 # it. Sign-off holds a port register to the mean arrival of all the clock's registers, which lies
 # between groups 1 and 2, so every group's chain ends are listed, with the busy, ring and event
 # output registers. The block below is written by scripts/offset_registers.py from the scan
-# chains report of the build (run pass12), since the chain ends follow the stitched placement. The
+# chains report of the build (run pass13), since the chain ends follow the stitched placement. The
 # listed registers are not held to the mean in the functional mode either, where the ring and
 # event port registers among them lie within 0.4 ns of their clocks' means on run pass3.
 # begin shift port registers (scripts/offset_registers.py)
 [[timing.offset]]
-name = ["u_core.u_position_pipe.stage_time[180]$_DFF_P_", "u_core.g_lane[1].u_lane.first_sum_bank[230]$_DFF_PN0_", "u_core.g_lane[1].u_lane.first_sum_bank[2]$_DFF_PN0_", "u_core.u_mbist.raw_word[23]$_DFF_PN0_"]
+name = ["u_core.u_adc_capture.held_samples[21]$_DFFE_PN0P_", "u_core.g_lane[1].u_lane.g_second_sum[6].value[29]$_DFF_PN0_", "u_core.g_lane[1].u_lane.g_second_sum[5].value[27]$_DFF_PN0_", "u_core.u_mbist.raw_word[22]$_DFF_PN0_"]
 reason = "scan chain ends of stagger group 0, on the undelayed test clock in shift mode"
 
 [[timing.offset]]
-name = ["u_core.u_position_pipe.stage_time[4]$_DFF_P_", "u_core.g_lane[1].u_lane.g_second_sum[0].value[28]$_DFF_PN0_", "u_core.g_lane[1].u_lane.baseline_bank[93]$_DFF_PN0_", "u_core.u_mbist.raw_word[30]$_DFF_PN0_"]
+name = ["u_core.u_event_order.entry[68]$_DFF_PN0_", "u_core.u_coincidence.entry_time[13]$_SDFF_PN0_", "u_core.g_lane[0].u_lane.g_channel[2].time_held[12]$_DFF_PN0_", "u_core.u_mbist.raw_word[29]$_DFF_PN0_"]
 reason = "scan chain ends of stagger group 1, clocked about 2 ns after group 0 in shift mode"
 
 [[timing.offset]]
-name = ["u_core.u_event_port.store[88]$_DFFE_PN0P_", "u_core.u_coincidence.candidate_time[0][37]$_DFFE_PP_", "u_core.u_coincidence.candidate_time[0][133]$_DFFE_PP_", "u_core.u_mbist.raw_word[63]$_DFF_PN0_"]
+name = ["u_core.u_event_port.read_data[26]$_DFF_PN0_", "u_core.u_coincidence.last_time[1][224]$_DFFE_PP_", "u_core.u_coincidence.candidate_time[1][65]$_DFFE_PP_", "u_core.u_position_pipe.entry_data[64]$_DFF_P_"]
 reason = "scan chain ends of stagger group 2, clocked about 4 ns after group 0 in shift mode"
 
 [[timing.offset]]
-name = ["u_core.u_event_port.u_valid_hold.in$_DFF_PN0_", "u_core.u_coincidence.candidate_time[1][137]$_DFFE_PP_", "u_core.u_coincidence.candidate_time[1][136]$_DFFE_PP_", "u_core.u_mbist.table_word[72]$_DFF_PN0_"]
+name = ["u_core.u_event_port.store[46]$_DFFE_PN0P_", "u_core.u_regs.sample_count[24]$_DFF_PN0_", "u_core.u_regs.sample_drop[30]$_DFFE_PN0P_", "u_core.u_position_pipe.entry_data[74]$_DFF_P_"]
 reason = "scan chain ends of stagger group 3, clocked about 6 ns after group 0 in shift mode"
 
 [[timing.offset]]
