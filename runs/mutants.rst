@@ -60,10 +60,11 @@ bench:
 
 On release 1.2 at commit 601356f (CI run ``ci-601356f``) the draw caught 26
 of 30 overall (86.7%) and 15 of 20 in control logic (75.0%). Its survivors
-are those above in the lane pipeline, the ADC capture, the two clock muxes
-of the shift select and the event buffer's test-mode gate, plus the shift
+are those above in the lane pipeline (three), the ADC capture, the group 1
+shift select's clock mux and the event buffer's test-mode gate, plus the shift
 select latch's both-low input stuck at 0 (only a ``scan_en`` change between
 shift and capture shows it, which the clock select unit bench and the netlist
-shift simulation cover), a lane's sample counter without its reset, and bit 2
+shift simulation cover), a lane's sample counter without its asynchronous reset (``CORE_RESET``,
+which ``rst_n`` sets, clears it at the next core clock edge), and bit 2
 of the March element in ``element == 3`` (``mbist.sv`` line 83), whose codes
 above 5 are never reached.
