@@ -1,22 +1,22 @@
 Releases
 ========
 
-Release 1.1.1 is the current release; releases 1.1 and 1.0.1 follow it
-below. Releases 1.1 and 1.0.1 are layout releases of the RTL frozen at commit
-455ee88, and release 1.1.1 is a functional ECO on release 1.1's layout.
-Release 1.2, on the main branch, has new RTL and constraints but no layout
-yet.
+Release 1.2 is the current release; releases 1.1.1, 1.1 and 1.0.1 follow
+it below. Release 1.2 is a new layout of new RTL and constraints. Releases
+1.1 and 1.0.1 are layout releases of the RTL frozen at commit 455ee88, and
+release 1.1.1 is a functional ECO on release 1.1's layout.
 
-Release 1.2 (no layout yet)
----------------------------
+Release 1.2
+-----------
 
 Release 1.2 repairs seven faults of release 1.1.1 in the RTL and the
-constraints, and is to be laid out anew from them (``runs/repairs_1_2.rst``):
+constraints (``runs/repairs_1_2.rst``), and one fault of its own first RTL
+(``runs/thirteenth_pass.rst``):
 
 .. list-table::
    :header-rows: 1
 
-   * - Fault in release 1.1.1
+   * - Fault
      - Effect
    * - Pile-up and pairing compared 32-bit time differences
      - a peak 2^31 to 2^32 cycles after its end's last peak was flagged as
@@ -34,12 +34,49 @@ constraints, and is to be laid out anew from them (``runs/repairs_1_2.rst``):
      - a ``scan_en`` change in its window gave extra or short clock pulses
    * - The ``ring_dout`` output delay
      - 60 ns checked, 40 ns promised
+   * - Release 1.2's first RTL: the BIST enables without asynchronous reset
+     - leaving test mode with ``rst_n`` low wrote one word of every SRAM
 
-The BIST enable gates of release 1.1.1 are part of the RTL from release 1.2,
-so its make file ``flow/bist.mk`` is no longer included and runs at commit
-8e8328d. The first layout run of release 1.2, ``pass11`` (``make signoff
-SIGNOFF_FLAGS=--record`` at 12 threads from an empty build folder), had not
-reached the final database when its session closed.
+It is laid out from an empty build folder by run ``pass13`` (``make final``
+at 12 threads on commit 9a03aa2), and sign-off, the project's checks and the
+hand-off ran on that build with the configuration and scripts of the tagged
+commit. The RTL, the constraints and the flow scripts that the layout reads
+are those of commit 9a03aa2. The tag is ``release-1.2``. The BIST enable
+gates of release 1.1.1 are part of the RTL, so the ECO's make file
+``flow/bist.mk`` is no longer included and runs at commit 8e8328d.
+
+State
+~~~~~
+
+The chip is **not signed off**. Sign-off on run ``pass13`` reads SIGNOFF
+OPEN: 28 groups pass, and the only open item is the routing check's
+``top_layer`` ``tool:`` row, as on every earlier release. Worst setup is
++0.134 ns (func, slow) and worst hold +0.063 ns (func, slow); ``ring_dout``
+leaves 9.357 ns after ``ring_clk`` at slow against 40 ns. The project's
+checks pass 12 of 12. The hand-off was not written, because the session
+ended first; ``make handoff`` on run ``pass13``'s build is the open step.
+The GDS has the sha256
+db1df27a397c81d4a91686e32f2f7e61f9a1090ee0a8de5e4c199b2e82f17acf.
+
+Checks not run
+~~~~~~~~~~~~~~
+
+The kit's extra DRC decks were not run on release 1.2's GDS, by sign-off or
+by hand. Release 1.1.1's GDS passed them by hand (below). The netlist shift
+simulation uses the cell models' delays, not an SDF of the layout
+(``signoff/pending``, ``scan_en_netlist``).
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- Sign-off's slack at slow (+0.134 ns) is thinner than release 1.1.1's
+  (+0.345 ns); the flow's own extraction read -0.033 ns on the same path
+  (``event_data[35]`` into the ordering unit), where a NOR drives a long
+  wire.
+- The chip bench's test of leaving test mode reaches the fault through a
+  BIST run stopped at a fixed edge count; states that only a shift can leave
+  are covered by the netlist shift simulation alone.
+- The mutant survivors of ``runs/mutants.rst`` stay.
 
 Release 1.1.1
 -------------

@@ -11,8 +11,8 @@ macros, 65 pads and scan in four staggered clock groups.
 
 ![Routed chip](doc/images/juazeiro_routed.png)
 
-The picture shows the routed chip of release 1.1.1 with its fill hidden (run
-``bist2``, drawn by the flow's picture step). The
+The picture shows the routed chip of release 1.2 with its fill hidden (run
+``pass13``, drawn by the flow's picture step). The
 raw delay-line SRAMs of the two shaper lanes form the north row in the west
 and their difference SRAMs the row near the south edge. The four position
 tables lie in the east, two in the north row and two facing them lower down,
@@ -20,130 +20,105 @@ and the event buffer sits in the south-east under the event pads.
 
 ## Status
 
-The design is **not signed off**. The main branch holds release 1.2's RTL
-and constraints, which repair seven faults of release 1.1.1
-(`runs/repairs_1_2.rst`): pile-up and pairing across the wrap of the 32-bit
-internal time, a BIST start written together with `CORE_RESET`, `rst_n`
-during a BIST run, assertions that looked back across an `rst_n` with no clock
-edge, `SAMPLE_COUNT` at four lanes, extra clock pulses when `scan_en` changes
-between shift and capture, and a `ring_dout` constraint weaker than the
-interface's 40 ns. Release 1.2 has no layout yet. Its `make signoff` runs
-(``pass11``, then ``pass11b`` on the RTL with the review's fix; 12 threads,
-from an empty build folder) had not reached the final database at the close
-of the session that started them, so sign-off, the
-project checks and the hand-off have no figures on it (`signoff/pending`).
-Its RTL passes the bench (18 of 18), coverage and mutants, and its stitched
-placement passes the CI flow checks. A review of the changed units
-(`doc/design_review.rst`, R3-1 to R3-4) led to one more RTL fix, in the BIST
-controller's reset, and leaves one item for the layout (the select latch's
-skew).
+The design is **not signed off**: sign-off's verdict on release 1.2's layout
+is SIGNOFF OPEN, with one `tool:` row (below). Release 1.2 (tag
+`release-1.2`) is laid out by run ``pass13`` (`runs/thirteenth_pass.rst`)
+from the RTL and constraints of commit 9a03aa2. It repairs seven faults of
+release 1.1.1 (`runs/repairs_1_2.rst`): pile-up and pairing across the wrap
+of the 32-bit internal time, a BIST start written together with
+`CORE_RESET`, `rst_n` during a BIST run, assertions that looked back across
+an `rst_n` with no clock edge, `SAMPLE_COUNT` at four lanes, extra clock
+pulses when `scan_en` changes between shift and capture, and a `ring_dout`
+constraint weaker than the interface's 40 ns. It also mends a fault of its
+own first RTL, in which leaving test mode with `rst_n` low wrote one word of
+every SRAM (the BIST controller's enables had no asynchronous reset).
+Sign-off on run ``pass13`` reads SIGNOFF OPEN with 28 groups passed, and the
+project's checks pass 12 of 12, the netlist shift simulation's new test-mode
+exit among them. The hand-off of release 1.2 was not written: the session
+ended before `make handoff` could run on this build (`signoff/pending`,
+`handoff_1_2`).
 
-The last complete layout is release 1.1.1 (tag `release-1.1.1`, commit
-8e8328d), which has the faults above. Sign-off's verdict on it is SIGNOFF
-OPEN, with one `tool:` row (below); the project's checks pass 11 of 11 on it,
-and its hand-off was written without overrides. The rest of this section and
-the layout rows of the targets table describe it. Its RTL was frozen at
-commit 455ee88.
+Release 1.2's first layout, run ``pass12`` at commit 44531a5
+(`runs/twelfth_pass.rst`), still had that test-mode fault. It reached
+sign-off (SIGNOFF OPEN), its checks did not finish, and its database was lost
+with the machine.
 
-Release 1.1.1 (tag `release-1.1.1`) is a functional ECO on release 1.1's
-final database. The frozen RTL holds the SRAMs' BIST chip enables at 0 in
-both test modes but not their BIST write and read enables, which follow two MBIST scan flops in
-shift. The patch `eco/bist_enables.patch` adds the two gates to the SRAM
-wrappers in a copy of the RTL, and the script `flow/scripts/eco_bist.tcl`
-puts one gate at the root of each enable's buffer tree, routes the seven nets
-that it changes again, and keeps every other cell where it was. It has its own sign-off
-configuration (`signoff/juazeiro_bist.toml`) with the same limits, a frozen
-table on release 1.1's database and goals of at most two added cells. Its run
-is ``bist2`` (`runs/bist_eco.rst`): `make bist-signoff SIGNOFF_FLAGS=--record`
-at 6 threads on run ``pass9``'s build folder, about 2 hours with fill,
-sign-off and checks. From release 1.2 the RTL holds the two gates, and the
-ECO's make file (`flow/bist.mk`), patch, script and configuration run at
-commit 8e8328d; the Makefile no longer includes them.
-
-Release 1.1 (commit 230205b, tag `release-1.1`, run ``pass9``,
-`runs/ninth_pass.rst`) rebuilt the clock trees: each clock pad drives one
-small buffer at its pin, the four core group muxes stand where the core clock
-has passed the SRAM in front of its pad, no clock net with more than one load
-joins loads that it can reach only round an SRAM, and each clock gate drives
-a small buffer put in after the tree (`doc/specification.rst`, Clock trees).
-Against release 1.0.1 (commit 4352cb6, run ``pass6``) the core clock's
-insertion delay at slow fell from about 3.1 to 2.4 ns, the clock buffers from
-45.17 to 42.47 mW, the worst setup rose from +0.257 to +0.345 ns and the
-thinnest hold at slow from +0.036 to +0.094 ns, and the clock slew check
-passes (worst clock pin 0.136 ns at slow against 0.15 ns). Its own layout
-fails the scan shift check on the BIST enables, so `make handoff` refused it.
-`doc/release.rst` gives the releases side by side.
+Release 1.1.1 (tag `release-1.1.1`, commit 8e8328d) is a functional ECO on
+release 1.1's final database, run ``bist2`` (`runs/bist_eco.rst`). It holds
+the SRAMs' BIST write and read enables at 0 in both test modes. Its patch
+`eco/bist_enables.patch`, script `flow/scripts/eco_bist.tcl`, make file
+`flow/bist.mk` and configuration `signoff/juazeiro_bist.toml` stay in the
+tree and run at commit 8e8328d. From release 1.2 the RTL holds the two
+gates, and the Makefile no longer includes the ECO. Release 1.1 (commit
+230205b, tag `release-1.1`, run ``pass9``, `runs/ninth_pass.rst`) rebuilt
+the clock trees. `doc/release.rst` gives the releases side by side.
 
 Items that stay open are listed in `signoff/pending` with their figures. The
-run records are `runs/repairs_1_2.rst`, `runs/bist_eco.rst`, `runs/ninth_pass.rst`,
+run records are `runs/thirteenth_pass.rst`, `runs/twelfth_pass.rst`,
+`runs/repairs_1_2.rst`, `runs/bist_eco.rst`, `runs/ninth_pass.rst`,
 `runs/seventh_pass.rst`, `runs/clock_rebuild.rst`, `runs/sixth_pass.rst`,
 `runs/clock_slew_trial.rst`, `runs/fifth_pass.rst`, `runs/fourth_pass.rst`,
 `runs/third_pass.rst`, `runs/second_pass.rst` and `runs/clock_tree_route.rst`
 (first pass); `runs/runs.csv` holds the run table and `runs/signoff.csv` the
 figures that the record check compares.
 
-Sign-off on the final layout of run ``bist2``: SIGNOFF OPEN, 29 groups pass,
-routing is open on its `tool:` row. The project's checks pass 11 of 11.
+Sign-off on the final layout of run ``pass13`` (`signoff run
+signoff/juazeiro.toml -j 10 --record`): SIGNOFF OPEN, 28 groups pass, routing
+is open on its `tool:` row.
 
 | Group | Result |
 |---|---|
-| lock, design, size, structure, bench (18 of 18 on the patched RTL), equiv, crossings, coverage, rtl, mutants, gatesim | pass |
-| frozen, goals | pass: against release 1.1's database, ports, clock tree, logic (but the 13 SRAMs), placement, pins and outline unchanged; 2 cells added, 0 removed, moved or resized; 10 nets routed again |
-| placement, macros, grid, antenna, power, ir, corners, parasitics, drc, lvs | pass (DRC 0 markers on the main rules) |
-| slack | pass in every mode at slow, typical and fast: worst setup +0.345 ns (func, slow), worst hold +0.071 ns (shift and capture, fast), +0.094 ns at slow; the nine event outputs hold at every corner (+0.361 ns at fast) |
-| clocks | pass: port skew at the test clock 1.395 ns in capture at slow (bar 1.5 ns) |
+| lock, design, size, structure, bench (18 of 18), equiv, crossings, coverage, rtl, mutants, gatesim | pass |
+| placement, macros, grid, antenna, power, ir, corners, parasitics, drc, lvs | pass (DRC 0 markers on the main rules, LVS 27 of 27) |
+| slack | pass in every mode at slow, typical and fast: worst setup +0.134 ns (func, slow), worst hold +0.063 ns (func, slow), +0.068 ns at fast (func and capture) |
+| clocks | pass: port skew at the test clock 1.493 ns in capture at slow (bar 1.5 ns) |
 | electrical | pass: no slew, load or fanout over a limit in any mode or corner |
-| sdc, constrained, exceptions | pass |
+| sdc, constrained, exceptions | pass (36 exceptions, 1 multicycle) |
 | routing | open: top_layer counts the bond pad port pins (a `tool:` row); the router's checks pass |
-| levels, faults, rebuilt | not applicable (no hardened block, no listed fault, nothing rebuilt) |
+| frozen, levels, faults, rebuilt | not applicable (a new layout, no hardened block, no listed fault, nothing rebuilt) |
 | record | written to `runs/signoff.csv` by this run (`--record`), not compared |
-
-`signoff run signoff/juazeiro_bist.toml --release` on the same build:
-SIGNOFF FAIL, 30 groups pass (lock and the record check among them, 16 of 16
-figures equal to `runs/signoff.csv`), and routing fails on the same
-`top_layer` item, since a release run allows no open row.
 
 The kit's extra rule decks are left out of sign-off: `decks.extra_rules =
 false`, as a release run does for a design of over 10,000 cells, because
 sign-off runs each part flat on one core and the main and latch-up parts had
 not ended after 3 hours 8 minutes on run ``pass2``. Sign-off prints this on
 every run. Run by hand with KLayout in deep mode, with the rule files that
-sign-off writes, all six parts of the extra deck ended with 0 markers on
-release 1.1's GDS (the n-well part in 100 minutes, LU.c and LU.c1 in about
-5 hours each on 2 threads). On release 1.1.1's GDS the same way, all six
-parts ended with 0 markers (`doc/release.rst`). The kit's antenna deck, run by hand on release 1.0.1's
+sign-off writes, all six parts of the extra deck ended with 0 markers on the
+GDS of releases 1.1 and 1.1.1 (`doc/release.rst`). They were not run on
+release 1.2's GDS. The kit's antenna deck, run by hand on release 1.0.1's
 layout, found 0 markers.
 
-The targets below give release 1.1.1's layout figures (run ``bist2``) and
-release 1.2's RTL figures (runs ``bench-1.2`` and ``units-1.2``), each row
-naming its run.
+The targets below give release 1.2's figures: the layout rows from run
+``pass13`` (sign-off and `make checks`), the RTL rows from sign-off's bench,
+coverage and mutants groups in the same run and from CI run ``ci-601356f``.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Channel throughput (sustained workload) | at least 99.5 MS/s | 100.04 MS/s (`bench_channel_msps`) | bench `workload`, runs `bist2` (release 1.1.1) and `bench-1.2` |
-| Sample drops in the workload | 0 | 0 (the bench fails on a drop) | bench `workload`, run `bist2` |
-| Bench runs | all pass | 18 of 18 items on release 1.2's RTL, with the new tests; the coincidence and clock select unit benches and the four-lane runs pass (`runs/repairs_1_2.rst`) | `signoff run --only ...,bench`, runs `bench-1.2` and `units-1.2`; CI |
-| Line and branch coverage | 90% each | lines 99.6%, branches 98.4% | run `bench-1.2`; CI |
-| Mutants | 85% overall, 70% in control | 90.0% overall, 75.0% in control (release 1.1.1: 86.7% and 75%) | run `bench-1.2`; CI, `runs/mutants.rst` |
-| Ring output | valid 40 ns after the `ring_clk` edge | release 1.2 constrains it (output delay 60 ns); estimate on its stitched placement, ideal clocks, slow: arrival 5.2 ns; no layout figure yet | run `ciflow-1.2` |
-| Setup and hold, every mode, slow and fast, extracted | clean | sign-off: clean in every mode at slow, typical and fast; worst setup +0.345 ns (func, slow); worst hold +0.071 ns (shift and capture, fast), +0.094 ns at slow (func); the event outputs hold at every corner | run `bist2`, by mode and corner in `runs/bist_eco.rst` |
-| Global route overflow | 0 | 0 | run `pass9` (global route as trial `tree8`) |
-| Detailed route violations (router's count) | 0 | 0 after the whole design's routing, after the timing ECO's final rounds and after the functional ECO; antennas 0 after repair; sign-off's router check 0 markers | runs `pass9` and `bist2` |
-| DRC, main rules, and LVS | the kit's rules, no waiver | 0 markers, metal density included; LVS 27 of 27 items; the kit's extra rule decks left out of sign-off (see above) | sign-off drc and lvs, run `bist2` |
-| Hold buffers | under 10% of cell area | 2.60% | `make checks` (hold_area), run `bist2` |
-| Power, sustained workload | none (sets the IR case) | 93.84 mW at typical in func, from the activity of bench `workload` (zero delay, so glitch power is left out); clock buffers 42.47 mW on release 1.1 | sign-off power, runs `bist2` and `pass9` |
-| Static IR drop, functional | 1.6% per rail at the workload's power | VDD 1.26%, VSS 1.31% (15.7 mV) at 93.84 mW | sign-off ir, run `bist2` |
-| Static IR drop, shift | 2% per rail | VDD 0.38%, VSS 0.52% | `make checks` (shift_ir), run `bist2` |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | 0 places too close | `make checks` (tm2_spacing), run `bist2` |
-| Stagger, 2 ns a group at typical | groups in order, each register within 1.5 ns of its group's mean | 1.91/1.85/2.02 ns at typical, 3.03/2.93/3.19 ns at slow, 1.31/1.27/1.39 ns at fast | `make checks` (stagger), run `bist2` |
-| Clock-pin slew | 0.15 ns at slow on every clock pin; 0.195 ns on each clock pad's output and its one buffer's input (the pad's own limit, `doc/specification.rst`) | passes: 0 pins over in func, shift and capture at slow, typical and fast; worst clock pin 0.136 ns at slow (a level-one buffer input of a gated tree), clock pad nets 0.182 ns; release 1.0.1: 0.227 ns and 0.261 ns | `make checks` (clock_slew), run `bist2`; by pin class in `runs/ninth_pass.rst` |
-| Scan shift, MBIST, four-state reset on the final netlist | pass | 8 of 8 chains shift out after exactly their length (1,233 cycles), and all 189 SRAM enable and clock pins are held in shift; MBIST result 0; 0 unknown outputs. Release 1.1's own layout fails scan shift (26 BIST enable pins toggle, `signoff/pending`) | `make checks`, runs `bist2` and `pass9` |
-| Scan chain balance | within 10% | 0.0% (1,233 flops a chain) | `make checks` (floorplan_final), run `bist2` |
-| Core utilisation at RTL freeze | 52% | 51.3% on the stitched placement (cells 1.054 mm2, macros 1.120 mm2, core 4.237 mm2); release 1.2's RTL 51.5% (cells 1.062 mm2) in the same core | `make checks` (floorplan_placed), run `pass9`; `make ci-check`, run `ciflow-1.2` |
-| Cell count | 64,000 planned in the limits (twice the first estimate of 32,000), at most 96,000 | 49,014 cells of logic, buffers and ties aside (sign-off size group); 70,163 cells placed after the timing ECO (release 1.0.1: 70,359), and 2 more after the functional ECO | runs `bist2` and `pass9` |
+| Channel throughput (sustained workload) | at least 99.5 MS/s | 100.04 MS/s (`bench_channel_msps`) | bench `workload`, run `pass13` |
+| Sample drops in the workload | 0 | 0 (the bench fails on a drop) | bench `workload`, run `pass13` |
+| Bench runs | all pass | 18 of 18 items, `test_mode_exit` among them; the coincidence and clock select unit benches and the four-lane runs pass | sign-off bench, run `pass13`; CI, run `ci-601356f` |
+| Line and branch coverage | 90% each | lines 99.6%, branches 98.5% | run `pass13`; CI |
+| Mutants | 85% overall, 70% in control | 86.7% overall, 75.0% in control (survivors in `runs/mutants.rst`) | run `pass13`; CI |
+| Ring output | valid 40 ns after the `ring_clk` edge (output delay 60 ns) | arrival 9.357 ns at slow, 5.759 ns at typical, 3.901 ns at fast | sign-off slack, run `pass13` |
+| Setup and hold, every mode, slow and fast, extracted | clean | clean in every mode at slow, typical and fast; worst setup +0.134 ns (func, slow); worst hold +0.063 ns (func, slow), +0.068 ns at fast | sign-off slack, run `pass13`, by mode and corner in `runs/thirteenth_pass.rst` |
+| Global route overflow | 0 | 0 | run `pass13` |
+| Detailed route violations (router's count) | 0 | 0 after the whole design's routing and after the timing ECO's final rounds; sign-off's router check 0 markers | run `pass13` |
+| DRC, main rules, and LVS | the kit's rules, no waiver | 0 markers, metal density included; LVS 27 of 27 items; the kit's extra rule decks not run on this GDS (see above) | sign-off drc and lvs, run `pass13` |
+| Hold buffers | under 10% of cell area | 2.48% | `make checks` (hold_area), run `pass13` |
+| Power, sustained workload | none (sets the IR case) | 95.28 mW at typical in func, from the activity of bench `workload` (zero delay, so glitch power is left out); clock power 46.52 mW | sign-off power, run `pass13` |
+| Static IR drop, functional | 1.6% per rail at the workload's power | worst rail 1.35% (16.2 mV) at 95.28 mW | sign-off ir, run `pass13` |
+| Static IR drop, shift | 2% per rail | VDD 0.31%, VSS 0.33% | `make checks` (shift_ir), run `pass13` |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | 0 places too close | `make checks` (tm2_spacing), run `pass13` |
+| Stagger, 2 ns a group at typical | groups in order, each register within 1.5 ns of its group's mean | 1.96/1.80/2.16 ns at typical, 3.11/2.85/3.41 ns at slow, 1.35/1.24/1.49 ns at fast | `make checks` (stagger), run `pass13` |
+| Shift select latch skew | the NOR that opens each latch at most 0.3 ns early on a fall or late on a rise | worst margin -0.074 ns (group 3's delayed rise at slow) against 0.3 ns | `make checks` (select_latch), run `pass13` |
+| Clock-pin slew | 0.15 ns at slow on every clock pin; 0.195 ns on each clock pad's output and its one buffer's input (the pad's own limit, `doc/specification.rst`) | worst clock pin 0.137 ns (capture, slow), clock pad nets 0.182 ns (func, slow) | `make checks` (clock_slew), run `pass13` |
+| Scan shift, MBIST, four-state reset on the final netlist | pass | 8 of 8 chains shift out after exactly their length (1,236 to 1,241 cycles), all 189 SRAM enable and clock pins held in shift, and no SRAM enable set while `rst_n` holds the chip after test mode; MBIST done, result 0; 0 unknown of 3,000 samples after reset | `make checks`, run `pass13` |
+| Scan chain balance | within 10% | 0.4% (1,236 to 1,241 flops a chain) | `make checks` (floorplan_final), run `pass13` |
+| Core utilisation at RTL freeze | 52% | 51.5% on the stitched placement (core 4.237 mm2) | `make checks` (floorplan_placed), run `pass13` |
+| Cell count | 64,000 planned in the limits (twice the first estimate of 32,000), at most 96,000 | 49,413 cells of logic, buffers and ties aside (sign-off size group); 70,600 cells placed after the timing ECO | run `pass13` |
 
 The functional IR limit of 1.6% at the workload's power stands for the
-specification's 2% at 1.25 times that power (117 mW on run `bist2`),
+specification's 2% at 1.25 times that power (119 mW on run `pass13`),
 because static drop scales with current.
 
 The die is 3441 x 2300 um. Its height follows from the measured area at RTL
@@ -172,13 +147,18 @@ a clean checkout to the GDS, then `signoff run signoff/juazeiro.toml` and
 `make checks` on it, and fails if either fails (an open sign-off passes).
 `make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`. The
 flow runs at 12 threads (`THREADS` in `flow/settings.mk`; results repeat
-exactly at a fixed count). At 6 threads on this machine (15 cores) run
-``pass9`` took 7 minutes to the stitched placement, then 34 minutes for the
-clock trees, 34 for global route, 84 for detailed route, 247 for the timing
-ECO and its fresh reports and 61 for the final database and the fill; the
-sign-off run took 58 minutes and the checks 71 (55 of them the clock slew
-check), about 10 hours in all. Run ``pass6`` came out bit for bit as run
-``pass5``, which shows that a build repeats at a fixed thread count.
+exactly at a fixed count). At 12 threads on this machine (15 cores), sharing
+it with other runs, run ``pass13`` took 8 minutes to the stitched placement,
+then 31 minutes for the clock trees, 45 for global route, 33 for detailed
+route, 78 for the timing ECO and its fresh reports and 51 for the final
+database and the fill; the sign-off run took about 55 minutes and the checks
+about 70 beside it (53 of them the clock slew check). Run ``pass6`` came out
+bit for bit as run ``pass5``, which shows that a build repeats at a fixed
+thread count. On an existing build, sign-off and the checks can run side by
+side without make's stage chain: `signoff run signoff/juazeiro.toml --out
+build/signoff/juazeiro` and `make checks`, each with its exit status written
+to `build/juazeiro/final/signoff.status` or `checks.status` as `make
+signoff` does, then `make signoff-verdict`. Run ``pass13`` was judged so.
 
 | Target | What it builds |
 |---|---|
@@ -199,10 +179,9 @@ shift modes, the scan shift and MBIST logs, and a manifest. It refuses a
 layout that sign-off did not judge or did not pass, or whose scan shift,
 shift IR or MBIST check failed, and reads every view back before it writes
 the manifest. `HANDOFF_IGNORE_VERDICT=1` builds the views of a failed
-sign-off for trials only and marks them NOT A RELEASE. Release 1.1.1's
-hand-off was written by `make bist-handoff` at commit 8e8328d's make files on
-run ``bist2`` (39 files, 512 MB, about 7 minutes). See `doc/integration.rst`
-and `doc/release.rst`.
+sign-off for trials only and marks them NOT A RELEASE. Release 1.2's
+hand-off has not been written yet (`signoff/pending`). Release 1.1.1's was written by `make bist-handoff` at commit 8e8328d's make
+files on run ``bist2``. See `doc/integration.rst` and `doc/release.rst`.
 
 ## Tools
 
@@ -216,10 +195,11 @@ One sign-off item is open with a reason that starts with `tool:`: the routing
 check counts the signal ports' bond pad pins, which lie on TopMetal2 in the
 kit's pad cells, as nets above Metal5. It was tried again with signoff 1.6d
 on runs ``pass2`` to ``pass6``, on the rebuild ``runR`` of release 1.0.1, on
-run ``pass9`` (release 1.1), alone on ``pass9``'s build, and on run ``bist2``
-(release 1.1.1), and counted the same 41 nets each time. The project's
-floorplan and scan check stands in for it by counting signal wires above
-Metal5 on the final database (0 on runs ``pass6``, ``pass9`` and ``bist2``).
+run ``pass9`` (release 1.1), alone on ``pass9``'s build, on run ``bist2``
+(release 1.1.1), and on runs ``pass12`` and ``pass13`` (release 1.2), and
+counted the same 41 nets each time. The project's floorplan and scan check
+stands in for it by counting signal wires above Metal5 on the final database
+(0 on runs ``pass6``, ``pass9``, ``bist2`` and ``pass13``).
 
 ## Contents
 
