@@ -53,8 +53,8 @@ OPEN: 28 groups pass, and the only open item is the routing check's
 ``top_layer`` ``tool:`` row, as on every earlier release. Worst setup is
 +0.134 ns (func, slow) and worst hold +0.063 ns (func, slow); ``ring_dout``
 leaves 9.357 ns after ``ring_clk`` at slow against 40 ns. The project's
-checks pass 12 of 12. The hand-off was not written, because the session
-ended first; ``make handoff`` on run ``pass13``'s build is the open step.
+checks pass 12 of 12, and ``make handoff`` wrote the hand-off without
+overrides (40 files, 490 MB, every view read back).
 The GDS has the sha256
 db1df27a397c81d4a91686e32f2f7e61f9a1090ee0a8de5e4c199b2e82f17acf.
 

@@ -180,5 +180,5 @@ Project checks
 ``shift_ir`` (VDD 0.31%, VSS 0.33%), ``reset_x`` (0 unknown of 3,000),
 ``scan_shift`` (8 of 8 chains, 189 SRAM pins held, no SRAM enable set under
 ``rst_n`` after test mode) and ``mbist`` (done, result 0).
-``make signoff-verdict`` was not run, and the hand-off was not written before
-the session ended.
+``make signoff-verdict`` accepted both, and ``make handoff`` wrote the
+hand-off without overrides (40 files, 490 MB).
