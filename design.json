@@ -75,7 +75,7 @@
     "plusargs": [
       "+test=workload",
       "+test=ends",
-      "+test=pileup",
+      "+test=pileup,port_rst_n",
       "+test=all_tubes",
       "+test=veto",
       "+test=veto_zero",

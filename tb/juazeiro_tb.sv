@@ -1905,6 +1905,111 @@ module juazeiro_tb;
       fail($sformatf("event %s: time off by %0d cycles", event_text(value), difference));
   endtask
 
+  // Pulse pairs on the given tubes, each followed by its tail. Their events
+  // must leave the port whole, once each and in the order sent.
+  task automatic expect_pulse_events(int tubes [$], string what);
+    int ids [$];
+    int heights [$];
+    int rx_before;
+    int received;
+    realtime deadline;
+    string sent;
+    string seen;
+    rx_before = u_sink.events.size();
+    sent = "";
+    foreach (tubes[i]) begin
+      int id;
+      heights.push_back(480 + 40 * tubes[i]);
+      send_pulse(pulse_frame(2 * tubes[i], heights[i], 2 * tubes[i] + 1, heights[i]), 0.0, id);
+      ids.push_back(id);
+      sent = {sent, $sformatf(" %0d", tubes[i])};
+    end
+    u_adc.wait_idle();
+
+    // wait for the events, then long enough to see an extra one
+    deadline = $realtime + 20000.0;
+    while (u_sink.events.size() - rx_before < tubes.size() && $realtime < deadline)
+      #100;
+    u_sink.wait_quiet(3000.0, 20000.0);
+    received = u_sink.events.size() - rx_before;
+    seen = received == 0 ? " none" : "";
+    for (int r = rx_before; r < u_sink.events.size(); r++)
+      seen = {seen, $sformatf(" %0d", u_sink.events[r][2:0])};
+    note($sformatf("%s: tubes%s sent, tubes%s received", what, sent, seen));
+
+    // compare count, order and fields
+    if (u_sink.byte_index != 0)
+      fail($sformatf("%s: the port stopped %0d bytes into an event", what, u_sink.byte_index));
+    if (received != tubes.size())
+      fail($sformatf("%s: %0d events left the port, %0d expected (tubes%s sent, tubes%s received)",
+                     what, received, tubes.size(), sent, seen));
+    else if (seen != sent)
+      fail($sformatf("%s: events left the port out of order (tubes%s sent, tubes%s received)", what, sent, seen));
+    else
+      foreach (tubes[i])
+        check_pulse_event(rx_before + i, tubes[i], heights[i], heights[i], ids[i]);
+  endtask
+
+  // Write the pulse shaper, set the time reference and release the core.
+  // The quiet frames let every channel warm up after the release.
+  task automatic release_pulses();
+    begin_step("pulse configuration and ts_sync");
+    u_ring.write(SHAPER_K, PULSE_K);
+    u_ring.write(SHAPER_L, PULSE_L);
+    sync_cycles.delete();
+    sync_times.delete();
+    pulse_sync();
+    u_ring.write(CONTROL, 32'h0);
+    u_ring.flush();
+    send_quiet(5);
+  endtask
+
+  // rst_n after an odd and after an even number of events taken from the
+  // buffer, each followed by a lone event and a pair
+  task automatic test_port_rst_n();
+    int since_reset;
+    logic [31:0] value;
+    bit first;
+    watchdog_ns = 1.0e6;
+    bring_up(300.0);
+    u_sink.set_mode(0);
+    run_mbist();
+    release_pulses();
+    since_reset = 0;
+
+    // One event before each rst_n gives counts of 1 and then 1 + 3 = 4.
+    for (int round = 0; round < 2; round++) begin
+      realtime low_ns;
+      string parity;
+      begin_step($sformatf("event %0d since the last rst_n", since_reset + 1));
+      expect_pulse_events('{5}, "event before rst_n");
+      since_reset++;
+      read_many('{EVENT_COUNT, BUFFER_LEVEL});
+      expect_value("EVENT_COUNT before rst_n", read_values[0], 32'(since_reset));
+      expect_value("BUFFER_LEVEL before rst_n", read_values[1], 32'h0);
+
+      // name the parity for the messages
+      if (since_reset % 2 == 1)
+        parity = "odd";
+      else
+        parity = "even";
+      begin_step($sformatf("rst_n at an %s count of events (%0d)", parity, since_reset));
+      low_ns = 200.0 + $urandom_range(0, 200) + $urandom_range(0, 999) / 1000.0;
+      pulse_rst(low_ns);
+      u_ring.align_after_reset(first);
+      read_register(EVENT_COUNT, value);
+      expect_value("EVENT_COUNT after rst_n", value, 32'h0);
+      release_pulses();
+
+      begin_step("lone event after rst_n");
+      expect_pulse_events('{1}, {"lone event after rst_n at an ", parity, " count"});
+
+      begin_step("two events after rst_n");
+      expect_pulse_events('{2, 3}, {"two events after rst_n at an ", parity, " count"});
+      since_reset = 3;
+    end
+  endtask
+
   // rst_n at a random cycle of a memory BIST run, then a full run and traffic
   task automatic test_bist_rst_n();
     logic [31:0] value;
@@ -2253,6 +2358,7 @@ module juazeiro_tb;
       "mbist_regs": test_mbist_regs();
       "bist_core_reset": test_bist_core_reset();
       "bist_rst_n": test_bist_rst_n();
+      "port_rst_n": test_port_rst_n();
       "scan_rst_n": test_scan_rst_n();
       "test_mode_exit": test_test_mode_exit();
       "sample_count": test_sample_count();
