@@ -69,6 +69,10 @@ simulation uses the cell models' delays, not an SDF of the layout
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
+- The bench of the tagged commit misses an event port fill slot kept
+  through ``rst_n``. The test ``port_rst_n``, added to the ``pileup`` run
+  at commit 6d731a9, catches it (``runs/mutants.rst``). It changes no RTL
+  and no layout, and it has not run on release 1.2's netlists.
 - Sign-off's slack at slow (+0.134 ns) is thinner than release 1.1.1's
   (+0.345 ns); the flow's own extraction read -0.033 ns on the same path
   (``event_data[35]`` into the ordering unit), where a NOR drives a long

@@ -68,3 +68,12 @@ shift simulation cover), a lane's sample counter without its asynchronous reset 
 which ``rst_n`` sets, clears it at the next core clock edge), and bit 2
 of the March element in ``element == 3`` (``mbist.sv`` line 83), whose codes
 above 5 are never reached.
+
+A fault outside the draw, the event port's fill slot kept through ``rst_n``
+(``event_port.sv`` line 74's reset assignment removed), passed every run of
+release 1.2's bench. The test ``port_rst_n``, in the ``pileup`` run since
+commit 6d731a9, applies ``rst_n`` after an odd and after an even number of
+events and expects a lone event and then a pair, whole, in order and on time.
+With the fault it fails at the odd count: the lone event never leaves the
+port, and the pair leaves swapped. CI run ``ci-6d731a9`` drew the same 50
+mutants with the same nine survivors as above.

@@ -95,9 +95,9 @@ coverage and mutants groups in the same run and from CI run ``ci-601356f``.
 |---|---|---|---|
 | Channel throughput (sustained workload) | at least 99.5 MS/s | 100.04 MS/s (`bench_channel_msps`) | bench `workload`, run `pass13` |
 | Sample drops in the workload | 0 | 0 (the bench fails on a drop) | bench `workload`, run `pass13` |
-| Bench runs | all pass | 18 of 18 items, `test_mode_exit` among them; the coincidence and clock select unit benches and the four-lane runs pass | sign-off bench, run `pass13`; CI, run `ci-601356f` |
+| Bench runs | all pass | 18 of 18 items, `test_mode_exit` among them; the coincidence and clock select unit benches and the four-lane runs pass; on the bench of commit 6d731a9, with `port_rst_n` in the `pileup` run, 18 of 18 | sign-off bench, run `pass13`; CI, runs `ci-601356f` and `ci-6d731a9` |
 | Line and branch coverage | 90% each | lines 99.6%, branches 98.5% | run `pass13`; CI |
-| Mutants | 85% overall, 70% in control | 86.7% overall, 75.0% in control (survivors in `runs/mutants.rst`) | run `pass13`; CI |
+| Mutants | 85% overall, 70% in control | 86.7% overall, 75.0% in control (survivors in `runs/mutants.rst`) | run `pass13`; CI, run `ci-6d731a9` |
 | Ring output | valid 40 ns after the `ring_clk` edge (output delay 60 ns) | arrival 9.357 ns at slow, 5.759 ns at typical, 3.901 ns at fast | sign-off slack, run `pass13` |
 | Setup and hold, every mode, slow and fast, extracted | clean | clean in every mode at slow, typical and fast; worst setup +0.134 ns (func, slow); worst hold +0.063 ns (func, slow), +0.068 ns at fast | sign-off slack, run `pass13`, by mode and corner in `runs/thirteenth_pass.rst` |
 | Global route overflow | 0 | 0 | run `pass13` |
