@@ -97,3 +97,4 @@ old-scan-09dace1,2026-12-30,09dace1,2,scan,,,,,,,,"make scan THREADS=3 on 09dace
 ci-601356f,2026-12-30,601356f,2,ci,,,,,,,,"bash .ci/run on a clean clone with an empty HOME, beside the pass13 layout run: 8 passed, 0 failed, about 22 minutes; bench 18 of 18 (43 s of simulation), lines 99.6%, branches 98.5%, mutants 86.7% overall and 75.0% in control (new survivor 10: mbist element bit 2 in element == 3, codes above 5 never reached); test_mode_exit passes at 4 lanes"
 pass13,2026-12-31,9a03aa2,2,final,0.134,0.000,0.063,0,0,1250475,55.9,"make final at 12 threads from an empty build folder (worktree at 9a03aa2), then from 822d4f5 onward: signoff run -j 10 --record SIGNOFF OPEN, 28 passed, open routing (top_layer tool row, same 41 nets); power 95.28 mW, IR 1.35%; ring_dout 9.357 ns slow, 3.901 ns fast; make checks 12 of 12 (runs/thirteenth_pass.rst); make handoff 40 files, 490 MB, no overrides"
 ci-6d731a9,2026-12-31,6d731a9,2,ci,,,,,,,,"bash .ci/run on a clean clone with an empty HOME: 8 passed, 0 failed, about 15 minutes; bench 18 of 18 (35.7 s of simulation, 52 s for the group), lines 99.6%, branches 98.5%, mutants 86.7% overall and 75.0% in control, the same nine survivors; the same bench on a copy with event_port.sv line 74 removed: run test=pileup,port_rst_n FAIL (lone event after rst_n at an odd count not sent, pair swapped), 17 of 18"
+ci-e870116,2026-12-31,e870116,2,ci,,,,,,,,"bash .ci/run on a clean clone with an empty HOME after the record commit: 8 passed, 0 failed, about 13 minutes"
